@@ -1,0 +1,106 @@
+Design review
+=============
+
+Before any design work the plan was reviewed against the requirements alone,
+by working concrete cases through it step by step (ordinary traffic, limits
+and mode changes, and budgets across boundaries and corners) and recomputing
+its budgets. Only faults that could be shown with a failing case were kept.
+The plan was fixed as below before the RTL was written, and each fix is
+covered by the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A pass closed by a last flag handed its buffer to dispatch while the
+       last quad's node and table writes were still in flight. With the
+       ports switched by role the writes were dropped. Had they passed,
+       dispatch would have read the stale table word on the same edge, so a
+       list ended one fragment early, or, for a first fragment, a count of 0
+       less one (511) walked stale nodes.
+     - high
+     - A buffer leaves the sorting role only when the writes of its last quad
+       have landed (plan, Slice, Buffers).
+     - Murphi append and dispatch models; ``+test=handoff``
+   * - 2
+     - Every touched pixel kept one empty pre-allocated node, so four
+       full-coverage layers (1,024 fragments) closed full at quad 193 with
+       768 fragments.
+     - medium
+     - When a bank has no node left to pre-allocate, a fragment fills its
+       pixel's pre-allocated node and seals the pixel, and dispatch walks by
+       count. A pass closes full only when a covered pixel has no slot (plan,
+       Capacity).
+     - ``+test=capacity``
+   * - 3
+     - The throughput figure of 15.2 fragments per cycle was unreachable with
+       bins of 128 to 192 quads. Alternating 192 and 128 gives 13.2, and
+       evenly spread sizes about 14.9.
+     - high
+     - The workload uses equal bins of 192 quads, with the bound
+       16N/(N + L) derived. The cost of unequal bins is stated as a limit of
+       two buffers (plan, Throughput).
+     - ``+test=workload``, ``FIGURE fragments_per_cycle`` at least 15.2
+   * - 4
+     - ``wave_bin_last`` on every pass end left the shader unable to tell a
+       pass closed full from the end of its bin, so it wrote the tile back
+       early or never wrote back the last bin.
+     - medium
+     - ``wave_bin_last`` marks only the last pass of a bin. A pass closed
+       full ends with ``wave_last`` alone (Interface, Passes and bins).
+     - ``+test=capacity``
+   * - 5
+     - A core reset cleared the writeback valid bits, so beats in the column
+       registers and beats arriving during the reset were lost, although the
+       bus cannot refuse a beat.
+     - high
+     - The writeback register has no reset and no reset touches the bus
+       (plan, Writeback).
+     - ``+test=writeback``; four-state simulation
+   * - 6
+     - Synchronous-reset registers fed by an asynchronously asserted
+       synchronizer saw the reset edge between clock edges. A beat could be
+       taken on the reset edge, the slices reset a cycle after the top, and a
+       half-reset output queue could send a corrupt beat.
+     - medium
+     - Both resets are asserted and released on clock edges, through one
+       register after each synchronizer, and reach the top and every slice
+       on the same edge. Ready outputs are gated by the registered reset
+       (plan, Resets).
+     - ``+test=core_reset``, ``+test=axi_reset``
+   * - 7
+     - With ``QUAD_FIFO_DEPTH`` at 10 to 12 the top had 4,200 to 4,750 flops,
+       more than 8 chains of 500, and a fixed set of 40 scan ports could not
+       carry more chains.
+     - medium
+     - The top's chain count follows its flop count once the depth is set,
+       and every chain has its own top port (plan, Scan).
+     - CI floorplan and scan check (chain lengths); scan shift simulation
+   * - 8
+     - 44 mW of macros per slice gives about 2.7 W/mm\ :sup:`2` over the
+       slices. Fed at points 40 um apart, the top's drop came to 2.3 to 2.9%,
+       over its share.
+     - high
+     - Each bump feeds a pad-sized area of the top straps. The limit is
+       split 0.8% in the slice and 2.2% at the top, confirmed by a grid
+       analysis at the first floorplan (plan, Power grid).
+     - top sign-off IR check; grid analysis on the first floorplan, recorded
+       in the run records
+
+The review also worked through the following and found them sound: the
+splitter's lane order, the tail forward one and two quads apart, the
+three-cycle in-flight window, the buffer states without deadlock, the
+credit-counted output queue under any ``wave_ready`` pattern, the SRAM-bound
+loops at the slow corner (about 780 ps of logic room), the writeback hops
+against a 600 ps slice budget, the rasterizer path to the south FIFOs, the pin
+count at the north end of the spine, and the timed one-cycle crossings
+between ``clk`` and ``axi_clk``. It estimated 4,000 to 5,000 hold buffers per
+slice on the SRAM inputs at the fast corner, about 20% over the cell
+estimate. The slice outline that it checked, about 142 um square, was later
+set by the macro stack to 151.2 x 153.9 um (plan, Floorplan).

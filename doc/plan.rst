@@ -1,0 +1,615 @@
+Design specification
+====================
+
+Alabaster-FSR is the tile-bin fragment sorter of the GPU. It takes the
+rasterizer's quads, four per cycle, sorts their fragments into one linked list
+per pixel of a 16x16-pixel bin, and sends each bin to its shader cluster as
+waves of fragments in which no pixel appears twice. The GPU has four shader
+clusters and the sorter has one slice per cluster. The design is one top,
+``fsr_top``, holding four copies of one hardened slice, ``fsr_slice``, in
+ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V, 100 C). The clock follows from the
+fill-rate target of 14.4 Gfragments/s at 16 fragments per cycle.
+
+What you see at the ports and registers, with every rule that verification
+needs, is given in the Interface document. This document explains how the
+design meets it and how it is built.
+
+
+Data flow
+---------
+
+A rasterizer beat of up to four quads is registered at the north end of the
+spine, the strip of top logic between the two slice columns. A splitter
+writes each valid lane's quad, with its last flag, into the FIFO of the slice
+that owns the bin. Each FIFO accepts one quad per cycle and lanes go in lane
+order, so a beat whose lanes share an owner takes more than one cycle. A beat
+with one quad for each slice is taken every cycle, which gives the peak of 16
+fragments per cycle.
+
+Each FIFO's registered output drives its slice's quad port. The slice appends
+one quad per cycle, that is up to four fragments, to per-pixel lists in the
+bin buffer that is sorting. Meanwhile it reads the other buffer out, four
+fragments per cycle, as wave beats on its wave port. The two buffers swap
+roles bin by bin, so sorting and dispatch overlap.
+
+The banks follow the banked-memory pattern of CS250 Lecture 9, Memory, section
+"Banked Multiport Memory". A pixel's bank is fixed by its address bits
+``{pixel_y[0], pixel_x[0]}``. The four pixels of a quad always land in four
+different banks, and the four lanes of a wave beat each read one bank, so no
+request ever waits for a bank and there is no arbitration.
+
+Each column also carries the GPU's 257-bit tile-buffer writeback bus from the
+shader clusters in the north to the L2 interface in the south, through one
+register in each slice.
+
+
+Top logic
+---------
+
+The top holds, at the north end of the spine, the rasterizer beat register,
+the splitter, the AXI4-Lite slave, the CONTROL register and the 24 event
+counters. The four quad FIFOs sit in the spine beside their slices. A FIFO
+holds ``QUAD_FIFO_DEPTH`` entries of 73 bits (last flag and quad), 8 as built.
+The requirements allow 4 to 12. A slice pauses for up to 3 cycles at a bin
+hand-off (see `Throughput`_), and a full FIFO takes two to three cycles to
+reach the splitter. Eight entries let a FIFO absorb one such pause, so that
+one slice's pause does not stop the rasterizer for the other three.
+
+The counters live in the core domain and count the slices' event pulses. The
+AXI slave reads them, and STATUS, directly as timed synchronous paths, since
+``axi_clk`` is derived from ``clk`` (see `Clocking`_). CONTROL lives in the
+AXI domain and drives ``cfg_wave_beats`` of every slice.
+
+
+Slice
+-----
+
+Buffers
+~~~~~~~
+
+A slice has two bin buffers, A and B. A buffer is four node banks
+(``fakeram_256x64``, 256 nodes of 64 bits, single port) and four pixel tables
+(``fakeregfile_64x64``, one word per pixel of the bank, one read and one
+masked write port). That is 16 macros per slice. Per bank and buffer, two
+64-bit maps in flops mark the pixels that hold fragments (valid) and the
+pixels that can take no more (sealed). A pass opens by clearing these maps in
+one cycle, so the tables need no clearing.
+
+A buffer is in one of four states. The macro ports of a buffer are switched
+to the engine that owns it, so no macro ever serves both engines at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - State
+     - Owner of the macro ports
+     - Leaves the state when
+   * - free
+     - none
+     - the append engine opens a pass in it
+   * - sorting
+     - append engine
+     - the pass has closed and the node and table writes of its last quad
+       have landed, one edge after that quad leaves A0
+   * - closed
+     - none
+     - the dispatch engine takes it, as soon as it is done with the other
+       buffer
+   * - dispatching
+     - dispatch engine
+     - the last table write of the pass has landed
+
+Passes open in the buffers alternately, and they are dispatched in the order
+in which they closed. The append engine waits in A0 when the buffer it needs
+is not free, and the dispatch engine waits when no buffer is closed. Neither
+wait can last for ever, because a closed buffer is always dispatched and a
+dispatched buffer is always freed.
+
+Append pipeline
+~~~~~~~~~~~~~~~
+
+The append engine takes one quad per cycle and keeps primitive order per
+pixel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - A0
+     - Takes the quad from the quad port. A change of bin tag closes the open
+       pass, and a quad with no open pass opens one in the next buffer, taking
+       ``cfg_wave_beats``. Looks up the valid and sealed maps for the four
+       pixels, allocates nodes from each bank's free-node counter (see
+       `Capacity`_) and drives the table reads at ``{quad_y, quad_x}``. A quad
+       with a covered pixel that has no slot closes the pass full and waits
+       here for the other buffer, in which the bin continues.
+   * - A1
+     - The table words arrive. If the quad ahead, now in A2, wrote the same
+       pixel, its new tail and count replace the read data, since its table
+       write lands on the edge that launched this read. Writes the fragment
+       into the node at the old tail (or at the new head for a first
+       fragment), with ``next`` set to the pre-allocated node. Writes tail and
+       count, and head for a first fragment, under the table's write mask.
+   * - A2
+     - Holds the table write of the quad for the forward into A1.
+
+A quad two apart needs no forward, because its write has landed before the
+read. The forward select is computed in A0 from the quad positions, so A1 has
+only a multiplexer in the loop from the table's read data to the node write
+address. That loop is the tightest in the slice. The macros' clock-to-output
+time is 218 ps and their setup 50 ps in the kit's views, 240 ps and 55 ps
+with the 10% derate that the views take, which leaves 1,111 - 33 - 240 - 55 =
+783 ps for logic and wire inside one bank quadrant.
+
+A quad with no coverage appends nothing but carries its tag and last flag
+through the pipeline. A quad with the last flag closes the pass after it
+appends.
+
+Dispatch pipeline
+~~~~~~~~~~~~~~~~~
+
+The dispatch engine runs four bank lanes in lockstep, one beat per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - D0
+     - Each lane picks the lowest-numbered pixel of its bank that is valid,
+       not yet in this wave and not in flight, and drives the table read.
+       Issues the beat only with a credit from the output queue.
+   * - D1
+     - Takes head, tail and count and drives the node read at head.
+   * - D2
+     - Takes the node word, writes head = ``next`` and count less one, clears
+       the valid bit when the list becomes empty, and places the fragment in
+       lane b of the beat.
+
+A pixel is in flight from D0 until its D2 table write lands, three cycles, so a
+pixel popped in one wave is eligible again in the next without a hazard. A
+wave ends after ``cfg_wave_beats`` + 1 beats, or when no lane has an eligible
+pixel for the next beat. Dispatch walks a list by its count and never past
+it, so the ``next`` field of a sealed pixel's last node is never read. A pass
+with no valid pixel sends its single beat with no valid lane.
+
+Beats enter a four-entry output queue. D0 issues a beat only while it holds a
+credit for a queue entry, and the credit returns when a beat leaves on the
+wave port. Four entries cover the three dispatch stages and the registered
+output, so the queue sustains one beat per cycle while ``wave_ready`` is high,
+and ``wave_ready`` can fall in any cycle without losing a beat.
+
+Capacity
+~~~~~~~~
+
+Every pixel list carries one pre-allocated node at its tail, so that A1
+writes each fragment's node once, with its ``next`` already known, and never
+has to go back to the node before it. A pixel's first
+fragment therefore takes two nodes and every later one takes one. Without
+further rules every touched pixel would keep one empty node, and a bank could
+not be filled. The last node is therefore spent differently. When a bank has
+no node left to pre-allocate, a fragment goes into its pixel's pre-allocated
+node and seals the pixel, and a first fragment that finds exactly one free
+node takes it and is sealed at once.
+
+For four full-coverage layers a bank's 64 pixels use 64 x 2 = 128 nodes in the
+first layer and 64 each in the second and third, which is all 256. The fourth
+layer then fills the 64 pre-allocated nodes and seals every pixel, so the bank
+holds 4 x 64 = 256 fragments and the bin 1,024, exactly the buffer size. The
+first quad of a fifth layer finds its pixels sealed and closes the pass full.
+A quad is appended whole or not at all, so the pass that continues a bin
+starts with that quad.
+
+Writeback
+~~~~~~~~~
+
+``wb_in`` is registered once in the band across the middle of the slice and
+leaves as ``wb_out``. The valid bit loads at every edge, and the 256 data
+flops are clock-gated by it to save power. The register has no reset. The bus
+belongs to the GPU and has no ready, so a reset that dropped or delayed a beat
+would lose data that no one can resend.
+
+
+Throughput
+----------
+
+Append and dispatch each move four fragments per cycle, and there are two
+buffers. A bin of N quads takes N cycles in A0 and, when its waves are full,
+N beats in D0. Let L be the time that its buffer is held beyond those
+dispatch beats. The first D0 comes two cycles after the bin's last quad was
+in A0, once its writes have landed, and the buffer is free two cycles after
+the last D0, once the last table write has landed. So L is 3 cycles. A slice
+then starts bin k+1 at most ``max(N(k), N(k-1) + L)`` cycles after bin k.
+Equal bins give at least 16N/(N + L) fragments per cycle, 15.75 at N = 192,
+and even L = 4 would give 15.7. A steady run does a little better, because
+the wait for a free buffer overlaps the next hand-off and the stall falls
+only on every other bin, which gives about 16N/(N + L/2) = 15.9. The
+specification's figure of 15.2 (95% of the peak) holds with margin. A change
+of bin tag without a last flag costs one more cycle per bin.
+
+Unequal bins cost more, because a short bin waits for the long one before it
+to drain. Bins alternating between 192 and 128 quads give 13.2 fragments per
+cycle, and sizes spread evenly from 128 to 192 give about 14.9. This is a
+limit of two buffers, and the 15.2 figure is stated for equal bins only. A
+third buffer would remove most of the loss at a cost of eight more macros per
+slice.
+
+
+Resets
+------
+
+Each reset has its own synchronizer at the top, two ``DFFASRHQNx1`` cells
+behind the synchronizer wrapper, followed by one plain register. The
+synchronizer asserts at once and releases on the second edge. The plain
+register behind it makes both assertion and release happen on clock edges,
+so no register ever sees a reset edge between clock edges. Every other
+register has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one, and data-path registers that need no reset have none.
+
+The core reset reaches the top's logic and every slice on the same edge. The
+plain register (``core_reset_n_q``) drives each slice's ``rst_n``, and each
+slice registers it once. The top's own logic uses a second register of its
+own at the same depth. The AXI reset is synchronized on ``axi_clk`` and used
+after its one plain register. Every ready output is gated by the registered
+reset of its domain, so no transfer completes on an edge at which the domain
+is in reset. The clocks run throughout both resets.
+
+A core reset alone empties the beat register, the FIFOs, the buffers and the
+output queues, drops all work in flight and clears the counters. It never
+touches the writeback bus, the AXI slave or CONTROL. An AXI reset alone drops
+the slave's held requests and responses and returns CONTROL to its default.
+It never touches the counters, the FIFOs or the slices. A pass takes
+``cfg_wave_beats`` only when it opens, so an AXI reset in mid-bin changes no
+open pass. The exact edges are given in the Interface document, section
+Resets.
+
+In ``test_mode`` the raw reset ports replace the synchronizer outputs, ahead
+of the plain registers, so that the resets are controllable during scan.
+
+
+Clocking
+--------
+
+Each level has one clock tree from ``clk``. The top's tree runs down the
+spine and allows for each slice's own insertion delay, which the slice's
+timing view gives. Budgets count from the mean clock arrival at the
+registers.
+
+``axi_clk`` is ``clk`` through one integrated clock gate (an ``ICGx1`` cell
+behind the clock-gate wrapper) at the north end of the spine. Its enable is
+the ``axi_clk_en`` port, which the clock controller drives high in every core
+cycle that ends on a rising edge of the 450 MHz clock. The gate's latch is
+transparent while ``clk`` is low, so ``axi_clk_en`` is timed like any input
+to a rising edge, with a 500 ps budget. The generated clock is declared on the
+gate's output with edges {1 2 5} of ``clk``. It rises with edge 1, falls with
+edge 2 and rises again with edge 5, which is a 2.222 ns clock high for half a
+core cycle. The port on the divided clock gets its phase at the boundary, and
+the AXI master outside uses the same edges.
+
+Every AXI-domain register, the AXI reset synchronizer included, sits behind
+the gate, so both clocks share one tree and every crossing is a timed
+synchronous path. A path from ``clk`` to ``axi_clk`` or back has one core
+period, since the next capturing edge is always one ``clk`` edge away. No
+crossing needs a synchronizer. The gate's test enable is ``scan_en``, so
+``axi_clk`` follows ``clk`` in the shift mode. Every other clock gate in the
+design, such as the one on the writeback data flops, has its test enable on
+``scan_en`` too.
+
+
+Scan
+----
+
+Scan flops are ``SDFH`` cells, swapped in by the project's own script after
+floorplan, because the flow's own scan replacement crashes on ASAP7. They are
+stitched by location into chains of at most 500 flops. Each slice has 8
+chains, enough for 4,000 flops. The top's own chains follow its flop count
+once ``QUAD_FIFO_DEPTH`` is set. At depth 8 the top has about 3,600 flops
+(2,336 of them in the FIFOs and 768 in the counters), which fill 8 chains of
+about 450 flops on ``scan_in[39:32]``. Every chain has its own top port. A
+depth of 10 or more needs more than 8 chains and therefore more scan ports.
+
+The shift mode runs ``clk`` at 10 ns with ``scan_en`` and ``test_mode`` at 1.
+A scan shift simulation pushes a pattern through every chain of the netlist.
+
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is cut into four quadrants, one per bank lane, because every
+critical loop (tail forward, head read to node read) stays within one bank.
+Bank b sits in quadrant b: 0 north-west, 1 north-east, 2 south-west and 3
+south-east, in the slice's own frame, in which the spine side is west. Each
+quadrant has two macro columns, buffer A and buffer B, with that bank's lane
+logic in the channel between them. Memory pins lie on the macros' left edge,
+so column A is mirrored (MY) and column B is not, and both face the channel.
+In the north quadrants a node bank sits at the north edge with its table
+below it. The south quadrants are the mirror image, so the four tables face a
+band across the middle of the slice, where the writeback register and the
+pass control sit. The quad input register, the allocation counters and the
+bin control take a strip on the west side. The beat assembly and the output
+queue take a strip on the east side.
+
+The outline follows from the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size
+   * - node bank ``fakeram_256x64``
+     - 16.72 x 42.0 um, 702.2 um\ :sup:`2`
+   * - pixel table ``fakeregfile_64x64``
+     - 8.36 x 28.0 um, 234.1 um\ :sup:`2`
+   * - macros per slice, 8 of each
+     - 7,491 um\ :sup:`2`
+   * - halo around each macro
+     - 2.0 um
+   * - core height, 2 x (42.0 + 2.0 + 28.0 + 2.0) + band
+     - 151.74 um with a 3.74 um band
+   * - core width
+     - 149.04 um
+   * - core area
+     - 22,615 um\ :sup:`2`
+   * - left for cells at 50% starting utilization
+     - 22,615 / 2 - 7,491 = 3,817 um\ :sup:`2`
+   * - outline with a 1.08 um margin
+     - 151.2 x 153.9 um, aspect 1.02
+
+The height is fixed by two stacks of a node bank and a table with their
+halos, plus the band. The width then sets the utilization. The estimate of
+23,000 cells per slice at about 0.13 um\ :sup:`2` each is about 3,000
+um\ :sup:`2`, and the 4,000 to 5,000 hold buffers expected on the SRAM inputs
+at the fast corner add about 400 um\ :sup:`2`, so 3,817 um\ :sup:`2` gives
+the required 50% with a little margin. The width is set again from the first
+synthesis of the full RTL, and the aspect stays within 0.8 to 1.2 for any
+outline width from 129 to 192 um. In the width, the four macro columns (4 x 16.72 um)
+and a 4.0 um gap between the west and east quadrants leave 78.16 um, split
+equally between the west strip, the two lane channels and the east strip, 19.54 um
+each.
+
+The pins sit on the edges that the data flow gives. Clock, reset, scan, the
+quad port, ``cfg_wave_beats`` and the events are on the west (spine) edge, on
+M4. The wave port is on the east edge, on M4. ``wb_in`` enters at the north
+edge and ``wb_out`` leaves at the south edge, on M5, at the same x positions
+so that the bus runs straight through a column. The slice routes on M1 to M6.
+The macros block M1 to M4, so the writeback bus crosses them on M5 and M6.
+
+Top
+~~~
+
+The top is two columns of two slices with the spine between them. The west
+slices are mirrored about the spine (MY) and the east slices are not, so every
+slice has its quad port toward the spine and its wave port toward the die's
+outer edge. No slice is flipped north to south, so ``wb_out`` of a north slice
+lies straight above ``wb_in`` of the slice below it.
+
+The spine is set by the roughly 500 pins at its north end: 298 for the
+rasterizer, 112 for AXI4-Lite, 80 for scan and 6 for clock, resets and test.
+On the vertical layers M5 and M7 at every other track (0.096 and 0.128 um)
+they need about 27 um of edge, so the spine is 30.24 um wide. That also
+leaves room for its vertical wiring, mainly the quads to the south FIFOs and
+the events of the south slices to the counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size
+   * - spine width
+     - 30.24 um
+   * - channel between north and south slices
+     - 10.8 um (at most 12 um)
+   * - die width, 151.2 + 30.24 + 151.2
+     - 332.64 um
+   * - die height, 153.9 + 10.8 + 153.9
+     - 318.6 um
+
+The channel carries only the 257 writeback wires from one slice to the next,
+straight down on M5, and the top's power straps. The top routes signals on M1
+to M7 and joins the slices from M7. Rasterizer, AXI4-Lite, clock, reset and
+scan pins enter at the north end of the spine. ``wb_west_in`` and
+``wb_east_in`` enter at the north edge above their columns and the outputs
+leave at the south edge below them. Wave port n leaves at the west die edge
+for slices 0 and 2 and at the east edge for slices 1 and 3, beside its slice.
+
+
+Timing budgets
+--------------
+
+The top's ports take these budgets, counted from the mean clock arrival, with
+33 ps setup and 8 ps hold uncertainty and 5% OCV. Port drivers are
+``BUFx4_ASAP7_75t_R`` and loads are 5 fF, 10 fF on the writeback bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Top interface
+     - Outside delay (func)
+   * - rasterizer, both directions
+     - 500 ps of 1,111 ps
+   * - waves, both directions
+     - 450 ps
+   * - writeback, in and out
+     - 560 ps
+   * - AXI4-Lite, both directions
+     - 1.1 ns of 2.222 ns, on ``axi_clk``
+   * - other synchronous ports (``axi_clk_en``)
+     - 500 ps
+   * - every port in the shift mode
+     - 3.0 ns of 10 ns
+
+One slice constraint set must hold in all four placements, north and south,
+mirrored and not. Mirroring changes nothing at the ports, since every slice
+has its spine edge toward the spine and its wave edge on the die edge. North
+and south differ in two ways: the south slices are about 160 um further down
+the spine from the north end, and the writeback bus of a north slice comes
+from the die edge while that of a south slice comes across the channel. Each
+budget below is taken from the worse placement. The inside share is what the
+slice keeps, 1,111 - 33 ps less the outside delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - Slice ports
+     - Outside
+     - Inside
+     - Derivation (worse placement)
+   * - ``quad_valid``, ``quad_data``, ``quad_last`` in
+     - 700 ps
+     - 378 ps
+     - Driven by the FIFO's output register beside the slice, about 100 ps
+       with the wire. The slice registers them in A0 near its west edge.
+   * - ``cfg_wave_beats``, ``rst_n`` in
+     - 700 ps
+     - 378 ps
+     - Driven from the north end of the spine. To a south slice this is
+       about 240 um of wire, with clock-to-output about 250 ps.
+   * - ``quad_ready`` out
+     - 700 ps
+     - 378 ps
+     - Registered in the slice. The FIFO's pop and next-entry multiplexer use
+       the top's share.
+   * - ``event_*`` out
+     - 600 ps
+     - 478 ps
+     - Registered in the slice. A south slice's pulse runs about 240 um to
+       the counters at the north end (about 120 ps) and the 32-bit increment
+       takes about 400 ps at the slow corner.
+   * - ``wave_*`` out, ``wave_ready`` in
+     - 470 ps
+     - 608 ps
+     - The top's 450 ps plus 20 ps for the short wire from the slice's outer
+       edge to the die edge, the same in every placement.
+   * - ``wb_in``
+     - 600 ps
+     - 478 ps
+     - North slice: 560 ps at the die edge plus 40 ps of wire. South slice:
+       the north slice's 478 ps plus the channel.
+   * - ``wb_out``
+     - 600 ps
+     - 478 ps
+     - South slice: 560 ps at the die edge plus 40 ps of wire. North slice:
+       the channel plus the south slice's 478 ps.
+   * - ``scan_en``, ``scan_in``, ``scan_out`` (func)
+     - 500 ps
+     - 578 ps
+     - The top's budget for other ports. In the top's functional mode
+       ``scan_en`` is held at 0, so these paths are timed only at the slice.
+   * - every port in the shift mode
+     - 3.0 ns
+     - 6.97 ns
+     - The top's shift budget.
+
+The writeback hop runs from the register in the band of a north slice, down
+half the slice, across the channel and down half the next slice to its
+register. The slice keeps 478 ps on each side of the boundary, which leaves
+1,111 - 33 - 2 x 478 = 122 ps for the 10.8 um of channel wire, far more than
+it needs. Half a slice is about 77 um of M5 or M6 with no buffer over the
+macros, about 30 ps of wire, so 478 ps leaves room for the register's
+clock-to-output time and a repeater in a channel.
+
+These are the budgets before any rebudget. Flat timing with extracted
+parasitics across both levels checks them in all four placements. They are
+revised once from its worst slacks, the revision is recorded with the budgets
+before and after, and the slice is closed to the revised set with no
+per-instance overrides.
+
+SLVT cells are at most 32% of the cells at every level.
+
+
+Power grid
+----------
+
+Under the workload every macro is active, since one buffer sorts while the
+other dispatches. A slice draws 8 x 3.5 + 8 x 2.0 = 44 mW in its macros, and
+its logic brings the total to about 63 mW, which is about 2.7 W/mm\ :sup:`2`
+over the 23,270 um\ :sup:`2` outline. At 0.63 V that is 100 mA per rail per
+slice.
+
+The drops of the two levels add, so the static drop limit of 3% per rail
+(18.9 mV) is split into 0.8% (5.0 mV) inside a slice and 2.2% (13.9 mV) at
+the top. The slice grid has M1 and M2 rails, vertical M5 straps that also
+join the macros' M4 power pins, and horizontal M6 straps that form the
+slice's power pins. The top grid runs vertical M7 straps over the whole die,
+landing on the slices' M6 straps, and adds M5 and M6 straps in the spine and
+the channel.
+
+The top grid is fed from the chip's bump array, one bump per rail every 40 um.
+A bump serves a 40 x 40 um cell, about 4.3 mW or 6.9 mA per rail at 2.7
+W/mm\ :sup:`2`. Fed at a point, the drop grows with the logarithm of the cell
+size over the size of the feed, and the top's share would be exceeded. A bump
+feeds a pad-sized area of about 16 x 16 um of the top straps, and the analysis
+models it that way. A grid analysis on the first floorplan confirms the split
+before the slice is closed, with 3.5 mW for each node bank and 2.0 mW for
+each table.
+
+
+Protocol models
+---------------
+
+The append and dispatch pipelines are model-checked in Murphi before their
+RTL is written, at the smallest size at which requests collide: one bank, two
+pixels, six nodes and both buffers, with only the forwarding, sealing,
+hand-off and in-flight rules above. The Protocol models document gives the
+models, what they check and what they leave out. Every counterexample found
+is a case of the ``+test=hazard`` bench run.
+
+
+Verification
+------------
+
+A transaction-level reference model and the self-checking testbench of
+``fsr_top`` are written from the Interface document by an author other than
+the RTL's. The slices are tested where they stand in the top. Each run
+is selected by its plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Checks
+   * - ``+test=smoke``
+     - A few bins through every slice.
+   * - ``+test=workload``
+     - Equal bins of 192 quads at one quad per slice per beat. Prints
+       ``FIGURE fragments_per_cycle``, which must reach 15.2.
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - Random traffic, rasterizer gaps and ``wave_ready``.
+   * - ``+test=hazard``
+     - One pixel in consecutive quads, two and three apart, first fragments,
+       and the model counterexamples.
+   * - ``+test=capacity``
+     - Four full layers in one pass, a fifth that closes full, and a split
+       bin with one ``wave_bin_last``.
+   * - ``+test=handoff``
+     - A last-flagged quad on an occupied and on a new pixel with the
+       dispatch engine idle.
+   * - ``+test=empty``
+     - Empty bins and quads without coverage.
+   * - ``+test=core_reset``
+     - The core reset alone in mid-traffic, and a beat in the first cycle
+       after it.
+   * - ``+test=axi_reset``
+     - The AXI reset alone in mid-traffic, and a request in the first cycle
+       after it.
+   * - ``+test=axi``
+     - Registers, strobes, unmapped addresses, a read and a write on one
+       edge, and a clear meeting an increment.
+   * - ``+test=writeback``
+     - Two-edge latency of both buses, through a core reset.
+
+The project's own scripts add a scan shift simulation through every chain, a
+short four-state simulation in which no control output is unknown after
+reset, and flat timing across both levels.

@@ -1,0 +1,77 @@
+include = "signoff/fsr_slice.limits.toml"
+design = "designs/fsr_slice.json"
+
+[files]
+synth = "build/fsr_slice/results/asap7/fsr_slice/base/1_2_yosys.v"
+odb = "build/fsr_slice/results/asap7/fsr_slice/base/6_final.odb"
+gds = "build/fsr_slice/results/asap7/fsr_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fsr_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fsr_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# Slice port budgets, one set for all four placements
+# The wave ports take the default entry (0.47 ns).
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["quad_*", "cfg_wave_beats*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["event_*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["wb_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after floorplan; the RTL ties scan_out low"
