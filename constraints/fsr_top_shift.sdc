@@ -1,0 +1,44 @@
+# Sorter top, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Shift clock
+create_clock -name clk -period 10000 [get_ports clk]
+
+# Uncertainty
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the memories by 10%, since their views are typical only
+# They are read only when the slices are timed flat with the top.
+set typical_only [get_lib_cells -quiet {*/fakeram_256x64 */fakeregfile_64x64}]
+if {[llength $typical_only] > 0} {
+  set_timing_derate -cell_delay -early 0.90 $typical_only
+  set_timing_derate -cell_delay -late 1.10 $typical_only
+}
+
+# Hold the shift path
+# scan_en selects every scan flop's scan input and opens the AXI clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# Hold test mode
+# test_mode hands the raw reset ports to the reset registers, so both
+# resets are timed here as plain synchronous inputs.
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {wb_west_out[*] wb_east_out[*]}]
+
+# Budgets from the mean clock arrival
+set shift [at_mean_arrival clk]
+set timed_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+set_input_delay {*}$shift -max 3000 $timed_inputs
+set_input_delay {*}$shift -min 0 $timed_inputs
+set_output_delay {*}$shift -max 3000 [all_outputs]
+set_output_delay {*}$shift -min 0 [all_outputs]

@@ -1,0 +1,42 @@
+# Top flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+TOP_CONFIG = $(TOP_ROOT)/flow/top/config.mk
+TOP_WORK ?= $(TOP_ROOT)/build/top_flow
+TOP_CORES ?= 4
+TOP_RESULTS = $(TOP_WORK)/results/asap7/fsr_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/fsr_top/base
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so
+# only the command line wins.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_FLOW = OMP_NUM_THREADS=$(TOP_CORES) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+  NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+.PHONY: top-synth top-floorplan top-place top-placed-report top-ir top-clean
+
+top-synth:
+	$(TOP_FLOW) synth
+
+top-floorplan:
+	$(TOP_FLOW) floorplan
+
+# Stop after placement
+top-place:
+	$(TOP_FLOW) $(TOP_RESULTS)/3_place.odb
+
+# Time the placed top at both corners and save a picture of it
+top-placed-report: top-place
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/placed_report.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/placed_image.tcl
+
+# Static drop of the top grid from the bump pads
+top-ir: top-place
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/grid_drop.tcl
+
+top-clean:
+	rm -rf $(TOP_WORK)
