@@ -23,17 +23,17 @@ name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
 # Slice port budgets, one set for all four placements
-# The wave ports take the default entry (0.47 ns).
+# The wave ports take the default entry.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["quad_*", "cfg_wave_beats*", "rst_n"]
+name = ["quad_*", "cfg_wave_beats*", "rst_n", "scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.7]
 output_ns = [0.0, 0.7]
@@ -43,22 +43,15 @@ load_ff = 5.0
 [[timing.port]]
 name = ["event_*"]
 modes = ["func"]
-output_ns = [0.0, 0.6]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = ["scan_en"]
-modes = ["func"]
-input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.8]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["wb_*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

@@ -1,0 +1,86 @@
+{
+  "top": "fsr_slice",
+  "files": [
+    "rtl/fsr_pkg.sv",
+    "rtl/fsr_clock_gate.sv",
+    "rtl/fsr_node_ram.sv",
+    "rtl/fsr_table_ram.sv",
+    "rtl/fsr_buffer_bank.sv",
+    "rtl/fsr_buffer_control.sv",
+    "rtl/fsr_append.sv",
+    "rtl/fsr_dispatch_pick.sv",
+    "rtl/fsr_dispatch_lane.sv",
+    "rtl/fsr_dispatch.sv",
+    "rtl/fsr_wave_queue.sv",
+    "rtl/fsr_writeback.sv",
+    "rtl/fsr_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "fsr_tb",
+    "files": [
+      "rtl/fsr_reset_sync.sv",
+      "rtl/fsr_reset_control.sv",
+      "rtl/fsr_splitter.sv",
+      "rtl/fsr_quad_fifo.sv",
+      "rtl/fsr_axi_slave.sv",
+      "rtl/fsr_axi_registers.sv",
+      "rtl/fsr_counters.sv",
+      "rtl/fsr_top.sv",
+      "tb/fsr_ref_model.sv",
+      "tb/fsr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=hazard",
+      "+test=capacity",
+      "+test=handoff",
+      "+test=empty",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=axi",
+      "+test=writeback"
+    ],
+    "instance": "dut.u_slice_nw"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/fsr_ref_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/fsr_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
