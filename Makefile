@@ -2,9 +2,12 @@
 
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+SIGNOFF_CORES ?= 8
 
-.PHONY: all model bench bench-slice early ci signoff clean
+include flow/common.mk
+include flow/top/top.mk
+
+.PHONY: all model bench mutants early-slice early-top ci signoff clean
 
 all: bench
 
@@ -14,8 +17,21 @@ model:
 
 # Testbench and design checks at both levels
 bench:
-	signoff run signoff/fsr_top.toml --only lock,design,bench --out build/signoff/fsr_top.bench
-	signoff run signoff/fsr_slice.toml --only lock,design,bench --out build/signoff/fsr_slice.bench
+	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/fsr_top.bench
+	signoff run signoff/fsr_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/fsr_slice.bench
+
+mutants:
+	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/fsr_top.mutants
+
+# Constraints and taps before routing
+early-slice: slice-place
+	signoff run signoff/fsr_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/fsr_slice.early
+
+early-top: top-synth
+	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_synth.v --out build/signoff/fsr_top.early
+
+# The test command of CI
+ci: bench mutants slice-check-floorplan early-slice early-top
 
 clean:
 	rm -rf build/*

@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 
 TOP_CONFIG = $(TOP_ROOT)/flow/top/config.mk
-TOP_WORK ?= $(TOP_ROOT)/build/top_flow
+TOP_WORK ?= $(TOP_ROOT)/build/fsr_top
 TOP_CORES ?= 4
 TOP_RESULTS = $(TOP_WORK)/results/asap7/fsr_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/fsr_top/base
