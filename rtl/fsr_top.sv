@@ -1,7 +1,7 @@
 // Fragment sorter top
 
 module fsr_top #(
-  parameter int QUAD_FIFO_DEPTH = 8
+  parameter int QUAD_FIFO_DEPTH = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
