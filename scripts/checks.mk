@@ -1,0 +1,154 @@
+# Own checks of both levels
+
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_WORK ?= $(CHECKS_ROOT)/build/own_checks
+CHECKS_THREADS ?= 3
+CHECKS_PYTHON ?= python3
+CHECKS_COMMA := ,
+
+# Final views of the sign-off runs
+SLICE_OUT ?= $(CHECKS_ROOT)/build/signoff/fsr_slice
+TOP_OUT ?= $(CHECKS_ROOT)/build/signoff/fsr_top
+SLICE_NETLIST ?= $(SLICE_OUT)/layout/final.v
+TOP_NETLIST ?= $(TOP_OUT)/layout/final.v
+SLICE_SPEF ?= $(SLICE_OUT)/parasitics/$(1).spef
+TOP_SPEF ?= $(TOP_OUT)/parasitics/$(1).spef
+FLAT_STAGE ?= final
+FLAT_SOURCE ?= the final netlists with extracted parasitics and propagated clocks
+TOP_PLACED_ODB ?= $(CHECKS_ROOT)/build/fsr_top/results/asap7/fsr_top/base/3_place.odb
+
+# Kit and macro views
+CHECKS_LIBERTY = $$($(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CHECKS_ROOT)/flow/slice/config.mk print-$(1)_NLDM_LIB_FILES | sed 's/^[^:]*: //')
+CHECKS_MACRO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+CHECKS_MODELS = --model $(CHECKS_ROOT)/macros/fakeram_256x64.v --model $(CHECKS_ROOT)/macros/fakeregfile_64x64.v
+
+# Chains of each level
+SLICE_CHAINS = --chains 8 --group fsr_slice:0:8
+TOP_CHAINS = --chains 40 --group fsr_slice:0:8 --group fsr_slice:8:8 --group fsr_slice:16:8 \
+  --group fsr_slice:24:8 --group fsr_top:32:8
+
+.PHONY: own-checks flat-timing budget-table scan-shift scan-shift-slice scan-shift-top \
+  reset-xcheck reset-xcheck-rtl reset-xcheck-netlist vt-share check-top-floorplan \
+  checks-placed-views checks-cases
+
+own-checks: flat-timing scan-shift reset-xcheck vt-share check-top-floorplan
+
+# Flat timing, one corner and mode a session
+# A session always ends with its status in a file, so that the budget
+# table is written even when slack is negative.
+flat-timing-%:
+	@mkdir -p $(CHECKS_WORK)/flat
+	@rm -f $(CHECKS_WORK)/flat/$*.status $(CHECKS_WORK)/flat/$(subst -,_,$*).ports
+	@corner=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); \
+	library=$$([ $$corner = SS ] && echo WC || echo BC); \
+	FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_STAGE=$(FLAT_STAGE) FLAT_ROOT=$(CHECKS_ROOT) \
+	FLAT_OUT=$(CHECKS_WORK)/flat FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_BLOCK_NETLIST=$(SLICE_NETLIST) \
+	FLAT_TOP_SPEF=$(call TOP_SPEF,$$corner) FLAT_BLOCK_SPEF=$(call SLICE_SPEF,$$corner) \
+	FLAT_LIBERTY="$(call CHECKS_LIBERTY,$${library})" FLAT_MACRO_LIBERTY="$(CHECKS_MACRO_LIBERTY)" \
+	timeout 3600 sta -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl \
+	  > $(CHECKS_WORK)/flat/$*.log 2>&1; \
+	echo $$? > $(CHECKS_WORK)/flat/$*.status; \
+	grep '^flat_timing:' $(CHECKS_WORK)/flat/$*.log || true
+
+flat-timing: flat-timing-SS-func flat-timing-SS-shift flat-timing-FF-func flat-timing-FF-shift
+	@$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/budget_table.py --ports $(CHECKS_WORK)/flat \
+	  --output $(CHECKS_WORK)/flat/budget_table.rst --source "$(FLAT_SOURCE)" || failed=1; \
+	for session in SS-func SS-shift FF-func FF-shift; do \
+	  if [ "$$(cat $(CHECKS_WORK)/flat/$$session.status 2>/dev/null)" != 0 ] \
+	     || ! grep -q '^flat_timing: PASS' $(CHECKS_WORK)/flat/$$session.log; then \
+	    echo "flat_timing: FAIL in session $$session"; failed=1; \
+	  fi; \
+	done; exit $${failed:-0}
+
+# Table from the sessions that already ran
+budget-table:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/budget_table.py --ports $(CHECKS_WORK)/flat \
+	  --output $(CHECKS_WORK)/flat/budget_table.rst --source "$(FLAT_SOURCE)"
+
+# Scan shift through every chain
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py --netlist $(SLICE_NETLIST) $(CHECKS_MODELS) \
+	  --top fsr_slice $(SLICE_CHAINS) --liberty "$(call CHECKS_LIBERTY,WC)" \
+	  --threads $(CHECKS_THREADS) --work $(CHECKS_WORK)/scan/slice
+
+scan-shift-top:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py --netlist $(TOP_NETLIST) --netlist $(SLICE_NETLIST) \
+	  $(CHECKS_MODELS) --top fsr_top $(TOP_CHAINS) --liberty "$(call CHECKS_LIBERTY,WC)" \
+	  --threads $(CHECKS_THREADS) --work $(CHECKS_WORK)/scan/top
+
+# Unknown control outputs after each reset
+reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
+
+reset-xcheck-rtl:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/reset_xcheck.py --design $(CHECKS_ROOT)/designs/fsr_top.json \
+	  $(CHECKS_MODELS) --work $(CHECKS_WORK)/reset/rtl
+
+reset-xcheck-netlist:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/reset_xcheck.py --netlist $(TOP_NETLIST) --netlist $(SLICE_NETLIST) \
+	  $(CHECKS_MODELS) --liberty "$(call CHECKS_LIBERTY,WC)" --work $(CHECKS_WORK)/reset/netlist
+
+# SLVT share and the top floorplan
+vt-share:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/vt_share.py --netlist $(TOP_NETLIST) --netlist $(SLICE_NETLIST)
+
+check-top-floorplan:
+	CHECK_ODB=$(TOP_PLACED_ODB) timeout 600 openroad -exit -no_init -threads 1 \
+	  $(CHECKS_ROOT)/scripts/check_top_floorplan.tcl
+
+# Netlists and estimated parasitics from placed databases
+# These let the checks run before the final views exist. Use them with
+# FLAT_STAGE=placed, since the clocks are not built yet, and give the same
+# SPEF for both corners.
+PLACED_SLICE_ODB ?= $(CHECKS_ROOT)/build/fsr_slice/results/asap7/fsr_slice/base/3_place.odb
+PLACED_SLICE_LIBERTY ?= $(CHECKS_MACRO_LIBERTY)
+PLACED_TOP_LIBERTY ?= $(CHECKS_ROOT)/build/fsr_slice/views/fsr_slice_slow.lib
+
+checks-placed-views:
+	@mkdir -p $(CHECKS_WORK)/placed
+	printf '%s\n' 'foreach path $$::env(EXPORT_LIBERTY) { read_liberty $$path }' 'read_db $$::env(EXPORT_ODB)' \
+	  'source $$::env(FLOW_HOME)/platforms/asap7/setRC.tcl' \
+	  'estimate_parasitics -placement -spef_file $$::env(EXPORT_SPEF)' 'write_verilog $$::env(EXPORT_NETLIST)' \
+	  > $(CHECKS_WORK)/placed/export.tcl
+	for level in slice top; do \
+	  if [ $$level = slice ]; then odb=$(PLACED_SLICE_ODB); extra="$(PLACED_SLICE_LIBERTY)"; name=fsr_slice; \
+	  else odb=$(TOP_PLACED_ODB); extra="$(PLACED_TOP_LIBERTY)"; name=fsr_top; fi; \
+	  FLOW_HOME=$(FLOW_HOME) EXPORT_LIBERTY="$(call CHECKS_LIBERTY,WC) $$extra" EXPORT_ODB=$$odb \
+	  EXPORT_SPEF=$(CHECKS_WORK)/placed/$$name.spef EXPORT_NETLIST=$(CHECKS_WORK)/placed/$$name.v \
+	  timeout 1200 openroad -exit -no_init -threads 1 $(CHECKS_WORK)/placed/export.tcl \
+	    > $(CHECKS_WORK)/placed/export_$$level.log 2>&1 || exit 1; \
+	done
+
+# Each check on its bad input, where it must fail with the finding named
+# A failure for any other reason, such as a missing tool, fails the case.
+CASES = $(CHECKS_ROOT)/tests/cases
+expect_failure = if $(1) > $(CHECKS_WORK)/cases/$(2).log 2>&1; then \
+  echo "$(2): passed on a bad input"; exit 1; \
+  elif ! grep -q -e '$(3)' $(CHECKS_WORK)/cases/$(2).log; then \
+  tail -n 4 $(CHECKS_WORK)/cases/$(2).log; echo "$(2): failed without the finding '$(3)'"; exit 1; \
+  else grep -e '$(3)' $(CHECKS_WORK)/cases/$(2).log; echo "$(2): failed as expected"; fi
+
+checks-cases:
+	@mkdir -p $(CHECKS_WORK)/cases
+	@$(call expect_failure,FLAT_CORNER=SS FLAT_MODE=func FLAT_STAGE=final FLAT_ROOT=$(CHECKS_ROOT) \
+	  FLAT_TOP=case_top FLAT_BLOCK=case_slice FLAT_COPIES=2 FLAT_SDC=$(CASES)/flat_timing_case.sdc FLAT_OUT=$(CHECKS_WORK)/cases/flat \
+	  FLAT_TOP_NETLIST=$(CASES)/flat_timing_top.v FLAT_BLOCK_NETLIST=$(CASES)/flat_timing_slice.v \
+	  FLAT_TOP_SPEF=$(CASES)/flat_timing_top.spef FLAT_BLOCK_SPEF=$(CASES)/flat_timing_slice.spef \
+	  FLAT_LIBERTY="$(call CHECKS_LIBERTY,WC)" FLAT_MACRO_LIBERTY="$(CHECKS_MACRO_LIBERTY)" \
+	  timeout 600 sta -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl,flat_timing,FAIL SS func: setup -)
+	@$(call expect_failure,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/budget_table.py \
+	  --ports $(CASES)/budget_table --output $(CHECKS_WORK)/cases/budget_table.rst --source "a bad input",budget_table,miss: func setup u_slice_sw/wb_in)
+	@$(call expect_failure,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py \
+	  --netlist $(CASES)/scan_shift_slice.v --top fsr_slice $(SLICE_CHAINS) \
+	  --liberty "$(call CHECKS_LIBERTY,WC)" --threads $(CHECKS_THREADS) --work $(CHECKS_WORK)/cases/scan,scan_shift,chain  5: FAIL pattern seen after 2 shifts with inversion)
+	@$(call expect_failure,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/reset_xcheck.py \
+	  --design $(CASES)/reset_xcheck_design.json --work $(CHECKS_WORK)/cases/reset,reset_xcheck,wave_valid unknown in)
+	@$(call expect_failure,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/vt_share.py \
+	  --netlist $(CASES)/vt_share_top.v,vt_share,fsr_slice .* 75.0% FAIL)
+	@$(call expect_failure,CHECK_DEF=$(CASES)/top_floorplan.def \
+	  CHECK_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(CASES)/top_floorplan_slice.lef" \
+	  timeout 600 openroad -exit -no_init -threads 1 $(CHECKS_ROOT)/scripts/check_top_floorplan.tcl,check_top_floorplan,u_slice_nw at .* MX$(CHECKS_COMMA) MY expected)
