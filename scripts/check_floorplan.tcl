@@ -217,7 +217,8 @@ if {$misplaced == 0} {
 
 # Scan chains, traced from each scan_in through SI and QN
 # Port and repair buffers may sit anywhere on a chain, so the trace passes
-# through buffers until it meets the next SI pin or the scan_out port.
+# through buffers, and the scan_en gate in front of each scan_out, until it
+# meets the next SI pin or the scan_out port.
 proc chain_step {net} {
   set nets [list $net]
   set seen {}
@@ -237,7 +238,7 @@ proc chain_step {net} {
       if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
         return [list flop $inst]
       }
-      if {[regexp {^(BUF|HB)} $master]} {
+      if {[regexp {^(BUF|HB)} $master] || [string match scan_out_gate* [$inst getName]]} {
         set output [$inst getFirstOutput]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend nets [$output getNet]

@@ -33,7 +33,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["quad_*", "cfg_wave_beats*", "rst_n", "scan_en"]
+name = ["quad_*", "cfg_wave_beats*", "rst_n", "scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.7]
 output_ns = [0.0, 0.7]

@@ -4,6 +4,8 @@ set block [ord::get_db_block]
 set chain_count $::env(FSR_SCAN_CHAINS)
 set chain_limit $::env(FSR_SCAN_CHAIN_LIMIT)
 set first_port 0
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
 if {[info exists ::env(FSR_SCAN_FIRST_PORT)]} {
   set first_port $::env(FSR_SCAN_FIRST_PORT)
 }
@@ -58,11 +60,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # Move scan_out from its tie cell to the last flop
+  # Move scan_out from its tie cell to the last flop, through an AND with scan_en
+  # The last flop may hold data with no reset, so scan_out would be unknown
+  # after reset. The gate keeps it low outside shift, as the RTL's tie does.
   set port [$block findBTerm "scan_out\[[expr {$first_port + $chain}]\]"]
   set tie_net [$port getNet]
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate${chain}"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block "scan_out_gated${chain}"]
+  [$gate findITerm Y] connect $gated
   $port disconnect
-  $port connect $previous
+  $port connect $gated
   if {[$tie_net getBTermCount] == 0 && [$tie_net getITermCount] == 1} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie
