@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/common.mk
 include flow/top/top.mk
+include scripts/checks.mk
 
 .PHONY: all model bench mutants early-slice early-top ci signoff clean
 
@@ -31,7 +32,7 @@ early-top: top-synth
 	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_synth.v --out build/signoff/fsr_top.early
 
 # The test command of CI
-ci: bench mutants slice-check-floorplan early-slice early-top
+ci: bench mutants slice-check-floorplan early-slice early-top reset-xcheck-rtl checks-cases
 
 clean:
 	rm -rf build/*
