@@ -457,7 +457,7 @@ A beat whose valid lanes all have different owners is taken every cycle as long 
 FIFOs have room. A beat with two or more quads for one slice takes one more
 cycle for each extra quad, because each FIFO accepts one quad per cycle, and
 ``rast_ready`` is low meanwhile. ``rast_ready`` can also be low because a
-FIFO is full. Each slice's FIFO holds ``QUAD_FIFO_DEPTH`` quads (8 as built),
+FIFO is full. Each slice's FIFO holds ``QUAD_FIFO_DEPTH`` quads (5 as built),
 counting the entry at its output.
 
 A quad whose coverage is all zero appends no fragment, but it still counts as
