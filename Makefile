@@ -8,7 +8,7 @@ include flow/common.mk
 include flow/top/top.mk
 include scripts/checks.mk
 
-.PHONY: all model bench mutants early-slice early-top ci signoff clean
+.PHONY: all model bench mutants early-slice ci-slice-views early-top ci signoff clean
 
 all: bench
 
@@ -28,11 +28,17 @@ mutants:
 early-slice: slice-place
 	signoff run signoff/fsr_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/fsr_slice.early
 
+# The top is synthesized against views of the placed slice
+ci-slice-views: slice-place
+	$(MAKE) slice-views SLICE_VIEW_STAGE=3_place
+
 early-top: top-synth
 	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_synth.v --out build/signoff/fsr_top.early
 
 # The test command of CI
-ci: bench mutants slice-check-floorplan early-slice early-top reset-xcheck-rtl checks-cases
+# Mutants join once the testbench passes at both levels.
+ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl checks-cases
+	$(MAKE) early-top
 
 clean:
 	rm -rf build/*

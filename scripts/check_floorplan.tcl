@@ -340,6 +340,55 @@ if {$high} {
   pass "routing $::env(CHECK_MIN_ROUTING_LAYER) to $::env(CHECK_MAX_ROUTING_LAYER), grid and pins at $top_layer or below"
 }
 
+# Macros: placed and fixed inside the core, on the manufacturing grid, apart
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set placed_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "memory $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "memory $name lies outside the core"
+  }
+  lassign [$inst getOrigin] x y
+  if {$grid > 0 && ($x % $grid || $y % $grid)} {
+    fail "memory $name is off the manufacturing grid"
+  }
+  foreach other $placed_macros {
+    set box2 [$other getBBox]
+    if {[$box xMin] < [$box2 xMax] && [$box2 xMin] < [$box xMax]
+        && [$box yMin] < [$box2 yMax] && [$box2 yMin] < [$box yMax]} {
+      fail "memories $name and [$other getName] overlap"
+    }
+  }
+  lappend placed_macros $inst
+}
+pass "[llength $placed_macros] memories fixed inside the core, on grid, apart"
+
+# Supplies: every supply pin on its net, each net's grid in one piece
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+}
+if {$loose} {
+  fail "$loose supply pins on no net"
+}
+foreach supply {VDD VSS} {
+  if {[catch {check_power_grid -net $supply} message]} {
+    fail "supply $supply: $message"
+  } else {
+    pass "supply $supply connected"
+  }
+}
+
 # Verdict
 if {$failures} {
   puts "check_floorplan: FAILED with $failures findings"

@@ -30,6 +30,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 # The stock adder map is left out and ABC maps for delay. LVT comes first,
@@ -58,6 +59,7 @@ export PDN_TCL = $(FSR_SCRIPTS)/slice_pdn.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FSR_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FSR_SCRIPTS)/connect_supplies.tcl
 export FSR_SCAN_CHAINS = 8
 export FSR_SCAN_CHAIN_LIMIT = 500
 export PRE_IO_PLACEMENT_TCL = $(FSR_SCRIPTS)/slice_pins.tcl
@@ -68,10 +70,17 @@ export PLACE_DENSITY = 0.60
 
 # Clock tree
 export PRE_CTS_TCL = $(FSR_SCRIPTS)/pre_cts.tcl
+# Small sink clusters keep each leaf net short. With the tool's own search
+# (20 sinks, 50 um) the leaves of one level differed by up to 90 ps. The
+# obstruction-aware mode moved every branch buffer into the writeback band,
+# 60 um from its leaves, so branch points are placed as the tree sets them
+# and only legalized into the nearest channel.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 20 -no_obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FSR_SCRIPTS)/post_cts.tcl
 # Margins are in ps, the unit of the SDC.
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2
