@@ -41,6 +41,7 @@
       "rtl/fsr_counters.sv",
       "rtl/fsr_top.sv",
       "tb/fsr_ref_model.sv",
+      "tb/fsr_tb_stimulus.sv",
       "tb/fsr_tb.sv"
     ],
     "inc": [],

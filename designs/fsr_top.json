@@ -47,6 +47,7 @@
     "top": "fsr_tb",
     "files": [
       "tb/fsr_ref_model.sv",
+      "tb/fsr_tb_stimulus.sv",
       "tb/fsr_tb.sv"
     ],
     "inc": [],
