@@ -16,10 +16,10 @@ all: bench
 model:
 	bash model/run.sh
 
-# Testbench and design checks at both levels
+# Testbench, design checks and mutants at both levels
 bench:
-	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/fsr_top.bench
-	signoff run signoff/fsr_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/fsr_slice.bench
+	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/fsr_top.bench
+	signoff run signoff/fsr_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/fsr_slice.bench
 
 mutants:
 	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/fsr_top.mutants
@@ -36,7 +36,6 @@ early-top: top-synth
 	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_synth.v --out build/signoff/fsr_top.early
 
 # The test command of CI
-# Mutants join once the testbench passes at both levels.
 ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl checks-cases
 	$(MAKE) early-top
 
