@@ -103,4 +103,25 @@ count at the north end of the spine, and the timed one-cycle crossings
 between ``clk`` and ``axi_clk``. It estimated 4,000 to 5,000 hold buffers per
 slice on the SRAM inputs at the fast corner, about 20% over the cell
 estimate. The slice outline that it checked, about 142 um square, was later
-set by the macro stack to 151.2 x 153.9 um (plan, Floorplan).
+set by the macro stack to 128.736 x 156.6 um, aspect 0.822 (plan, Floorplan).
+
+Results
+-------
+
+The covering runs stand as follows. Bench figures are from ``make bench``
+on the RTL, flow figures from the run records.
+
+==  =====================================================  ==========================================
+#   covering run                                           result
+==  =====================================================  ==========================================
+1   Murphi models; ``+test=handoff``                       models clean; run passes
+2   ``+test=capacity``                                     passes
+3   ``+test=workload``                                     passes, 15.861 fragments per cycle
+4   ``+test=capacity``                                     passes
+5   ``+test=writeback``; four-state simulation             passes; RTL run passes, netlist run open
+6   ``+test=core_reset``, ``+test=axi_reset``              pass
+7   floorplan and scan check; scan shift simulation        slice 8 chains of 353 or 354; top 8 chains
+                                                           of 370 or 371 on placed netlists
+8   early grid analysis; top sign-off IR check             2.10% on VSS (estimate); sign-off not run
+==  =====================================================  ==========================================
+
