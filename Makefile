@@ -8,7 +8,7 @@ include flow/common.mk
 include flow/top/top.mk
 include scripts/checks.mk
 
-.PHONY: all model bench mutants early-slice ci-slice-views early-top ci signoff clean
+.PHONY: all model bench mutants early-slice ci-slice-views early-top ci signoff handoff clean
 
 all: bench
 
@@ -38,6 +38,29 @@ early-top: top-synth
 # The test command of CI
 ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl checks-cases
 	$(MAKE) early-top
+
+# Every level from a clean checkout to GDS, then sign-off and the own checks
+# This takes hours and is not part of CI.
+signoff:
+	$(MAKE) slice-final
+	$(MAKE) slice-views
+	$(MAKE) top-final
+	signoff run signoff/fsr_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/fsr_slice
+	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --out build/signoff/fsr_top
+	$(MAKE) own-checks
+	$(MAKE) handoff
+
+# Hand-off views for chip integration
+HANDOFF = build/handoff
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/fsr_slice $(HANDOFF)/fsr_top $(HANDOFF)/constraints
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/fsr_slice/
+	cp $(SLICE_WORK)/views/fsr_slice.lef $(SLICE_WORK)/views/fsr_slice_*.lib $(HANDOFF)/fsr_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/fsr_top/
+	cp constraints/*.sdc $(HANDOFF)/constraints/
+	if [ -d $(CHECKS_WORK)/flat ]; then cp -r $(CHECKS_WORK)/flat $(HANDOFF)/flat_timing; fi
+	ls -R $(HANDOFF)
 
 clean:
 	rm -rf build/*
