@@ -11,3 +11,4 @@ hardened slices in ASAP7 at 900 MHz.
    interface
    models
    design_review
+   integration
