@@ -46,3 +46,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan; the RTL ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["wave0_data[44]", "wave0_data[48]", "wave0_data[101]", "wave0_data[150]", "wave1_data[44]", "wave1_data[48]", "wave1_data[101]", "wave1_data[150]", "wave2_data[44]", "wave2_data[48]", "wave2_data[101]", "wave2_data[150]", "wave3_data[44]", "wave3_data[48]", "wave3_data[101]", "wave3_data[150]"]
+reason = "lane b of a wave port carries only pixels of bank b = {pixel_y[0], pixel_x[0]}, and an invalid lane is all zero, so those four low pixel bits are always 0"
