@@ -34,6 +34,13 @@ if {[llength $typical_only] > 0} {
 # test_mode only hands the raw reset ports to the reset registers for scan.
 set_case_analysis 0 [get_ports test_mode]
 
+# Constant lane bits of the slices' waves
+# Lane b carries only pixels of node bank b = {pixel_y[0], pixel_x[0]}, and
+# an invalid lane is all zero, so each pixel bit that is 0 in b (lane 0
+# bits 44 and 48, lane 1 bit 101, lane 2 bit 150) is tied low in the slice
+# and its output has no timing arc.
+set_case_analysis 0 [get_pins {u_slice_*/wave_data[44] u_slice_*/wave_data[48] u_slice_*/wave_data[101] u_slice_*/wave_data[150]}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 5 [all_outputs]
@@ -83,6 +90,13 @@ set_input_delay {*}$core -max 500 $control_inputs
 set_input_delay {*}$core -min 0 $control_inputs
 set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Scan outputs
+# Each scan_out is its chain's last flop gated by scan_en, and the tester
+# samples it only in shift mode, which times the path from scan_en. In this
+# mode scan_en changes only between shift and capture, when no scan_out is
+# sampled, so the path from scan_en to scan_out is false here.
+set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 
 # Resets
 # rst_n and s_axi_aresetn are asynchronous: each reaches only its

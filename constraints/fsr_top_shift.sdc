@@ -30,6 +30,13 @@ set_case_analysis 1 [get_ports scan_en]
 # resets are timed here as plain synchronous inputs.
 set_case_analysis 1 [get_ports test_mode]
 
+# Constant lane bits of the slices' waves
+# Lane b carries only pixels of node bank b = {pixel_y[0], pixel_x[0]}, and
+# an invalid lane is all zero, so each pixel bit that is 0 in b (lane 0
+# bits 44 and 48, lane 1 bit 101, lane 2 bit 150) is tied low in the slice
+# and its output has no timing arc.
+set_case_analysis 0 [get_pins {u_slice_*/wave_data[44] u_slice_*/wave_data[48] u_slice_*/wave_data[101] u_slice_*/wave_data[150]}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 5 [all_outputs]

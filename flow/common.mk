@@ -16,7 +16,8 @@ SLICE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
   NUM_CORES=$(SLICE_CORES) DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check-floorplan slice-place-report slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-check-floorplan slice-place-report \
+  slice-redo-place slice-cts slice-redo-cts slice-grt slice-route slice-final slice-eco slice-views slice-images slice-stage-report slice-clean
 
 slice-synth:
 	$(SLICE_FLOW) synth
@@ -40,6 +41,75 @@ slice-place-report: slice-place
 	  > $(SLICE_WORK)/placed_timing.txt
 	IMAGE_ODB=$(SLICE_RESULTS)/3_place.odb IMAGE_PNG=$(SLICE_WORK)/fsr_slice_placed.png IMAGE_WIDTH=600 \
 	  openroad -exit -no_init -threads 1 $(FSR_ROOT)/flow/scripts/slice_image.tcl
+
+# Clock tree, with timing repair in the POST_CTS_TCL hook
+slice-cts:
+	$(SLICE_FLOW) cts
+
+# Run one stage again from the saved database of the stage before it
+slice-redo-place:
+	$(SLICE_FLOW) clean_place
+	$(SLICE_FLOW) place
+
+slice-redo-cts:
+	$(SLICE_FLOW) clean_cts
+	$(SLICE_FLOW) cts
+
+slice-grt:
+	$(SLICE_FLOW) grt
+
+# Detailed route, antenna repair and fill cells
+slice-route:
+	$(SLICE_FLOW) route
+
+# Metal fill, final report and GDS
+slice-final:
+	$(SLICE_FLOW) finish
+
+# Routing repair on the filled database
+# The flow's filled database is kept as 6_1_fill_routed.odb. The repair
+# writes 6_1_fill.odb again, and the final report and GDS follow from it.
+SLICE_ECO_MARKERS ?= $(SLICE_WORK)/reports/asap7/fsr_slice/base/5_route_drc.rpt
+slice-eco: slice-final
+	[ $(SLICE_RESULTS)/6_1_fill_routed.odb -nt $(SLICE_RESULTS)/5_route.odb ] || \
+	  cp $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_1_fill_routed.odb
+	FSR_ECO_MARKERS=$(SLICE_ECO_MARKERS) $(SLICE_FLOW) run \
+	  RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	$(SLICE_FLOW) do-6_report do-gds
+
+# Timing views and abstract for the top
+# Each corner has a session of its own. SLICE_VIEW_STAGE picks the database,
+# 3_place for the early views and 6_final for the hand-off.
+SLICE_VIEW_STAGE ?= 6_final
+SLICE_VIEWS = $(SLICE_WORK)/views
+slice-views:
+	rm -rf $(SLICE_VIEWS).new
+	mkdir -p $(SLICE_VIEWS).new $(SLICE_VIEWS)
+	sed '/set_driving_cell/d' $(FSR_ROOT)/constraints/fsr_slice_func.sdc > $(SLICE_VIEWS).new/fsr_slice_views.sdc
+	for corner in slow typical fast; do \
+	  FSR_VIEW_CORNER=$$corner FSR_VIEW_ODB=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb \
+	  FSR_VIEW_SDC=$(SLICE_VIEWS).new/fsr_slice_views.sdc FSR_VIEW_DIR=$(SLICE_VIEWS).new \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/slice_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	mv -f $(SLICE_VIEWS).new/* $(SLICE_VIEWS)/
+	rmdir $(SLICE_VIEWS).new
+
+# Pictures of the placed and the routed slice
+slice-images:
+	IMAGE_ODB=$(SLICE_RESULTS)/3_place.odb IMAGE_PNG=$(SLICE_WORK)/fsr_slice_placed.png IMAGE_WIDTH=600 \
+	  openroad -exit -no_init -threads 1 $(FSR_ROOT)/flow/scripts/slice_image.tcl
+	$(PYTHON_EXE) $(FSR_ROOT)/flow/scripts/slice_gds_image.py $(SLICE_RESULTS)/6_final.gds \
+	  $(SLICE_WORK)/fsr_slice_routed.png 600
+
+# Timing, clock arrival and area of one stage's database
+SLICE_REPORT_STAGE ?= 4_cts
+slice-stage-report:
+	$(SLICE_FLOW) vars
+	cd $(FLOW_HOME) && FLOW_HOME=$(FLOW_HOME) TIMING_VARS=$(SLICE_WORK)/objects/asap7/fsr_slice/base/vars.tcl \
+	  TIMING_ODB=$(SLICE_RESULTS)/$(SLICE_REPORT_STAGE).odb TIMING_PATHS=10 \
+	  openroad -exit -no_init -threads $(SLICE_CORES) $(FSR_ROOT)/flow/scripts/stage_timing.tcl \
+	  > $(SLICE_WORK)/$(SLICE_REPORT_STAGE)_timing.txt
 
 slice-clean:
 	rm -rf $(SLICE_WORK)

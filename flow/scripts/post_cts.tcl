@@ -3,7 +3,31 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Find the leaf buffers of the register tree
+# Find the leaf buffers of the free-running register tree
+# Leaves below the writeback clock gate are passed over, since a memory
+# hung there would only be clocked while the bus is valid.
+proc behind_clock_gate {inst} {
+  while {1} {
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+      return 0
+    }
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
@@ -11,16 +35,20 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL"} continue
   foreach iterm [[$output getNet] getITerms] {
     if {[[$iterm getInst] getMaster] ne [$inst getMaster] && [$iterm isClocked]} {
-      lappend leaves $inst
+      if {![behind_clock_gate $inst]} {
+        lappend leaves $inst
+      }
       break
     }
   }
 }
 
 # Hang each memory on the register tree
-# Each memory gets a clock buffer of its own, fed from the input of the
-# nearest leaf buffer, so that it is clocked with the flops around it and
-# adds no load to their leaf.
+# Each memory gets a clock buffer of its own beside the nearest leaf buffer,
+# fed from that leaf's input. Its pins (25 fF each) would slow the flops of
+# the leaf, and a buffer at the memory pins would drag the leaf's input net
+# across the quadrant. The memory is then clocked about one leaf stage ahead
+# of its flops, which leaves hold room at its inputs.
 set memory_pins {}
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin_name
@@ -52,11 +80,32 @@ dict for {inst_name pin_names} $memory_pins {
       [$buffer findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
     }
   }
-  $buffer setLocation $x $y
+  lassign [$nearest getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x $leaf_y
   $buffer setPlacementStatus PLACED
   incr added
 }
 puts "post_cts: $added memories hung on the register tree"
+
+# Feed the clock gate's scan enable from the port buffer
+# The gate is clocked high in the tree, well before the flops that the
+# scan_en budget counts from, so its SE can't wait for the buffer tree that
+# serves 2,800 flops.
+set port_net [[$block findBTerm scan_en] getNet]
+set port_loads [$port_net getITerms]
+if {[llength $port_loads] == 1} {
+  set enable_net [[[lindex $port_loads 0] getInst] getFirstOutput]
+  set enable_net [$enable_net getNet]
+} else {
+  set enable_net $port_net
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set scan_pin [$inst findITerm SE]
+  $scan_pin disconnect
+  $scan_pin connect $enable_net
+  puts "post_cts: [$inst getName] SE on [$enable_net getName]"
+}
 detailed_placement
 
 # Read the budgets again, now against the built tree

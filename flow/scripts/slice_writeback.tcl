@@ -112,7 +112,12 @@ foreach port [$block getBTerms] {
 }
 
 # Put the valid bit's clock gate at the middle of the band
+# The gate drives the root of a subtree that spans the band, which an x1
+# gate does with a 190 ps slew, so it takes the x4 of its Vt.
 foreach gate [dict keys $gates] {
+  set master_name [[$gate getMaster] getName]
+  regsub {^ICGx\d+_} $master_name ICGx4_ strong_name
+  $gate swapMaster [[ord::get_db] findMaster $strong_name]
   set row [lindex $rows 4]
   set row_box [$row getBBox]
   set width [[$gate getMaster] getWidth]

@@ -73,13 +73,25 @@ export PLACE_DENSITY = 0.55
 export POST_RESIZE_TCL = $(FSR_TOP)/place_repair.tcl
 
 # Clock tree
+# Margins are in ps, the unit of the SDC.
+export PRE_CTS_TCL = $(FSR_TOP)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FSR_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(FSR_TOP)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_DETAIL_ROUTE_TCL = $(FSR_TOP)/route_rules.tcl
+export DETAILED_ROUTE_END_ITERATION = 24
+
+# Layout
+# The slice GDS holds the SRAMs only as empty cells, as the kit has no
+# layout for them.
+FSR_SLICE_GDS ?= $(FSR_HOME)/build/fsr_slice/results/asap7/fsr_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(FSR_SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FSR_TOP)/layer_rc.tcl

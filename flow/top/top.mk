@@ -17,7 +17,8 @@ TOP_FLOW = OMP_NUM_THREADS=$(TOP_CORES) $(MAKE) --no-print-directory -C $(FLOW_H
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-placed-report top-ir top-clean
+.PHONY: top-synth top-floorplan top-place top-placed-report top-ir top-early top-cts top-route \
+  top-final top-routed-report top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -32,11 +33,39 @@ top-place:
 # Time the placed top at both corners and save a picture of it
 top-placed-report: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/placed_report.tcl
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/placed_image.tcl
+	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=$(TOP_WORK)/fsr_top_placed.png IMAGE_WIDTH=700 \
+	  openroad -exit -no_init -threads 1 $(TOP_ROOT)/flow/top/top_image.tcl
 
 # Static drop of the top grid from the bump pads
 top-ir: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/grid_drop.tcl
+
+# Check the constraints on the placed top
+top-early: top-place
+	cd $(TOP_ROOT) && signoff run signoff/fsr_top.toml -j $(TOP_CORES) --early $(TOP_RESULTS)/3_place.odb \
+	  --out build/signoff/fsr_top.early
+
+# Clock tree with timing repair against it
+top-cts:
+	$(TOP_FLOW) cts
+
+# Global and detailed routing, then fill
+top-route:
+	$(TOP_FLOW) route
+
+# Final report and the GDS merged with the slice layout
+top-final:
+	$(TOP_FLOW) finish
+
+# Time the routed top and save a picture of it
+top-routed-report:
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/routed_report.tcl
+	IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(TOP_WORK)/fsr_top_routed.png IMAGE_WIDTH=700 \
+	  openroad -exit -no_init -threads 1 $(TOP_ROOT)/flow/top/top_image.tcl
+
+# Run any other flow target, such as top-flow-clean_cts
+top-flow-%:
+	$(TOP_FLOW) $*
 
 top-clean:
 	rm -rf $(TOP_WORK)
