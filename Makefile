@@ -33,7 +33,7 @@ ci-slice-views: slice-place
 	$(MAKE) slice-views SLICE_VIEW_STAGE=3_place
 
 early-top: top-synth
-	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_synth.v --out build/signoff/fsr_top.early
+	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/fsr_top.early
 
 # The test command of CI
 ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl checks-cases
