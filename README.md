@@ -15,19 +15,28 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ## Targets and results
 
+Figures name the run that made them; the records are in `runs/`. The RTL is at the commit that
+carries this README.
+
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 1.111 ns at SS | slice routed: see runs/index.rst | slice back-end runs |
-| throughput, equal bins of 192 quads | at least 15.2 fragments/cycle | not yet measured by the testbench | `+test=workload` |
-| slice cells | about 23,000 (limit 46,000) | 16,122 at synthesis | first synthesis |
-| top cells | about 16,000 (limit 32,000) | 15,906 at `QUAD_FIFO_DEPTH` 5 | first synthesis |
-| slice outline | aspect 0.8 to 1.2, 50% start | 128.736 x 156.6 um, aspect 0.822, 50.0% | slice placement |
-| channels between slices | at most 12 um | 5.4 um | top placement |
-| SLVT share | at most 32% | slice 12.8%, top 14.5%, flat 13.1% (placed) | `make vt-share` |
-| placed WNS at SS | no worse than -55 ps | slice -31.9 ps | slice placement |
-| static IR drop | slice 0.8%, top 2.2% | top grid 2.10% (early estimate) | runs/top_grid_early.rst |
+| slice setup at 1.111 ns, SS / TT / FF | slack at least 0 | +3.5 / +68.3 / +100.2 ps | slice sign-off run, runs/slice_backend.rst |
+| slice hold, SS / TT / FF | slack at least 0 | +22.1 / +12.9 / +4.8 ps | slice sign-off run |
+| throughput, equal bins of 192 quads | at least 15.2 fragments/cycle | 15.861 | `make bench`, `+test=workload` |
+| bench runs | all pass | 12 of 12 at both levels, about 1 s | `make bench` |
+| coverage, lines and branches | at least 90% | 100%, 100% (slice) | slice sign-off run |
+| mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 100%; top 83.3% | `make bench` |
+| slice cells | about 23,000 (limit 46,000) | 16,122 at synthesis, 18,233 placed | runs/first_synthesis.rst, sign-off run |
+| top cells | about 16,000 (limit 32,000) | 15,906 at `QUAD_FIFO_DEPTH` 5 | runs/first_synthesis.rst |
+| slice outline | aspect 0.8 to 1.2, 50% start | 128.736 x 156.6 um, aspect 0.822, 50.0% | runs/slice_placement.rst |
+| channels between slices | at most 12 um | 5.4 um | top placement, `make check-top-floorplan` |
+| placed WNS at SS | no worse than -55 ps | slice -31.9 ps | runs/slice_placement.rst |
+| SLVT share | at most 32% | slice 13.0% (routed); top 14.5%, flat 13.1% (placed) | sign-off run, `make vt-share` |
+| static IR drop | slice 0.8%, top 2.2% | slice 1.51% (**missed**); top 2.10% (early estimate) | slice sign-off run, runs/top_grid_early.rst |
+| DRC, LVS | no marker beyond a stock block's | slice LVS passes; DRC not run | slice sign-off run |
+| top to GDS | whole sign-off run | not reached | runs/index.rst |
 
-Figures rest on the kit's typical-only SRAM views and are estimates where the records say so.
+Figures that rest on the kit's typical-only SRAM views are estimates.
 
 ## Layout of the repository
 
@@ -68,7 +77,17 @@ you want results to outlive the checkout.
 
 ## Open items
 
-- The testbench does not pass yet at either level, so mutants and coverage are not judged.
-- The bench compiles to about 113 MB of C++ and takes 15 to 25 minutes to build, which is far over
-  what sign-off and CI allow.
-- Neither level has a whole sign-off run recorded in runs/.
+Each open item stands in `signoff/pending` with its figure and cause.
+
+- The slice misses its static IR share (1.51% against 0.8%) at the buffer A pixel tables, which meet
+  only one M5 strap pair each. A denser grid over the tables is the next run.
+- The top's mutants catch 25 of 30 (83.3%): no run counts past 16,383 events, and the stall counter
+  is checked exactly in one case only.
+- The slice's DRC (the flow's KLayout deck) has not been run, and its figures are not recorded in
+  `runs/signoff.csv`.
+- The top has not reached GDS, so it has no whole sign-off run, and flat timing across both levels
+  has run only on placed netlists with estimated parasitics (scan_en misses by up to 38.6 ps there).
+- The routed slice predates the `scan_en` gate on each `scan_out`, so the four-state check on its
+  netlist still shows `scan_out` unknown after reset; the next rebuild carries the gate.
+- The slice budgets were revised once, after the first top placement, not after flat timing with
+  extracted parasitics as the plan intended (doc/plan.rst, Revised budgets).
