@@ -116,7 +116,7 @@ on the RTL, flow figures from the run records.
 ==  =====================================================  ==========================================
 1   Murphi models; ``+test=handoff``                       models clean; run passes
 2   ``+test=capacity``                                     passes
-3   ``+test=workload``                                     passes, 15.861 fragments per cycle
+3   ``+test=workload``                                     passes, 15.852 fragments per cycle
 4   ``+test=capacity``                                     passes
 5   ``+test=writeback``; four-state simulation             passes; RTL run passes, netlist run open
 6   ``+test=core_reset``, ``+test=axi_reset``              pass

@@ -22,10 +22,10 @@ carries this README.
 |---|---|---|---|
 | slice setup at 1.111 ns, SS / TT / FF | slack at least 0 | +3.5 / +68.3 / +100.2 ps | slice sign-off run, runs/slice_backend.rst |
 | slice hold, SS / TT / FF | slack at least 0 | +22.1 / +12.9 / +4.8 ps | slice sign-off run |
-| throughput, equal bins of 192 quads | at least 15.2 fragments/cycle | 15.861 | `make bench`, `+test=workload` |
+| throughput, equal bins of 192 quads | at least 15.2 fragments/cycle | 15.852 | `make bench`, `+test=workload` |
 | bench runs | all pass | 12 of 12 at both levels, about 1 s | `make bench` |
 | coverage, lines and branches | at least 90% | 100%, 100% (slice) | slice sign-off run |
-| mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 100%; top 83.3% | `make bench` |
+| mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 100%; top 90.0% and 95% | `make bench` |
 | slice cells | about 23,000 (limit 46,000) | 16,122 at synthesis, 18,233 placed | runs/first_synthesis.rst, sign-off run |
 | top cells | about 16,000 (limit 32,000) | 15,906 at `QUAD_FIFO_DEPTH` 5 | runs/first_synthesis.rst |
 | slice outline | aspect 0.8 to 1.2, 50% start | 128.736 x 156.6 um, aspect 0.822, 50.0% | runs/slice_placement.rst |
@@ -81,8 +81,9 @@ Each open item stands in `signoff/pending` with its figure and cause.
 
 - The slice misses its static IR share (1.51% against 0.8%) at the buffer A pixel tables, which meet
   only one M5 strap pair each. A denser grid over the tables is the next run.
-- The top's mutants catch 25 of 30 (83.3%): no run counts past 16,383 events, and the stall counter
-  is checked exactly in one case only.
+- Four mutants survive at the top and two at the slice. Three only change how fragments are grouped
+  into waves, which the specification leaves free. Two only add table reads whose data nothing uses,
+  and one writes a node bank's data back after dispatch has read the node. No port shows them.
 - The slice's DRC (the flow's KLayout deck) has not been run, and its figures are not recorded in
   `runs/signoff.csv`.
 - The top has not reached GDS, so it has no whole sign-off run, and flat timing across both levels
