@@ -59,3 +59,16 @@ set_input_delay {*}$outside -max 700 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Scan enable to scan outputs
+# scan_en reaches scan_out only through the AND that holds each chain's
+# output low outside shift. It changes only on entering and leaving shift,
+# and the shift mode times the path against its own 10 ns clock.
+set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+
+# Scan outputs
+# Each scan_out is its chain's last flop gated by scan_en, and the tester
+# samples it only in shift mode, which times the path from scan_en. In this
+# mode scan_en changes only between shift and capture, when no scan_out is
+# sampled, so the path from scan_en to scan_out is false here.
+set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]

@@ -32,7 +32,7 @@ foreach name $::slice_clock_pins {
     set y [expr {round($port_y + ($pin_y - $port_y) * $step / double($count))}]
     set y [expr {min($y, [[$block getCoreArea] yMax] - 2 * $micron)}]
     set buffer [odb::dbInst_create $block $trunk_master "slice_clock_${short}_$step"]
-    set net [odb::dbNet_create $block "slice_clock_${short}_$step"]
+    set net [odb::dbNet_create $block "slice_clock_net_${short}_$step"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $driver
     [$buffer findITerm Y] connect $net
@@ -69,7 +69,7 @@ while {[register_mean] < $target - $tolerance} {
   }
   insert_buffer -buffer_cell $delay_cell -load_pins $loads \
     -location [list [expr {$port_x / double($micron)}] [expr {$port_y / double($micron) - 3}]] \
-    -buffer_name register_clock_delay_$delays -net_name register_clock_delay_$delays
+    -buffer_name register_clock_delay_$delays -net_name register_clock_delay_net_$delays
   incr delays
   estimate_parasitics -placement
   if {$delays >= 40} {
@@ -89,7 +89,7 @@ foreach gate [get_cells -filter "ref_name =~ ICGx*" *] {
   while {[register_mean axi_clk] < $mean - $tolerance} {
     insert_buffer -buffer_cell $delay_cell -load_pins $gate_clock \
       -location [list [expr {$gate_x / double($micron)}] [expr {$gate_y / double($micron)}]] \
-      -buffer_name gate_clock_delay_$gate_delays -net_name gate_clock_delay_$gate_delays
+      -buffer_name gate_clock_delay_$gate_delays -net_name gate_clock_delay_net_$gate_delays
     incr gate_delays
     estimate_parasitics -placement
     if {$gate_delays >= 40} {
@@ -108,7 +108,7 @@ foreach name $::slice_clock_pins {
     lassign [[[$block findInst $name] findITerm clk] getAvgXY] found pin_x pin_y
     insert_buffer -buffer_cell $delay_cell -load_pins $pin \
       -location [list [expr {$pin_x / double($micron)}] [expr {$pin_y / double($micron)}]] \
-      -buffer_name slice_clock_pad_$pads -net_name slice_clock_pad_$pads
+      -buffer_name slice_clock_pad_$pads -net_name slice_clock_pad_net_$pads
     incr pads
     estimate_parasitics -placement
   }
