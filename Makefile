@@ -18,8 +18,8 @@ model:
 
 # Testbench, design checks and mutants at both levels
 bench:
-	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/fsr_top.bench
-	signoff run signoff/fsr_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/fsr_slice.bench
+	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/fsr_top.bench
+	signoff run signoff/fsr_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/fsr_slice.bench
 
 mutants:
 	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/fsr_top.mutants
