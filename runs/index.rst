@@ -15,11 +15,14 @@ slice cts1, stock tree       clock tree  -0.1      -0.1      -15.2     --       
 slice cts4, tree reworked    clock tree  +9.6      0         +7.5      --        --     2,465      `Slice back end`_
 slice grt1                   global rt   +0.6      0         +7.8      0         --     2,477      `Slice back end`_
 slice route1 and ECO         sign-off    +3.5      0         +4.8      0         0      2,512      `Slice back end`_
+top, post-tree slice views   placement   -17.9     -17.9     +0.2      --        --     2,670      `Top back end`_
+top route                    sign-off    -68.7     --        -2.9      0         0      --         `Top back end`_
 ===========================  ==========  ========  ========  ========  ========  =====  =========  ==============================
 
 .. _Slice placement: slice_placement.rst
 .. _Top placement: top_placement.rst
 .. _Slice back end: slice_backend.rst
+.. _Top back end: top_backend.rst
 
 Other records: first synthesis and the FIFO depth (first_synthesis.rst), the top grid's early
 static drop (top_grid_early.rst).
