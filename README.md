@@ -11,7 +11,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 **Status: not signed off.** No level has a SIGNOFF PASS yet. What is open is listed in
 `signoff/pending` and under [Open items](#open-items).
 
-![Placed top: four slices around the spine](runs/fsr_top_placed.png)
+![Routed top: four slices around the spine](runs/fsr_top_routed.png)
 
 ## Targets and results
 
@@ -34,7 +34,8 @@ carries this README.
 | SLVT share | at most 32% | slice 13.0% (routed); top 14.5%, flat 13.1% (placed) | sign-off run, `make vt-share` |
 | static IR drop | slice 0.8%, top 2.2% | slice 1.51% (**missed**); top 2.10% (early estimate) | slice sign-off run, runs/top_grid_early.rst |
 | DRC, LVS | no marker beyond a stock block's | slice LVS passes; DRC not run | slice sign-off run |
-| top to GDS | whole sign-off run | not reached | runs/index.rst |
+| top placed WNS at SS | no worse than -55 ps | -17.9 ps on the post-tree slice views | runs/top_backend.rst |
+| top to GDS | whole sign-off run | routed, 0 router markers; first run invalid on timing (trunk net names) | runs/top_backend.rst |
 
 Figures that rest on the kit's typical-only SRAM views are estimates.
 
@@ -86,8 +87,12 @@ Each open item stands in `signoff/pending` with its figure and cause.
   and one writes a node bank's data back after dispatch has read the node. No port shows them.
 - The slice's DRC (the flow's KLayout deck) has not been run, and its figures are not recorded in
   `runs/signoff.csv`.
-- The top has not reached GDS, so it has no whole sign-off run, and flat timing across both levels
-  has run only on placed netlists with estimated parasitics (scan_en misses by up to 38.6 ps there).
+- The top is routed to GDS, but its first sign-off run errs on seven checks because the clock trunk
+  buffers and their nets shared names. The script is fixed and the routed database patched; the
+  final stage and the run are to be repeated. Slew after routing (46 pins at SS) and the reset paths
+  in shift mode (removal -93 ps) need a repair round on the routed top.
+- Flat timing across both levels has run only on placed netlists with estimated parasitics
+  (scan_en misses by up to 38.6 ps there).
 - The routed slice predates the `scan_en` gate on each `scan_out`, so the four-state check on its
   netlist still shows `scan_out` unknown after reset; the next rebuild carries the gate.
 - The slice budgets were revised once, after the first top placement, not after flat timing with
