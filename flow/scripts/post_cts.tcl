@@ -47,8 +47,7 @@ foreach inst [$block getInsts] {
 # Each memory gets a clock buffer of its own beside the nearest leaf buffer,
 # fed from that leaf's input. Its pins (25 fF each) would slow the flops of
 # the leaf, and a buffer at the memory pins would drag the leaf's input net
-# across the quadrant. The memory is then clocked about one leaf stage ahead
-# of its flops, which leaves hold room at its inputs.
+# across the quadrant.
 set memory_pins {}
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin_name
