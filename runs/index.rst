@@ -17,6 +17,7 @@ slice grt1                   global rt   +0.6      0         +7.8      0        
 slice route1 and ECO         sign-off    +3.5      0         +4.8      0         0      2,512      `Slice back end`_
 top, post-tree slice views   placement   -17.9     -17.9     +0.2      --        --     2,670      `Top back end`_
 top route                    sign-off    -68.7     --        -2.9      0         0      --         `Top back end`_
+slice pdn3, M5 at 2.7 um      global rt   -6.2      -46       +8.5      0         0      --         `Slice back end`_
 ===========================  ==========  ========  ========  ========  ========  =====  =========  ==============================
 
 .. _Slice placement: slice_placement.rst

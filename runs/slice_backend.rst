@@ -76,5 +76,16 @@ are 8.36 um wide and met only one M5 strap pair at the 5.4 um pitch, and sign-of
 specification's memory power to each macro's own Liberty power, so the memories draw 104 mW. A
 denser grid over the tables is the next run. ``drc`` was not run.
 
+Denser grid (pdn3)
+------------------
+
+The committed grid has M5 strap pairs 2.7 um apart instead of 5.4 um, so every pixel table meets
+at least two pairs. That run was taken from placement in a separate build folder. At global route it
+had no overflow, hold +8.5 ps at FF and setup -6.2 ps at SS (TNS -46 ps), on ``scan_en`` into the
+writeback flops' ``SE`` pins through one BUFx10 with a fanout of 61 and a 248 ps slew. Detailed
+routing reached 0 markers. Its IR drop and sign-off have not been run yet, so the grid change is
+unverified. The database that the sign-off figures above come from has the 5.4 um grid and predates
+the ``scan_en`` gate on each ``scan_out``.
+
 .. image:: fsr_slice_routed.png
    :width: 300
