@@ -16,19 +16,19 @@ Sizes
 
 Both models use the smallest slice in which requests collide.
 
-============================  ===========  ==================================================
-Item                          Model        Slice
-============================  ===========  ==================================================
-Node banks per buffer         1            4
-Pixels per bank               2            64
-Nodes per bank                6            256
-Bin buffers                   2            2
-Bin tags                      2            1,024
-Quads per stream              8 (append),  unbounded
-                              6 (dispatch)
-Output queue                  3 beats      set by the RTL
-``cfg_wave_beats``            0 or 1       0 to 7
-============================  ===========  ==================================================
+==========================  =======  ==============
+Item                        Model    Slice
+==========================  =======  ==============
+Node banks per buffer       1        4
+Pixels per bank             2        64
+Nodes per bank              6        256
+Bin buffers                 2        2
+Bin tags                    2        1,024
+Quads per stream, append    8        unbounded
+Quads per stream, dispatch  6        unbounded
+Output queue                3 beats  set by the RTL
+``cfg_wave_beats``          0 or 1   0 to 7
+==========================  =======  ==============
 
 One bank carries one pixel of every quad, so a model quad covers pixel 0, pixel 1 or neither. Six nodes
 are the fewest in which a pass can close full after a first fragment, later fragments and a sealed pixel.
@@ -66,24 +66,24 @@ the same order as at the port.
 What the models check
 ---------------------
 
-=================================  ================================================================
-Check                              Error raised when
-=================================  ================================================================
-Order per pixel                    a fragment leaves before an older one of its pixel
-Exactly once                       a fragment leaves twice, or a stream ends with one still inside
-Bin tag                            a fragment leaves in a pass of another bin
-Buffer ownership                   append writes a buffer that is not sorting, dispatch works on one
-                                   that is not dispatching, or both engines use one buffer in a cycle
-Table data                         either engine uses a table word read on the edge of its write, or
-                                   dispatch reads a word or node that append has not written
-Allocation                         a node is written twice in a pass, or a pass closes full with
-                                   nodes left
-Waves                              a wave passes its beat limit or holds a pixel twice, a pass ends
-                                   inside a wave, or ``wave_bin_last`` falls inside a wave
-Output queue                       a beat is placed in a full queue
-Deadlock                           a state's only successor is itself (rumur stuttering detection)
-Livelock (append model only)       a state from which the stream cannot drain (``liveness``)
-=================================  ================================================================
+==================================================================  =================================================================
+Check                                                               Error raised when
+==================================================================  =================================================================
+Order per pixel                                                     a fragment leaves before an older one of its pixel
+Exactly once                                                        a fragment leaves twice, or a stream ends with one still inside
+Bin tag                                                             a fragment leaves in a pass of another bin
+Buffer ownership                                                    append writes a buffer that is not sorting, dispatch works on one
+that is not dispatching, or both engines use one buffer in a cycle
+Table data                                                          either engine uses a table word read on the edge of its write, or
+dispatch reads a word or node that append has not written
+Allocation                                                          a node is written twice in a pass, or a pass closes full with
+nodes left
+Waves                                                               a wave passes its beat limit or holds a pixel twice, a pass ends
+inside a wave, or ``wave_bin_last`` falls inside a wave
+Output queue                                                        a beat is placed in a full queue
+Deadlock                                                            a state's only successor is itself (rumur stuttering detection)
+Livelock (append model only)                                        a state from which the stream cannot drain (``liveness``)
+==================================================================  =================================================================
 
 Decisions the models fix
 ------------------------
@@ -116,18 +116,18 @@ Cases that fail
 Each check was seen to fail once, on a copy of a model with one rule changed. The failing input becomes a
 testbench case of the ``hazard`` or ``handoff`` run.
 
-=========================================================  ========================================
-Rule changed                                               First error
-=========================================================  ========================================
-Valid bit set in A1 instead of A0                          fragment out of order, lost or repeated
-Sealed bit set in A1 instead of A0                         node written twice
-Sealed map kept when a pass opens                          pass closes full with nodes left
-No forward from A2                                         table read met a write without a forward
-Hand-off when the last quad leaves A0                      append writes a buffer it does not own
-In-flight window of two cycles, or none                    buffer freed with work in flight
-Wave end on the beat limit alone                           bin ends inside a wave
-Beat of an empty pass placed without a credit              output queue overflows
-=========================================================  ========================================
+=============================================  ========================================
+Rule changed                                   First error
+=============================================  ========================================
+Valid bit set in A1 instead of A0              fragment out of order, lost or repeated
+Sealed bit set in A1 instead of A0             node written twice
+Sealed map kept when a pass opens              pass closes full with nodes left
+No forward from A2                             table read met a write without a forward
+Hand-off when the last quad leaves A0          append writes a buffer it does not own
+In-flight window of two cycles, or none        buffer freed with work in flight
+Wave end on the beat limit alone               bin ends inside a wave
+Beat of an empty pass placed without a credit  output queue overflows
+=============================================  ========================================
 
 What the models leave out
 -------------------------
@@ -148,11 +148,11 @@ Results
 
 These figures come from ``model/run.sh`` on four threads.
 
-==========  ==========  ============  ========  ========
-Model       States      Rules fired   Time      Errors
-==========  ==========  ============  ========  ========
-append      5,241,122   32,631,868    184 s     none
-dispatch    7,457,842   43,036,916    75 s      none
-==========  ==========  ============  ========  ========
+========  =========  ===========  =====  ======
+Model     States     Rules fired  Time   Errors
+========  =========  ===========  =====  ======
+append    5,241,122  32,631,868   184 s  none
+dispatch  7,457,842  43,036,916   75 s   none
+========  =========  ===========  =====  ======
 
 Most of the append run is the liveness proof, which runs on one thread after 21 s of search.

@@ -357,27 +357,24 @@ The outline follows from the macros.
    * - halo around each macro
      - 2.0 um
    * - core height, 2 x (42.0 + 2.0 + 28.0 + 2.0) + band
-     - 151.74 um with a 3.74 um band
-   * - core width
-     - 149.04 um
-   * - core area
-     - 22,615 um\ :sup:`2`
-   * - left for cells at 50% starting utilization
-     - 22,615 / 2 - 7,491 = 3,817 um\ :sup:`2`
+     - 154.44 um (572 rows) with a 6.44 um band
+   * - standard cells at the first synthesis, with the scan swap
+     - 2,076 + 206 = 2,282 um\ :sup:`2`
+   * - core area at 50% starting utilization, macros counted
+     - 19,545 um\ :sup:`2`
+   * - core width, on the 0.054 um site
+     - 126.576 um
    * - outline with a 1.08 um margin
-     - 151.2 x 153.9 um, aspect 1.02
+     - 128.736 x 156.6 um, aspect 0.822
 
 The height is fixed by two stacks of a node bank and a table with their
-halos, plus the band. The width then sets the utilization. The estimate of
-23,000 cells per slice at about 0.13 um\ :sup:`2` each is about 3,000
-um\ :sup:`2`, and the 4,000 to 5,000 hold buffers expected on the SRAM inputs
-at the fast corner add about 400 um\ :sup:`2`, so 3,817 um\ :sup:`2` gives
-the required 50% with a little margin. The width is set again from the first
-synthesis of the full RTL, and the aspect stays within 0.8 to 1.2 for any
-outline width from 129 to 192 um. In the width, the four macro columns (4 x 16.72 um)
-and a 4.0 um gap between the west and east quadrants leave 78.16 um, split
-equally between the west strip, the two lane channels and the east strip, 19.54 um
-each.
+halos, plus the band that holds the writeback register. The width then sets
+the utilization, from the first synthesis of the full RTL (16,122 cells). The
+slice came out smaller than the estimate of 23,000 cells, so the outline is
+narrower than first planned, and the aspect is near the low end of 0.8 to
+1.2. In the width, the four macro columns (4 x 16.72 um) and a 4.0 um gap
+between the west and east quadrants leave 55.7 um, split equally between the
+west strip, the two lane channels and the east strip, 13.92 um each.
 
 The pins sit on the edges that the data flow gives. Clock, reset, scan, the
 quad port, ``cfg_wave_beats`` and the events are on the west (spine) edge, on
@@ -410,12 +407,14 @@ the events of the south slices to the counters.
      - Size
    * - spine width
      - 30.24 um
+   * - port strips along the die edges
+     - 5.4 um
    * - channel between north and south slices
-     - 10.8 um (at most 12 um)
-   * - die width, 151.2 + 30.24 + 151.2
-     - 332.64 um
-   * - die height, 153.9 + 10.8 + 153.9
-     - 318.6 um
+     - 5.4 um (at most 12 um)
+   * - die width, 5.4 + 128.736 + 30.24 + 128.736 + 5.4
+     - 298.512 um
+   * - die height, 5.4 + 156.6 + 5.4 + 156.6 + 5.4
+     - 329.4 um
 
 The channel carries only the 257 writeback wires from one slice to the next,
 straight down on M5, and the top's power straps. The top routes signals on M1
@@ -518,7 +517,7 @@ slice keeps, 1,111 - 33 ps less the outside delay.
 The writeback hop runs from the register in the band of a north slice, down
 half the slice, across the channel and down half the next slice to its
 register. The slice keeps 478 ps on each side of the boundary, which leaves
-1,111 - 33 - 2 x 478 = 122 ps for the 10.8 um of channel wire, far more than
+1,111 - 33 - 2 x 478 = 122 ps for the channel wire (5.4 um as built), far more than
 it needs. Half a slice is about 77 um of M5 or M6 with no buffer over the
 macros, about 30 ps of wire, so 478 ps leaves room for the register's
 clock-to-output time and a repeater in a channel.

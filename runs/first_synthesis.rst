@@ -4,14 +4,14 @@ First synthesis and the FIFO depth
 Both levels were synthesized by the flow (``make slice-synth``, ``make top-synth``) at full size
 from the first complete RTL. The top was synthesized with the slice as a black box.
 
-=====================  ==========  ======  =================
-level                  cells       flops   estimate
-=====================  ==========  ======  =================
-``fsr_slice``          16,122      2,826   about 23,000
-``fsr_top``, depth 5   15,906      about 2,940  about 16,000
-``fsr_top``, depth 6   17,708
-``fsr_top``, depth 8   21,119      3,854
-=====================  ==========  ======  =================
+====================  ======  ===========  ============
+level                 cells   flops        estimate
+====================  ======  ===========  ============
+``fsr_slice``         16,122  2,826        about 23,000
+``fsr_top``, depth 5  15,906  about 2,940  about 16,000
+``fsr_top``, depth 6  17,708
+``fsr_top``, depth 8  21,119  3,854
+====================  ======  ===========  ============
 
 Each entry of ``QUAD_FIFO_DEPTH`` costs about 1,800 cells in the flow's mapping (four FIFOs of 73
 bits and their read multiplexers). Depth 5 comes nearest the estimate of 16,000 top cells, so it is

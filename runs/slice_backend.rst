@@ -10,14 +10,14 @@ Clock tree
 
 Four tree runs decided the clock structure.
 
-==========  ===========================================================  ==========  ========  ============
-run         change                                                       setup WNS   hold WNS  hold buffers
-==========  ===========================================================  ==========  ========  ============
-cts1        stock clustering, memory buffers at the memory pins          -0.1 ps     -15.2 ps  2,843
-cts2        memory buffers beside their leaf, clusters of 20 sinks        -6.9 ps     +16.5 ps  2,271
-cts3        writeback clock gate at the west end of the band              -42.8 ps    +7.3 ps   1,202
-cts4        gate back in the band centre as x4, no obstruction-aware mode +9.6 ps     +7.5 ps   601
-==========  ===========================================================  ==========  ========  ============
+====  =============================================================  =========  ========  ============
+run   change                                                         setup WNS  hold WNS  hold buffers
+====  =============================================================  =========  ========  ============
+cts1  stock clustering, memory buffers at the memory pins            -0.1 ps    -15.2 ps  2,843
+cts2  memory buffers beside their leaf, clusters of 20 sinks         -6.9 ps    +16.5 ps  2,271
+cts3  writeback clock gate at the west end of the band               -42.8 ps   +7.3 ps   1,202
+cts4  gate back in the band centre as x4, no obstruction-aware mode  +9.6 ps    +7.5 ps   601
+====  =============================================================  =========  ========  ============
 
 In cts1 each memory's clock buffer sat at the memory pin and was fed from the nearest leaf's input
 net, which stretched those nets across the quadrant (up to 131 um, 50 to 65 fF). Every leaf on them
@@ -51,23 +51,23 @@ Sign-off
 database with every check but ``drc``, which splits the die into 42 windows of about 22 minutes each
 and was left for the final GDS.
 
-=================================  ==============================
-figure                             value
-=================================  ==============================
-setup slack, func SS / TT / FF     +3.5 / +68.3 / +100.2 ps
-hold slack, func SS / TT / FF      +22.1 / +12.9 / +4.8 ps
-setup slack, shift SS              +6.47 ns
-clock latency, skew, port skew     245 ps, 64 ps, 38 ps
-clock slew                         22.7 ps
-router violations, opens, shorts   0
-placed cells, cell area            18,233, 2,512 um2
-utilization                        51.9%
-SLVT share                         13.0%
-power on the workload              113.5 mW, 104.2 mW of it in the memories
-static IR drop                     VDD 1.51%, VSS 1.37% (limit 0.8%)
-lines, branches covered            100%, 100%
-mutants caught                     93.3%, control 100%
-=================================  ==============================
+================================  ========================================
+figure                            value
+================================  ========================================
+setup slack, func SS / TT / FF    +3.5 / +68.3 / +100.2 ps
+hold slack, func SS / TT / FF     +22.1 / +12.9 / +4.8 ps
+setup slack, shift SS             +6.47 ns
+clock latency, skew, port skew    245 ps, 64 ps, 38 ps
+clock slew                        22.7 ps
+router violations, opens, shorts  0
+placed cells, cell area           18,233, 2,512 um2
+utilization                       51.9%
+SLVT share                        13.0%
+power on the workload             113.5 mW, 104.2 mW of it in the memories
+static IR drop                    VDD 1.51%, VSS 1.37% (limit 0.8%)
+lines, branches covered           100%, 100%
+mutants caught                    93.3%, control 100%
+================================  ========================================
 
 The verdict was SIGNOFF FAIL on three checks. ``structure`` flagged four wave-data bits that the
 format holds at 0 (lane b carries only pixels of bank b), which are now listed with that reason.
