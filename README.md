@@ -69,7 +69,7 @@ you want results to outlive the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and design checks of both levels, mutants, slice placement and its floorplan check, early constraint checks of both levels, the RTL reset check, and each own check on its bad input |
+| `make ci` | the test command (about 19 minutes on a 15-core machine): bench and design checks of both levels, mutants, slice placement and its floorplan check, early constraint checks of both levels, the RTL reset check, and each own check on its bad input |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-views` | the slice flow by stage |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | the top flow by stage, on the slice views |
@@ -81,7 +81,8 @@ you want results to outlive the checkout.
 Each open item stands in `signoff/pending` with its figure and cause.
 
 - The slice misses its static IR share (1.51% against 0.8%) at the buffer A pixel tables, which meet
-  only one M5 strap pair each. A denser grid over the tables is the next run.
+  only one M5 strap pair each. The committed grid has M5 pairs at half the pitch; its run routed
+  with no marker, but its drop and sign-off have not been run.
 - Four mutants survive at the top and two at the slice. Three only change how fragments are grouped
   into waves, which the specification leaves free. Two only add table reads whose data nothing uses,
   and one writes a node bank's data back after dispatch has read the node. No port shows them.
