@@ -69,7 +69,7 @@ you want results to outlive the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 19 minutes on a 15-core machine): bench and design checks of both levels, mutants, slice placement and its floorplan check, early constraint checks of both levels, the RTL reset check, and each own check on its bad input |
+| `make ci` | the test command (about 19 minutes on a 15-core machine): bench, coverage and mutants at both levels, slice placement and its floorplan check, early constraint checks of both levels, the RTL reset check, and each own check on its bad input |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-views` | the slice flow by stage |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | the top flow by stage, on the slice views |
