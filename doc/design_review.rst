@@ -6,7 +6,9 @@ by working concrete cases through it step by step (ordinary traffic, limits
 and mode changes, and budgets across boundaries and corners) and recomputing
 its budgets. Only faults that could be shown with a failing case were kept.
 The plan was fixed as below before the RTL was written, and each fix is
-covered by the run named.
+covered by the run named. A second reading of the plan against the
+requirements, after the RTL was written, added finding 9, which the RTL then
+had to follow.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +94,18 @@ covered by the run named.
        analysis at the first floorplan (plan, Power grid).
      - top sign-off IR check; grid analysis on the first floorplan, recorded
        in the run records
+   * - 9
+     - With ``cfg_wave_beats`` at 7 and every bank holding one fragment at
+       pixels 0 to 6 and 8 and two at pixel 7, the first wave popped pixels
+       0 to 7. Pixel 7 was still in flight when the second wave took pixel 8,
+       so the second wave ended after one beat and pixel 7 went out alone in
+       a third. A pixel popped in one wave must be eligible in the next.
+     - medium
+     - A short wave ends only when no lane has a valid pixel outside it,
+       counting pixels in flight from the previous wave, decided when its
+       newest beat is in D2 (plan, Dispatch pipeline).
+     - ``+test=hazard`` directed case; short-wave check in the wave
+       scoreboard of every run
 
 The review also worked through the following and found them sound: the
 splitter's lane order, the tail forward one and two quads apart, the
@@ -123,5 +137,7 @@ on the RTL, flow figures from the run records.
 7   floorplan and scan check; scan shift simulation        slice 8 chains of 353 or 354; top 8 chains
                                                            of 370 or 371 on placed netlists
 8   early grid analysis; top sign-off IR check             2.10% on VSS (estimate); sign-off not run
+9   ``+test=hazard``; short-wave check in every run        fail on the first version (9 of 12 runs);
+                                                           all runs pass with the decision in D2
 ==  =====================================================  ==========================================
 

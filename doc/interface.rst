@@ -527,8 +527,10 @@ A wave is a run of beats of one pass that ends with a beat that has
 ``wave_beats`` + 1 beats, where ``wave_beats`` is the value of the CONTROL
 register that the pass took when it opened, and it never holds two fragments
 of one pixel. A pixel whose fragment left in one wave may appear again in any
-later wave. Beyond these rules the grouping of fragments into beats and waves
-is free.
+later wave. A wave that ends before ``wave_beats`` + 1 beats and before the
+end of its pass leaves no fragment of a pixel outside it, so every pixel of
+the next wave was in that wave. Beyond these rules the grouping of fragments
+into beats and waves, and any gap between beats, is free.
 
 A pass takes the value of ``wave_beats`` when it opens inside the slice,
 which you cannot see at the ports. A pass whose first quad is transferred on

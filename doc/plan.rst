@@ -174,8 +174,17 @@ The dispatch engine runs four bank lanes in lockstep, one beat per cycle.
 
 A pixel is in flight from D0 until its D2 table write lands, three cycles, so a
 pixel popped in one wave is eligible again in the next without a hazard. A
-wave ends after ``cfg_wave_beats`` + 1 beats, or when no lane has an eligible
-pixel for the next beat. Dispatch walks a list by its count and never past
+wave ends after ``cfg_wave_beats`` + 1 beats or with the pass. It ends
+shorter only when no lane has a valid pixel outside it, counting pixels still
+in flight from the previous wave. This is decided when the wave's newest beat
+reaches D2 and no later beat has been issued. By then every earlier pop has
+landed, so a valid pixel outside the wave would be eligible, and if there is
+none the beat in D2 takes ``wave_last``. A wave can therefore wait up to two
+cycles for a pixel of the previous wave. Deciding at D0, as a first version
+did, ended a wave early whenever its only remaining candidate was still in
+flight from the wave before.
+
+Dispatch walks a list by its count and never past
 it, so the ``next`` field of a sealed pixel's last node is never read. A pass
 with no valid pixel sends its single beat with no valid lane.
 

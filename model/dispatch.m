@@ -94,6 +94,8 @@ var
 
   sent_count: 0..2;
   sent_pixels: array [pixel_t] of boolean;
+  short_wave: boolean;
+  short_pixels: array [pixel_t] of boolean;
 
   appended: array [pixel_t] of ordinal_t;
   delivered: array [pixel_t] of ordinal_t;
@@ -135,10 +137,19 @@ begin
   queue := queue + 1;
   assert sent_count <= buffers[b].wave_beats "wave longer than its beat limit";
   if pixel_valid then
+    assert !(short_wave & !short_pixels[p]) "a short wave left a pixel outside it";
     assert !sent_pixels[p] "two fragments of one pixel in a wave";
     sent_pixels[p] := true;
   endif;
   assert bin_last -> wave_last "bin ends inside a wave";
+  if wave_last & sent_count < buffers[b].wave_beats then
+    short_wave := true;
+    for q: pixel_t do
+      short_pixels[q] := sent_pixels[q];
+    endfor;
+  elsif wave_last then
+    short_wave := false;
+  endif;
   if wave_last then
     sent_count := 0;
     for q: pixel_t do
@@ -199,7 +210,9 @@ begin
   d2.full := false;
   queue := 0;
   sent_count := 0;
+  short_wave := false;
   for p: pixel_t do
+    short_pixels[p] := false;
     sent_pixels[p] := false;
     appended[p] := 0;
     delivered[p] := 0;
@@ -220,7 +233,8 @@ var
   b: buffer_t;
   p: pixel_t;
   found: boolean;
-  other: boolean;
+  left: -2..NODES;
+  starved: boolean;
   pass_end: boolean;
   append_buffer: buffer_t;
   append_uses: boolean;
@@ -388,7 +402,18 @@ begin
         endif;
       endfor;
       if found then
-        other := exists q: pixel_t do q != p & eligible(q) endexists;
+        left := 0;
+        for q: pixel_t do
+          if buffers[b].valid[q] then
+            left := left + buffers[b].table[q].count;
+          endif;
+        endfor;
+        if d1.full & !d1.empty then
+          left := left - 1;
+        endif;
+        if d2.full & !d2.empty then
+          left := left - 1;
+        endif;
         next_d1.full := true;
         next_d1.empty := false;
         next_d1.pixel := p;
@@ -396,7 +421,7 @@ begin
         if d2.full & !d2.empty & d2.pixel = p then
           undefine next_d1.read;
         endif;
-        next_d1.wave_last := wave_count = buffers[b].wave_beats | !other;
+        next_d1.wave_last := wave_count = buffers[b].wave_beats | left = 1;
         if next_d1.wave_last then
           for q: pixel_t do
             in_wave[q] := false;
@@ -415,6 +440,16 @@ begin
         next_d1.empty := true;
         next_d1.wave_last := true;
       endif;
+    endif;
+
+    -- End a short wave when nothing outside it is left to pick
+    starved := d2.full & !d2.empty & !d2.wave_last & !d1.full & !next_d1.full
+             & !exists q: pixel_t do eligible(q) endexists;
+    if starved then
+      for q: pixel_t do
+        in_wave[q] := false;
+      endfor;
+      wave_count := 0;
     endif;
 
     -- D1: take the table word and read the node at head
@@ -450,7 +485,7 @@ begin
           assert !d1.full "pass ends with a pixel in flight";
           pass_end := true;
         endif;
-        send(true, p, d2.wave_last, pass_end & buffers[b].reason != BY_FULL, b);
+        send(true, p, d2.wave_last | starved, pass_end & buffers[b].reason != BY_FULL, b);
         if pass_end then
           assert d2.wave_last "pass ends inside a wave";
         endif;
@@ -459,6 +494,7 @@ begin
 
     -- Free the buffer when its last table write lands
     if pass_end then
+      short_wave := false;
       assert !next_d1.full & !d1.full "buffer freed with work in flight";
       assert sent_count = 0 "pass ends inside a wave";
       release(b);

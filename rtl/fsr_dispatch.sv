@@ -34,7 +34,6 @@ module fsr_dispatch
 );
 
   logic [BANKS-1:0] any;
-  logic [BANKS-1:0] many;
   logic             issuing;
   logic [2:0]       beat_index;
   logic [2:0]       outstanding;
@@ -48,6 +47,7 @@ module fsr_dispatch
   logic             d2_beat;
   logic             d2_wave_last;
   logic             d2_pass_last;
+  logic             wave_starved;
 
   // Bank lanes
   for (genvar b = 0; b < BANKS; b++) begin : gen_lane
@@ -59,8 +59,8 @@ module fsr_dispatch
       .valid_map           (valid_map[b]),
       .issue               (issue),
       .d1_wave_last        (d1_wave_last),
+      .wave_starved        (wave_starved),
       .any                 (any[b]),
-      .many                (many[b]),
       .pick                (pick[b]),
       .table_read_enable   (table_read_enable[b]),
       .table_read_address  (table_read_address[b]),
@@ -82,7 +82,15 @@ module fsr_dispatch
   assign empty_pass = &remaining_zero;
   assign issue = issuing & ~outstanding[2] & ((|any) | empty_pass);
   assign pass_last = &(remaining_zero | (remaining_one & any));
-  assign wave_last = pass_last | (beat_index == wave_beats) | ~|many;
+  assign wave_last = pass_last | (beat_index == wave_beats);
+
+  // End a short wave
+  // A wave that has not reached its beat count ends only when no lane has a
+  // valid pixel outside it. That is decided when the wave's newest beat is in
+  // D2: no later beat has been issued, and every pixel popped in the wave
+  // before has landed its table write, so any pixel still valid and outside
+  // the wave would be eligible now. The beat in D2 then carries wave_last.
+  assign wave_starved = d2_beat & ~d2_wave_last & ~d1_beat & ~|any;
 
   // Run the pass
   always_ff @(posedge clk) begin
@@ -101,6 +109,8 @@ module fsr_dispatch
       beat_index <= 3'd0;
     end else if (issue) begin
       beat_index <= wave_last ? 3'd0 : beat_index + 3'd1;
+    end else if (wave_starved) begin
+      beat_index <= 3'd0;
     end
   end
 
@@ -133,7 +143,7 @@ module fsr_dispatch
   end
 
   assign push = d2_beat;
-  assign push_last = d2_wave_last;
+  assign push_last = d2_wave_last | wave_starved;
   assign push_pass_last = d2_pass_last;
   assign finish = d2_pass_last;
 

@@ -11,8 +11,8 @@ module fsr_dispatch_lane
   input  logic [PIXELS-1:0]    valid_map,
   input  logic                 issue,
   input  logic                 d1_wave_last,
+  input  logic                 wave_starved,
   output logic                 any,
-  output logic                 many,
   output logic                 pick,
 
   output logic                 table_read_enable,
@@ -53,7 +53,6 @@ module fsr_dispatch_lane
   fsr_dispatch_pick u_pick (
     .eligible (eligible),
     .any      (any),
-    .many     (many),
     .index    (index)
   );
 
@@ -64,12 +63,13 @@ module fsr_dispatch_lane
   // Collect the wave's pixels one stage late
   // A pixel enters the map from D1, since the in-flight mask covers it while
   // it is in D1 and D2. The pick of a wave's last beat is kept out, so that
-  // it is eligible again in the next wave.
+  // it is eligible again in the next wave. A short wave's map is dropped in
+  // the cycle that ends it, when no pick is in D1.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       in_wave <= '0;
     end else begin
-      in_wave <= d1_wave_last ? '0 : in_wave | d1_onehot;
+      in_wave <= (d1_wave_last | wave_starved) ? '0 : in_wave | d1_onehot;
     end
   end
 

@@ -3,12 +3,10 @@
 module fsr_dispatch_pick (
   input  logic [63:0] eligible,
   output logic        any,
-  output logic        many,
   output logic [5:0]  index
 );
 
   logic [7:0]      group_any;
-  logic [7:0]      group_many;
   logic [2:0]      group_index [8];
   logic [2:0]      group_select;
 
@@ -23,30 +21,14 @@ module fsr_dispatch_pick (
     lowest[0] = ~pair_low;
   endfunction
 
-  // Tell whether two or more of eight are set
-  function automatic logic at_least_two(input logic [7:0] bits);
-    logic [3:0] pair_any;
-    logic [3:0] pair_both;
-    for (int p = 0; p < 4; p++) begin
-      pair_any[p] = bits[2*p] | bits[2*p+1];
-      pair_both[p] = bits[2*p] & bits[2*p+1];
-    end
-    at_least_two = (|pair_both)
-                 | (pair_any[0] & (|pair_any[3:1]))
-                 | (pair_any[1] & (|pair_any[3:2]))
-                 | (pair_any[2] & pair_any[3]);
-  endfunction
-
   // Reduce each group of eight pixels
   for (genvar g = 0; g < 8; g++) begin : gen_group
     assign group_any[g] = |eligible[8*g +: 8];
-    assign group_many[g] = at_least_two(eligible[8*g +: 8]);
     assign group_index[g] = lowest(eligible[8*g +: 8]);
   end
 
   // Combine the groups
   assign any = |group_any;
-  assign many = (|group_many) | at_least_two(group_any);
   assign group_select = lowest(group_any);
   assign index = {group_select, group_index[group_select]};
 
