@@ -42,9 +42,9 @@ ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl chec
 # Every level from a clean checkout to GDS, then sign-off and the own checks
 # This takes hours and is not part of CI.
 signoff:
-	$(MAKE) slice-final
+	$(MAKE) slice-eco
 	$(MAKE) slice-views
-	$(MAKE) top-final
+	$(MAKE) top-eco
 	signoff run signoff/fsr_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/fsr_slice
 	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --out build/signoff/fsr_top
 	$(MAKE) own-checks

@@ -72,6 +72,11 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.55
 export POST_RESIZE_TCL = $(FSR_TOP)/place_repair.tcl
 
+# Repair slew to 20% inside the limit
+# Estimated wires at the top ran short of the routed ones, and the first
+# routed top had 46 pins over 320 ps at the slow corner.
+export SLEW_MARGIN = 20
+
 # Clock tree
 # Margins are in ps, the unit of the SDC.
 export PRE_CTS_TCL = $(FSR_TOP)/pre_cts.tcl

@@ -18,7 +18,7 @@ TOP_FLOW = OMP_NUM_THREADS=$(TOP_CORES) $(MAKE) --no-print-directory -C $(FLOW_H
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan top-place top-placed-report top-ir top-early top-cts top-route \
-  top-final top-routed-report top-clean
+  top-final top-eco top-routed-report top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -56,6 +56,22 @@ top-route:
 # Final report and the GDS merged with the slice layout
 top-final:
 	$(TOP_FLOW) finish
+
+# Repair rounds on the routed top
+# The flow's filled database is kept as 6_1_fill_routed.odb and every run
+# starts from it again. The first round mends slew and setup on the routed
+# wires in the functional mode, the second pads hold and removal in the
+# shift mode.
+top-eco: top-final
+	[ $(TOP_RESULTS)/6_1_fill_routed.odb -nt $(TOP_RESULTS)/5_route.odb ] || \
+	  cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_routed.odb
+	cp $(TOP_RESULTS)/6_1_fill_routed.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_ROOT)/constraints/fsr_top_shift.sdc $(TOP_RESULTS)/6_eco_shift.sdc
+	FSR_ECO_REPAIR="design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SLEW_MARGIN=20 FSR_ECO_SETUP_MARGIN=20 \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_func
+	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_HOLD_MARGIN=10 \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_shift
+	$(TOP_FLOW) do-6_report do-gds
 
 # Time the routed top and save a picture of it
 top-routed-report:

@@ -1,0 +1,136 @@
+# Timing repair round on a routed level
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set repairs $::env(FSR_ECO_REPAIR)
+set stem [join $repairs _]
+load_design 6_1_fill.odb $::env(FSR_ECO_SDC)
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Record every net's pins and their places
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getLocation]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [list port [$bterm getName]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# Take out the fillers and time on the global routes
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+set before [net_pins $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair
+# Slew and capacitance are mended on the routed wires in the functional
+# mode. Hold and removal are padded in the shift mode, which the flow does
+# not see, since it times the functional mode only. Setup is repaired
+# where the routed wires came out longer than the global routes.
+proc report_repairs {repairs} {
+  foreach repair $repairs {
+    if {$repair eq "design"} {
+      report_check_types -max_slew -max_capacitance -violators
+    } elseif {$repair eq "hold"} {
+      report_worst_slack -min -digits 1
+    } else {
+      report_worst_slack -max -digits 1
+      report_tns -digits 1
+    }
+  }
+}
+report_repairs $repairs
+foreach repair $repairs {
+  if {$repair eq "design"} {
+    set margin $::env(FSR_ECO_SLEW_MARGIN)
+    repair_design -slew_margin $margin -cap_margin $margin
+  } elseif {$repair eq "hold"} {
+    repair_timing -hold -hold_margin $::env(FSR_ECO_HOLD_MARGIN) -verbose
+  } else {
+    repair_timing -setup -setup_margin $::env(FSR_ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+  }
+}
+
+# Place the new and resized cells only
+set moved 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr moved
+  }
+}
+puts "eco: $moved cells new or resized"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Take up the wires of every net whose pins changed or moved
+set after [net_pins $block]
+set changed 0
+dict for {name terms} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco: $changed nets to route again"
+
+# Route them globally
+# The incremental global route reported congestion on the routed slice,
+# which the full global route had not, and the detailed router then ended
+# with no marker. Congestion is therefore allowed here, and the detailed
+# router's markers decide.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_${stem}_congestion.rpt
+
+# Route the new wires
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_${stem}_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+set markers [drt::detailed_route_num_drvs]
+puts "eco: $markers router markers left"
+if {$markers > 0} {
+  utl::error FLW 952 "eco: $markers router markers are left"
+}
+if {![design_is_routed]} {
+  utl::error FLW 951 "eco: unrouted nets are left"
+}
+
+# Time the result on the new routes
+estimate_parasitics -global_routing
+report_repairs $repairs
+
+# Fill the rows again and save
+check_antennas
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
