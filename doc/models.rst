@@ -79,7 +79,9 @@ dispatch reads a word or node that append has not written
 Allocation                                                          a node is written twice in a pass, or a pass closes full with
 nodes left
 Waves                                                               a wave passes its beat limit or holds a pixel twice, a pass ends
-inside a wave, or ``wave_bin_last`` falls inside a wave
+inside a wave, ``wave_bin_last`` falls inside a wave, or a wave
+that ended short of its limit and of the pass is followed by a
+pixel that was not in it
 Output queue                                                        a beat is placed in a full queue
 Deadlock                                                            a state's only successor is itself (rumur stuttering detection)
 Livelock (append model only)                                        a state from which the stream cannot drain (``liveness``)
@@ -102,8 +104,10 @@ The specification leaves the following open. The models fix them as below, and t
 * A sealed fragment's node has no defined next field. D2 loads head from next only when the list goes on.
 * A pass closed full keeps its quad at the port, and the quad retries on the next cycle in the next buffer.
   On a tag change the next buffer opens in the same cycle, if it is free.
-* D0 ends a wave on the beat limit or when no other pixel is eligible at the time of the pick. A pixel in
-  flight is not eligible, so a wave can end one or two cycles before that pixel returns.
+* D0 ends a wave on the beat limit or with the pass's last fragment. A shorter wave ends when its newest
+  beat is in D2, no later beat has been issued and no pixel outside the wave is eligible. By then every
+  pixel popped in the wave before has landed, so the wave can wait for it. Ending the wave at D0, when no
+  other pixel was eligible at the pick, let a pixel in flight miss the next wave.
 * A beat is the last of its pass when no valid bit remains after its D2 write. It then always carries
   ``wave_last``, and it carries ``wave_bin_last`` unless the pass closed full.
 * The beat of an empty pass takes a queue credit like any other beat, and its buffer is freed when that
@@ -126,6 +130,7 @@ No forward from A2                             table read met a write without a 
 Hand-off when the last quad leaves A0          append writes a buffer it does not own
 In-flight window of two cycles, or none        buffer freed with work in flight
 Wave end on the beat limit alone               bin ends inside a wave
+Short wave ended at D0 with no other eligible  a short wave left a pixel outside it
 Beat of an empty pass placed without a credit  output queue overflows
 =============================================  ========================================
 

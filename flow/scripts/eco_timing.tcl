@@ -3,6 +3,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set repairs $::env(FSR_ECO_REPAIR)
 set stem [join $repairs _]
+
+# Read the budgets against the built tree
+set ::clock_tree_built 1
 load_design 6_1_fill.odb $::env(FSR_ECO_SDC)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
