@@ -49,5 +49,20 @@ reason = "scan flops are swapped in and stitched after floorplan; the RTL ties s
 
 [[allow]]
 what = "constant_output"
-names = ["wave0_data[44]", "wave0_data[48]", "wave0_data[101]", "wave0_data[150]", "wave1_data[44]", "wave1_data[48]", "wave1_data[101]", "wave1_data[150]", "wave2_data[44]", "wave2_data[48]", "wave2_data[101]", "wave2_data[150]", "wave3_data[44]", "wave3_data[48]", "wave3_data[101]", "wave3_data[150]"]
-reason = "lane b of a wave port carries only pixels of bank b = {pixel_y[0], pixel_x[0]}, and an invalid lane is all zero, so those four low pixel bits are always 0"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (2'b00) or SLVERR (2'b10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within it is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]", "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]"]
+reason = "access does not depend on the protection type, which the interface ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "every writable field lies in bits 3 to 0 of byte 0 (CONTROL and COUNTER_CLEAR), so only wstrb[0] and wdata[3:0] are read"

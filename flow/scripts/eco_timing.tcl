@@ -11,6 +11,19 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Free the ports that hold a clock gate open
+# OpenSTA passes no edge through an ICG whose SE is held at 1, so in the
+# shift mode the registers behind the AXI clock gate would go untimed here,
+# while sign-off times them. The port is freed for this round only, and its
+# own hold paths are dropped, since it is static in that mode and padding
+# its tree would cost functional setup.
+if {[info exists ::env(FSR_ECO_FREE_PORTS)]} {
+  foreach port [get_ports $::env(FSR_ECO_FREE_PORTS)] {
+    unset_case_analysis $port
+    set_false_path -hold -from $port
+  }
+}
+
 # Record every net's pins and their places
 proc net_pins {block} {
   set pins [dict create]

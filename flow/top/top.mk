@@ -60,8 +60,9 @@ top-final:
 # Repair rounds on the routed top
 # The flow's filled database is kept as 6_1_fill_routed.odb and every run
 # starts from it again. The first round mends slew and setup on the routed
-# wires in the functional mode, the second pads hold and removal in the
-# shift mode.
+# wires in the functional mode, the second slew, hold and removal in the
+# shift mode, and the third takes back the setup that the second cost on
+# scan_en.
 top-eco: top-final
 	[ $(TOP_RESULTS)/6_1_fill_routed.odb -nt $(TOP_RESULTS)/5_route.odb ] || \
 	  cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_routed.odb
@@ -69,8 +70,11 @@ top-eco: top-final
 	cp $(TOP_ROOT)/constraints/fsr_top_shift.sdc $(TOP_RESULTS)/6_eco_shift.sdc
 	FSR_ECO_REPAIR="design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SLEW_MARGIN=20 FSR_ECO_SETUP_MARGIN=20 \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_func
-	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_HOLD_MARGIN=10 \
+	FSR_ECO_REPAIR="design hold" FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_SLEW_MARGIN=30 FSR_ECO_HOLD_MARGIN=10 \
+	  FSR_ECO_FREE_PORTS=scan_en \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_shift
+	FSR_ECO_REPAIR=setup FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SETUP_MARGIN=20 \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_func2
 	$(TOP_FLOW) do-6_report do-gds
 
 # Time the routed top and save a picture of it
