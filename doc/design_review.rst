@@ -132,11 +132,12 @@ on the RTL, flow figures from the run records.
 2   ``+test=capacity``                                     passes
 3   ``+test=workload``                                     passes, 15.852 fragments per cycle
 4   ``+test=capacity``                                     passes
-5   ``+test=writeback``; four-state simulation             passes; RTL run passes, netlist run open
+5   ``+test=writeback``; four-state simulation             passes; RTL and final netlists pass
 6   ``+test=core_reset``, ``+test=axi_reset``              pass
-7   floorplan and scan check; scan shift simulation        slice 8 chains of 353 or 354; top 8 chains
-                                                           of 370 or 371 on placed netlists
-8   early grid analysis; top sign-off IR check             2.10% on VSS (estimate); sign-off not run
+7   floorplan and scan check; scan shift simulation        slice 8 chains of 353 or 354, top 8 chains
+                                                           of 370 or 371; all 40 shift on final netlists
+8   early grid analysis; top sign-off IR check             2.10% early (estimate); sign-off VDD 3.76%,
+                                                           open (runs/top_freeze.rst)
 9   ``+test=hazard``; short-wave check in every run        fail on the first version (9 of 12 runs);
                                                            all runs pass with the decision in D2
 ==  =====================================================  ==========================================

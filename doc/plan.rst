@@ -636,7 +636,8 @@ is selected by its plusargs.
      - Random traffic, rasterizer gaps and ``wave_ready``.
    * - ``+test=hazard``
      - One pixel in consecutive quads, two and three apart, first fragments,
-       and the model counterexamples.
+       the model counterexamples, and a pixel with two fragments popped in
+       the last beat of a wave, which the next wave must hold.
    * - ``+test=capacity``
      - Four full layers in one pass, a fifth that closes full, and a split
        bin with one ``wave_bin_last``.
@@ -657,6 +658,19 @@ is selected by its plusargs.
    * - ``+test=writeback``
      - Two-edge latency of both buses, through a core reset.
 
+Every run also checks the wave rules of the Interface document on each wave
+port, the short-wave rule among them: the wave after a short wave holds only
+pixels of that wave.
+
 The project's own scripts add a scan shift simulation through every chain, a
 short four-state simulation in which no control output is unknown after
 reset, and flat timing across both levels.
+
+The testbench has these known gaps. The directed short-wave case expects the
+lowest-numbered pick of the Dispatch pipeline, which the Interface document
+leaves free. Waves of a pass that opened within a few cycles of a CONTROL
+write are checked against the smallest beat limit the pass could have taken,
+so a wave whose length lies between the two limits is not checked as short.
+A run prints its first 40 errors only. No run measures the cost of a short
+wave that waits for a pixel in flight, since the workload has no short wave
+inside a pass.
