@@ -8,7 +8,9 @@ macros (eight `fakeram_256x64` node banks and eight `fakeregfile_64x64` pixel ta
 buffers). It is built in ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-**Status: not signed off.** No level has a SIGNOFF PASS yet. What is open is listed in
+**Status: not signed off.** The slice, `fsr_slice`, has a SIGNOFF PASS. The top, `fsr_top`, has
+SIGNOFF OPEN: every check passes but its static IR drop, which misses its share. Flat timing across
+both levels misses by up to 29 ps. The RTL is frozen at commit 19ccdd7 (see runs/index.rst). What is open is listed in
 `signoff/pending` and under [Open items](#open-items).
 
 ![Routed top: four slices around the spine](runs/fsr_top_routed.png)
@@ -20,22 +22,27 @@ carries this README.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| slice setup at 1.111 ns, SS / TT / FF | slack at least 0 | +3.5 / +68.3 / +100.2 ps | slice sign-off run, runs/slice_backend.rst |
-| slice hold, SS / TT / FF | slack at least 0 | +22.1 / +12.9 / +4.8 ps | slice sign-off run |
+| slice sign-off | SIGNOFF PASS | PASS, 28 checks | slice sign-off run, runs/slice_freeze.rst |
+| slice setup at 1.111 ns, SS / TT / FF | slack at least 0 | +15.2 / +86.7 / +118.4 ps | slice sign-off run |
+| slice hold, SS / TT / FF | slack at least 0 | +21.4 / +12.1 / +4.9 ps | slice sign-off run |
+| top setup, func SS / TT / FF | slack at least 0 | +6.9 / +121.1 / +177.9 ps | top sign-off run, runs/top_freeze.rst |
+| top hold, func SS / TT / FF | slack at least 0 | +15.0 / +8.9 / +2.3 ps | top sign-off run |
+| flat timing across both levels, SS and FF | slack at least 0 | setup -28.9 ps (SS), hold -10.0 ps (FF) (**missed**) | `make flat-timing`, runs/top_freeze.rst |
 | throughput, equal bins of 192 quads | at least 15.2 fragments/cycle | 15.852 | `make bench`, `+test=workload` |
-| bench runs | all pass | 12 of 12 at both levels, about 1 s | `make bench` |
-| coverage, lines and branches | at least 90% | 100%, 100% (slice) | slice sign-off run |
-| mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 100%; top 90.0% and 95% | `make bench` |
-| slice cells | about 23,000 (limit 46,000) | 16,122 at synthesis, 18,233 placed | runs/first_synthesis.rst, sign-off run |
-| top cells | about 16,000 (limit 32,000) | 15,906 at `QUAD_FIFO_DEPTH` 5 | runs/first_synthesis.rst |
+| bench runs | all pass | 12 of 12 at both levels | `make bench`, both sign-off runs |
+| coverage, lines and branches | at least 90% | slice 100%, 100%; top 100%, 99.1% | both sign-off runs |
+| mutants | 85% of 30, 70% of 20 in control | slice 100% and 100%; top 90.0% and 95.0% | both sign-off runs |
+| slice cells | about 23,000 (limit 46,000) | 15,799 at synthesis, 17,879 placed | slice sign-off run |
+| top cells | about 16,000 (limit 32,000) | 15,906 at `QUAD_FIFO_DEPTH` 5 | top sign-off run |
 | slice outline | aspect 0.8 to 1.2, 50% start | 128.736 x 156.6 um, aspect 0.822, 50.0% | runs/slice_placement.rst |
-| channels between slices | at most 12 um | 5.4 um | top placement, `make check-top-floorplan` |
-| placed WNS at SS | no worse than -55 ps | slice -31.9 ps | runs/slice_placement.rst |
-| SLVT share | at most 32% | slice 13.0% (routed); top 14.5%, flat 13.1% (placed) | sign-off run, `make vt-share` |
-| static IR drop | slice 0.8%, top 2.2% | slice 1.51% (**missed**); top 2.10% (early estimate) | slice sign-off run, runs/top_grid_early.rst |
-| DRC, LVS | no marker beyond a stock block's | slice LVS passes; DRC not run | slice sign-off run |
-| top placed WNS at SS | no worse than -55 ps | -17.9 ps on the post-tree slice views | runs/top_backend.rst |
-| top to GDS | whole sign-off run | routed, 0 router markers; first run invalid on timing (trunk net names) | runs/top_backend.rst |
+| channels between slices | at most 12 um | 5.4 um (spine 30.264 um) | `make check-top-floorplan` |
+| placed WNS at SS | no worse than -55 ps | slice -3.7 ps, top 0.0 ps | runs/slice_freeze.rst, runs/top_freeze.rst |
+| SLVT share | at most 32% | slice 11.2%, top 9.5%, flat 10.8% | `make vt-share` on the final netlists |
+| static IR drop | slice 0.8%, top 2.2% | slice 0.70%; top VDD 3.76% (**missed**) | both sign-off runs |
+| DRC, LVS | no marker beyond a stock block's | both levels 0 beyond stock, LVS passes | both sign-off runs (top DRC on 198 of 990 windows) |
+| scan shift, every chain | pass | 8 slice chains, 40 top chains | `make scan-shift` on the final netlists |
+| no control output unknown after reset | pass | RTL and final netlists pass | `make reset-xcheck` |
+| writeback latency | two edges | two edges, also through a core reset | `+test=writeback` |
 
 Figures that rest on the kit's typical-only SRAM views are estimates.
 
@@ -71,8 +78,9 @@ you want results to outlive the checkout.
 |---|---|
 | `make ci` | the test command (about 19 minutes on a 15-core machine): bench, coverage and mutants at both levels, slice placement and its floorplan check, early constraint checks of both levels, the RTL reset check, and each own check on its bad input |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
-| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-views` | the slice flow by stage |
-| `make top-place`, `top-cts`, `top-route`, `top-final` | the top flow by stage, on the slice views |
+| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice flow by stage; `slice-eco` repairs router markers and then setup on the routed database |
+| `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | the top flow by stage, on the slice views; `top-eco` runs the repair rounds on the routed top |
+| `make signoff` | every level from a clean build to GDS with its repair rounds, both sign-off runs, the own checks and the hand-off views (hours; not in CI) |
 | `make own-checks` | flat timing and the budget table, scan shift, reset check, Vt share, top floorplan |
 | `make model` | the Murphi models |
 
@@ -80,21 +88,26 @@ you want results to outlive the checkout.
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
-- The slice misses its static IR share (1.51% against 0.8%) at the buffer A pixel tables, which meet
-  only one M5 strap pair each. The committed grid has M5 pairs at half the pitch; its run routed
-  with no marker, but its drop and sign-off have not been run.
-- Four mutants survive at the top and two at the slice. Three only change how fragments are grouped
-  into waves, which the specification leaves free. Two only add table reads whose data nothing uses,
-  and one writes a node bank's data back after dispatch has read the node. No port shows them.
-- The slice's DRC (the flow's KLayout deck) has not been run, and its figures are not recorded in
-  `runs/signoff.csv`.
-- The top is routed to GDS, but its first sign-off run errs on seven checks because the clock trunk
-  buffers and their nets shared names. The script is fixed and the routed database patched; the
-  final stage and the run are to be repeated. Slew after routing (46 pins at SS) and the reset paths
-  in shift mode (removal -93 ps) need a repair round on the routed top.
-- Flat timing across both levels has run only on placed netlists with estimated parasitics
-  (scan_en misses by up to 38.6 ps there).
-- The routed slice predates the `scan_en` gate on each `scan_out`, so the four-state check on its
-  netlist still shows `scan_out` unknown after reset; the next rebuild carries the gate.
+- The top misses its static IR share: VDD 3.76% and VSS 2.97% against 2.2%, worst inside
+  `u_slice_se`. Sign-off counts each slice at 113.6 mW (the specification's memory power added to
+  each macro's own), 1.8 times the load of the early grid analysis, which gave 2.10%. The current
+  reaches the slices' M6 pins through M7 straps of 0.544 um at a 10.8 um pitch from bumps 40 um
+  apart. Sign-off adds the specification's 3.5 and 2.0 mW to each memory's own Liberty power
+  (about 60 mW a slice), so the memories count at 104.2 mW a slice where the specification gives
+  44 mW for IR. A denser M7 over the slices is the next run; it has not been tried.
+- Flat timing across both levels misses where the slice views pass: setup -28.9 ps at SS on
+  `scan_en` into `u_slice_se` (-18.1 ps into `u_slice_sw`) and hold -10.0 ps at FF on `quad_data`
+  into `u_slice_nw` (-4.6 ps into `u_slice_ne`). Flat timing references the budgets to a slice flop,
+  about 19 ps later than the top's own reference, and sees hold into a slice about 12 ps worse than
+  its view. The `scan_en` port net also takes 58 ps to its input buffer. The table of every slice
+  port is runs/flat_budget_table.rst.
+- The flow's hold repair at the top runs with both corners loaded, where the generated `axi_clk`
+  takes the slow latency at the fast corner. It inserted about 3,650 hold buffers on paths that
+  sign-off finds met. Repairing hold with one corner loaded is not done yet.
+- Four mutants survive at the top (the slice catches all of its own). Two only add table reads whose
+  data nothing uses, one repeats a node bank's last write after dispatch has read that node, and one forces a term of the
+  short-wave decision that is already implied where it matters, so no test can tell it apart.
+- The top's DRC runs on 198 of its 990 windows of 10 um, as the sign-off command samples a large
+  die; the other windows are not checked.
 - The slice budgets were revised once, after the first top placement, not after flat timing with
   extracted parasitics as the plan intended (doc/plan.rst, Revised budgets).
