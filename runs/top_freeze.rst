@@ -143,15 +143,25 @@ SS shift   +6.42 ns   +4.8 ps
 FF shift   +6.57 ns   -10.0 ps   the same ``quad_data`` paths
 =========  =========  =========  ===============================================================
 
-Both misses are at slice ports where the view-based sign-off passes. Flat timing sets the port
-budgets against the mean clock arrival over every register, the slices' flops included, and its
-reference pin lies in a slice about 19 ps later than the top's own. The ``scan_en`` port net also
-takes 58 ps to its input buffer, which stands away from the pin. The hold paths run from a FIFO head
-register through one inverter into the slice's skid register, and the slice's own insertion delay
-reads about 12 ps later flat than in its view. The table of every slice port's worst flat slack in
-each instance, with the budgets before and after the rebudget, is ``flat_budget_table.rst``. A hold
-margin on the top's paths into the slices and an input buffer at the ``scan_en`` pin are the next
-repairs; neither was run.
+Both misses are at slice ports where the view-based sign-off passes, and both come from the clock
+skew between the top's registers and the slices' flops. On the worst hold path a FIFO head register
+is clocked at 242.2 ps and the slice's skid register at 321.7 ps (FF):
+
+.. code-block:: text
+
+   g_slice_port[0].u_quad_fifo.head[61]$_DFFE_PP_/CLK        242.2
+   u_slice_nw/u_append.skid_entry[61]$_DFF_P_/D               324.5
+   u_slice_nw/u_append.skid_entry[61]$_DFF_P_/CLK             321.7
+   slack (VIOLATED)                                           -10.0
+
+The trunks delay the slices' clock so that their flops meet the top registers' mean arrival, which
+the flow estimated at 480.8 ps (SS) with both corners loaded and wires estimated from placement.
+Sign-off puts that mean at 437.6 ps. Flat timing also sets the port budgets against the mean over
+every register, which the slices' flops dominate, so ``scan_en`` is launched about 60 ps later than
+the top's own constraints launch it. Balancing the trunks on the top registers' arrival from a
+one-corner session on the routed top is the next run; it needs a new clock tree and was not run.
+The table of every slice port's worst flat slack in each instance, with the budgets before and
+after the rebudget, is ``flat_budget_table.rst``.
 
 Own checks on the final netlists
 --------------------------------

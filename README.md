@@ -97,10 +97,11 @@ Each open item stands in `signoff/pending` with its figure and cause.
   44 mW for IR. A denser M7 over the slices is the next run; it has not been tried.
 - Flat timing across both levels misses where the slice views pass: setup -28.9 ps at SS on
   `scan_en` into `u_slice_se` (-18.1 ps into `u_slice_sw`) and hold -10.0 ps at FF on `quad_data`
-  into `u_slice_nw` (-4.6 ps into `u_slice_ne`). Flat timing references the budgets to a slice flop,
-  about 19 ps later than the top's own reference, and sees hold into a slice about 12 ps worse than
-  its view. The `scan_en` port net also takes 58 ps to its input buffer. The table of every slice
-  port is runs/flat_budget_table.rst.
+  into `u_slice_nw` (-4.6 ps into `u_slice_ne`). Flat, the slices' flops are clocked about 80 ps
+  after the top's FIFO registers at FF. The trunks were balanced on the flow's estimate of the top
+  registers' arrival (480.8 ps at SS), which sign-off puts at 437.6 ps, and the port budgets'
+  reference then moves to the slices' later mean. Balancing the trunks on sign-off's arrivals is
+  the next run. The table of every slice port is runs/flat_budget_table.rst.
 - The flow's hold repair at the top runs with both corners loaded, where the generated `axi_clk`
   takes the slow latency at the fast corner. It inserted about 3,650 hold buffers on paths that
   sign-off finds met. Repairing hold with one corner loaded is not done yet.
