@@ -8,7 +8,7 @@ fsr_slice,excepted_endpoints,16
 fsr_slice,exceptions,3
 fsr_slice,hold_slack_ns,0.00487
 fsr_slice,period_ns,1.111
-fsr_slice,power_mw,113.55
+fsr_slice,power_mw,77.5505
 fsr_slice,setup_slack_ns,0.015247
 fsr_slice,synth_cells,15799
 fsr_slice,timed_endpoints,16993
