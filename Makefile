@@ -51,16 +51,41 @@ signoff:
 	$(MAKE) handoff
 
 # Hand-off views for chip integration
+# The slice and top SPEF and netlists are the sign-off runs' own, since
+# those were signed off. A missing file stops the hand-off by name and
+# leaves no folder behind, so an old hand-off is never taken for a new one.
 HANDOFF = build/handoff
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_SESSIONS = SS_func SS_shift FF_func FF_shift
+HANDOFF_FILES = \
+  fsr_slice/fsr_slice.lef=$(SLICE_VIEWS)/fsr_slice.lef \
+  $(foreach corner,slow typical fast,fsr_slice/fsr_slice_$(corner).lib=$(SLICE_VIEWS)/fsr_slice_$(corner).lib) \
+  fsr_slice/fsr_slice.gds=$(SLICE_RESULTS)/6_final.gds \
+  fsr_slice/fsr_slice.v=$(SLICE_NETLIST) \
+  $(foreach corner,$(HANDOFF_CORNERS),fsr_slice/fsr_slice_$(corner).spef=$(call SLICE_SPEF,$(corner))) \
+  fsr_top/fsr_top.gds=$(TOP_RESULTS)/6_final.gds \
+  fsr_top/fsr_top.v=$(TOP_NETLIST) \
+  $(foreach corner,$(HANDOFF_CORNERS),fsr_top/fsr_top_$(corner).spef=$(call TOP_SPEF,$(corner))) \
+  $(foreach sdc,fsr_slice_func fsr_slice_shift fsr_top_func fsr_top_shift,constraints/$(sdc).sdc=constraints/$(sdc).sdc) \
+  constraints/budget_table.rst=$(CHECKS_WORK)/flat/budget_table.rst \
+  $(foreach session,$(HANDOFF_SESSIONS),flat_timing/$(session).rpt=$(CHECKS_WORK)/flat/$(session).rpt \
+    flat_timing/$(session).ports=$(CHECKS_WORK)/flat/$(session).ports \
+    flat_timing/$(session).log=$(CHECKS_WORK)/flat/$(subst _,-,$(session)).log)
+
 handoff:
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/fsr_slice $(HANDOFF)/fsr_top $(HANDOFF)/constraints
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/fsr_slice/
-	cp $(SLICE_WORK)/views/fsr_slice.lef $(SLICE_WORK)/views/fsr_slice_*.lib $(HANDOFF)/fsr_slice/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/fsr_top/
-	cp constraints/*.sdc $(HANDOFF)/constraints/
-	if [ -d $(CHECKS_WORK)/flat ]; then cp -r $(CHECKS_WORK)/flat $(HANDOFF)/flat_timing; fi
-	ls -R $(HANDOFF)
+	@rm -rf $(HANDOFF)
+	@echo "handoff: checking $(words $(HANDOFF_FILES)) files"
+	@missing=0; \
+	for pair in $(HANDOFF_FILES); do \
+	  [ -f "$${pair#*=}" ] || { echo "handoff: missing $${pair#*=}"; missing=$$((missing + 1)); }; \
+	done; \
+	if [ $$missing -gt 0 ]; then echo "handoff: FAIL, $$missing of $(words $(HANDOFF_FILES)) files missing"; exit 1; fi
+	@echo "handoff: copying into $(HANDOFF)"
+	@for pair in $(HANDOFF_FILES); do \
+	  mkdir -p $(HANDOFF)/$$(dirname $${pair%%=*}) && cp $${pair#*=} $(HANDOFF)/$${pair%%=*} || exit 1; \
+	done
+	@ls -lR $(HANDOFF)
+	@echo "handoff: PASS"
 
 clean:
 	rm -rf build/*

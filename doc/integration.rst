@@ -10,18 +10,21 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views in ``build/handoff``. It expects the flow
-and sign-off runs of ``make signoff`` to have finished.
+and sign-off runs of ``make signoff`` to have finished, and it stops with the
+name of each missing file and leaves no ``build/handoff`` behind. The netlists
+and SPEF files are those of the sign-off runs. ASAP7 has one set of RC rules,
+so the three SPEF files of a level are the same.
 
 ==========================  ====================================================
 view                        file
 ==========================  ====================================================
-slice GDS                   ``fsr_slice/6_final.gds``
+slice GDS                   ``fsr_slice/fsr_slice.gds``
 slice abstract              ``fsr_slice/fsr_slice.lef``
 slice Liberty               ``fsr_slice/fsr_slice_slow.lib``, ``_typical``, ``_fast``
-slice netlist and SPEF      ``fsr_slice/6_final.v``, ``fsr_slice/6_final.spef``
-top GDS, netlist and SPEF   ``fsr_top/6_final.gds``, ``6_final.v``, ``6_final.spef``
-constraints                 ``constraints/fsr_{slice,top}_{func,shift}.sdc``
-flat timing reports         ``flat_timing/``, with the budget table
+slice netlist and SPEF      ``fsr_slice/fsr_slice.v``, ``fsr_slice/fsr_slice_SS.spef``, ``_TT``, ``_FF``
+top GDS, netlist and SPEF   ``fsr_top/fsr_top.gds``, ``fsr_top.v``, ``fsr_top_SS.spef``, ``_TT``, ``_FF``
+constraints                 ``constraints/fsr_{slice,top}_{func,shift}.sdc`` and ``budget_table.rst``
+flat timing reports         ``flat_timing/``, a report, log and port table for SS and FF in each mode
 ==========================  ====================================================
 
 The slice Liberty views are written one corner per OpenROAD session, from the

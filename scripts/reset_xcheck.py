@@ -75,7 +75,7 @@ def main():
 
     os.makedirs(args.work, exist_ok=True)
     work = os.path.abspath(args.work)
-    own_cells = [os.path.join(ROOT, "tests/cells", name)
+    own_cells = [os.path.join(ROOT, "tests/cases/cells", name)
                  for name in ("ICGx1_ASAP7_75t_R.v", "DFFASRHQNx1_ASAP7_75t_R.v")]
     models = [need(path) for path in args.model]
     need(args.bench)

@@ -119,7 +119,7 @@ def main():
 
     # Model what the Liberty leaves out
     # Every clock gate master gets a copy of the own ICGx1 model.
-    gate_model = os.path.join(ROOT, "tests/cells/ICGx1_ASAP7_75t_R.v")
+    gate_model = os.path.join(ROOT, "tests/cases/cells/ICGx1_ASAP7_75t_R.v")
     if not os.path.isfile(gate_model):
         fail(f"{gate_model} not found")
     with open(gate_model) as source:

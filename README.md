@@ -61,13 +61,15 @@ Figures that rest on the kit's typical-only SRAM views are estimates.
 | `scripts/` | the project's own checks (floorplan, flat timing, scan shift, reset, Vt share) |
 | `doc/` | the specification (`plan.rst`, `interface.rst`, `models.rst`) and the review table |
 | `runs/` | the table of runs, their records and layout pictures |
-| `tests/` | inputs of the project's own checks (`tests/cases`) and cell models for them |
+| `tests/` | inputs of the project's own checks and its own models of two kit cells, all in `tests/cases` |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and OpenROAD,
 OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`), Yosys with `read_slang`, Verilator,
 Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`. Only SIGNOFF PASS is signed off.
+`.ci/run` installs with apt-get each Debian package that CI needs and lacks, such as Icarus Verilog
+and Verilator, and stops with a one-line message when a tool that no package provides is absent.
 
 ## Building
 
@@ -82,6 +84,7 @@ you want results to outlive the checkout.
 | `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | the top flow by stage, on the slice views; `top-eco` runs the repair rounds on the routed top |
 | `make signoff` | every level from a clean build to GDS with its repair rounds, both sign-off runs, the own checks and the hand-off views (hours; not in CI) |
 | `make own-checks` | flat timing and the budget table, scan shift, reset check, Vt share, top floorplan |
+| `make handoff` | copies the slice LEF, Liberty, GDS, netlist and SPEF, the top GDS, netlist and SPEF, the SDC by mode, the budget table and the flat timing reports into `build/handoff`, and fails, naming each missing file, when any is absent |
 | `make model` | the Murphi models |
 
 ## Open items
