@@ -862,9 +862,9 @@ Scan
 8n+7 to 8n are the chains of slice n, and bits 39 to 32 are the top's own.
 The chains are stitched after synthesis, so in the RTL every ``scan_out`` bit
 is 0. In the functional mode hold ``scan_en``, ``test_mode`` and every
-``scan_in`` bit low, and ignore ``scan_out``, which shows the last flop of
-each chain in a netlist. Shift at 10 ns with ``scan_en`` and ``test_mode``
-high.
+``scan_in`` bit low. In a netlist each ``scan_out`` is the last flop of its
+chain gated by ``scan_en``, so it reads 0 in the functional mode. Shift at
+10 ns with ``scan_en`` and ``test_mode`` high.
 
 
 Slice ports

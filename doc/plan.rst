@@ -328,6 +328,13 @@ scan ports.
 The shift mode runs ``clk`` at 10 ns with ``scan_en`` and ``test_mode`` at 1.
 A scan shift simulation pushes a pattern through every chain of the netlist.
 
+``scan_en`` is low in functional operation, yet the functional mode times it
+against ``clk`` with the budget of the other ports, down to every flop's
+``SE`` pin in both levels. A tester that captures at speed lowers ``scan_en``
+after the last shift edge and pulses the capture edge one core period later,
+so ``scan_en`` must settle within one period of ``clk``. No other mode covers
+that transition, since the shift mode holds ``scan_en`` at 1.
+
 
 Floorplan
 ---------
@@ -517,7 +524,7 @@ slice keeps, 1,111 - 33 ps less the outside delay.
      - 500 ps
      - 578 ps
      - The top's budget for other ports. Both levels time ``scan_en`` in
-       the functional mode too, so that shift paths get hold repair.
+       the functional mode too (see Scan).
    * - every port in the shift mode
      - 3.0 ns
      - 6.97 ns
@@ -579,28 +586,69 @@ Power grid
 ----------
 
 Under the workload every macro is active, since one buffer sorts while the
-other dispatches. A slice draws 8 x 3.5 + 8 x 2.0 = 44 mW in its macros, and
-its logic brings the total to about 63 mW, which is about 2.7 W/mm\ :sup:`2`
-over the 23,270 um\ :sup:`2` outline. At 0.63 V that is 100 mA per rail per
-slice.
+other dispatches. The slice's sign-off run puts a slice at 77.6 mW: the
+Liberty power of its cells and macros under the workload's activity, with
+1.0 mW added to each node bank so that it counts at least the 3.5 mW that
+this specification gives. The node banks draw 8 x 3.55 mW and the tables
+8 x 4.97 mW (their Liberty figure, above the 2.0 mW given here), and the
+logic about 9.4 mW. Over the 128.736 x 156.6 um outline (20,160
+um\ :sup:`2`) that is 3.8 W/mm\ :sup:`2`. The drop analysis takes the supply
+at 0.70 V, so a slice draws 111 mA on each rail.
 
-The drops of the two levels add, so the static drop limit of 3% per rail
-(18.9 mV) is split into 0.8% (5.0 mV) inside a slice and 2.2% (13.9 mV) at
-the top. The slice grid has M1 and M2 rails, vertical M5 straps that also
-join the macros' M4 power pins, and horizontal M6 straps that form the
-slice's power pins. The top grid runs vertical M7 straps over the whole die,
-landing on the slices' M6 straps, and adds M5 and M6 straps in the spine and
-the channel.
+The drops of the two levels add, so the static drop limit of 3% per rail is
+split into 0.8% (5.6 mV) inside a slice and 2.2% (15.4 mV) at the top. The
+slice grid has M1 and M2 rails, vertical M5 straps that also join the
+macros' M4 power pins, and horizontal M6 straps, 0.288 um wide every 5.4
+um, that form the slice's power pins (29 a rail).
 
-The top grid is fed from the chip's bump array, one bump per rail every 40 um.
-A bump serves a 40 x 40 um cell, about 4.3 mW or 6.9 mA per rail at 2.7
-W/mm\ :sup:`2`. Fed at a point, the drop grows with the logarithm of the cell
-size over the size of the feed, and the top's share would be exceeded. A bump
-feeds a pad-sized area of about 16 x 16 um of the top straps, and the analysis
-models it that way. A grid analysis on the first floorplan confirms the split
-before the slice is closed, with 3.5 mW for each node bank and 2.0 mW for
-each table.
+The top grid is fed from the chip's bump array, one bump per rail every 40
+um, each bump feeding a pad-sized area of about 16 x 16 um of the top
+straps. The two rails share the bump columns, which run through the middle
+of each slice column, and alternate by row 20 um apart. M8 (horizontal)
+and M9 (vertical) carry the bump current in straps of 1.6 um every 8 um a
+rail, two of each rail under every pad. M7 runs vertically over the whole
+die: straps of 0.544 um every 10.8 um outside the slices, where the top
+routes signals, and every 2.7 um over the slices, where the top has almost
+no signal wiring (the waves leave at the outer edges and the writeback
+crosses the channel). 0.544 um is the widest M7 that the kit allows, so the
+density over the slices comes from the pitch.
 
+The grid is sized from the current that it carries. At the top the load is
+concentrated, since the analysis takes each slice's current at the middle of
+each of its M6 pins, 3.8 mA a pin. Half of that flows each way along the pin
+(0.288 um of M6, 1.32 ohm/um) to the nearest M7 strap of its rail, which
+costs 2.5 mV for every micron of distance. With straps every 10.8 um that
+distance reached several microns, and M6 alone took about 2% of the drop.
+Straps every 2.7 um with a pair centred on each slice's middle bring it
+under 0.4 um, about 1 mV. The rest of the 15.4 mV goes to the path from the
+pads: the spreading from each bump into M9 and M8 across its 40 um cell,
+about 1% at this load, and under 0.3% for M7 and its vias. The early
+analysis of the placed top (the Top static IR drop record) gave these
+shares by setting one layer group at a time to no resistance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Grid at 77.6 mW a slice (placed top)
+     - VDD
+     - VSS
+   * - M7 every 10.8 um, rails' bumps offset diagonally
+     - 2.57%
+     - 2.03%
+   * - the same, M8, M9 and V8 ideal
+     - 1.48%
+     - 1.50%
+   * - the same, M6, M7, V6 and V7 ideal
+     - 0.19%
+     - 0.18%
+   * - M7 every 2.7 um over the slices, centred pairs, shared bump columns
+     - 0.87%
+     - 1.03%
+
+The top uses M8 and M9 although the top's signals route on M1 to M7. M8 and
+M9 carry only the grid from the chip's bumps, which land on M9, so they
+form the power interface to the chip and hold no signal.
 
 Protocol models
 ---------------

@@ -9,11 +9,20 @@ set bump_pitch 40.0
 set pad 16.0
 
 # Make each rail's pads the pins of its net
-# The bumps of one rail stand 40 um apart, and the two rails' arrays are
-# offset by half a pitch in x and y. Each pad is a pin made of the M9 straps
-# of its rail under a 16 um square, so the grid is fed over the pad area
-# and not at one point.
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $micron}]
+# The bumps of one rail stand 40 um apart. Both rails share the columns,
+# which run through the middle of each slice column, and alternate by row,
+# 20 um apart. Sign-off takes each slice's current at the middle of its M6
+# pins, so a pad of each rail sits on that line. Each pad is a pin made of
+# the M9 straps of its rail under a 16 um square, so the grid is fed over
+# the pad area and not at one point.
+set slice_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fsr_slice"} {
+    set box [$inst getBBox]
+    lappend slice_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  }
+}
+set centre_x [tcl::mathfunc::min {*}$slice_x]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $micron}]
 set low_x [expr {[$core xMin] / double($micron) + $pad / 2}]
 set high_x [expr {[$core xMax] / double($micron) - $pad / 2}]
@@ -33,7 +42,7 @@ foreach {net_name shift} {VDD -0.5 VSS 0.0} {
     }
   }
   set pads 0
-  set first_x [expr {$centre_x + $shift * $bump_pitch - ceil(($centre_x - $low_x) / $bump_pitch) * $bump_pitch}]
+  set first_x [expr {$centre_x - ceil(($centre_x - $low_x) / $bump_pitch) * $bump_pitch}]
   set first_y [expr {$centre_y + $shift * $bump_pitch - ceil(($centre_y - $low_y) / $bump_pitch) * $bump_pitch}]
   for {set x $first_x} {$x <= $high_x} {set x [expr {$x + $bump_pitch}]} {
     if {$x < $low_x} continue

@@ -16,8 +16,8 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Upper straps over the whole die
-# M7 takes the slices' M6 pins. M8 and M9 carry the bump current, with two
-# straps of each rail under every 16 um bump pad.
+# M7 takes the top's signals outside the slices. M8 and M9 carry the bump
+# current, with two straps of each rail under every 16 um bump pad.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
@@ -32,7 +32,15 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Join the slices from M7
+# Dense M7 over the slices
+# Each slice draws about 110 mA a rail through its M6 pins, and sign-off
+# takes that current at the middle of each pin. The straps over a slice
+# therefore run at a quarter of the top's pitch, and a pair is centred on
+# the slice's middle. The grid replaces the top's M7 straps over the slice.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells fsr_slice \
   -halo {1.08 1.08 1.08 1.08}
+set slice_width [expr {[[[ord::get_db] findMaster fsr_slice] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set strap_offset [expr {fmod($slice_width / 2 - (0.544 + 0.2) / 2, 2.7)}]
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.2 -pitch 2.7 -offset $strap_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
