@@ -85,6 +85,7 @@ export POST_CTS_TCL = $(FSR_TOP)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FSR_TOP)/global_route_setup.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4

@@ -129,8 +129,12 @@ estimate_parasitics -placement
 report_slice_clocks
 report_clock_skew -include_internal_latency
 
-# Repair against the tree and legalize
-repair_timing_helper
+# Repair setup against the tree and legalize
+# Hold is repaired in a session of its own with the fast corner alone.
+# With both corners loaded, the generated axi_clk takes the slow corner's
+# latency at the fast corner too, and the repair padded some 3,600 paths
+# that sign-off finds met.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 
