@@ -1,10 +1,44 @@
 Integration notes
 =================
 
-Alabaster-FSR is delivered as one hardened top, ``fsr_top``, which contains
-four placed copies of the hardened slice ``fsr_slice``. You place the top as a
-block and connect its ports as the Interface document gives them. This page
-lists what you need beyond the port list.
+Alabaster-FSR is delivered as one hard block, ``fsr_top``, of 298.512 x
+329.4 um in ASAP7. It contains four placed copies of the hardened slice
+``fsr_slice`` and, in a vertical spine between them, the top's own logic. It
+runs at 900 MHz (1.111 ns at SS, 0.63 V, 100 C). You place the top as one
+block, land the chip's bumps on its power pads and connect its ports as the
+Interface document gives them.
+
+Floorplan
+---------
+
+The slices stand in two columns of two, one on each side of the spine.
+Every slice outline is 128.736 x 156.6 um. The west column holds
+``u_slice_nw`` (slice 0) and ``u_slice_sw`` (slice 2), mirrored about the
+vertical axis (MY). The east column holds ``u_slice_ne`` (slice 1) and
+``u_slice_se`` (slice 3), placed as drawn (R0). Every slice therefore has its
+quad and control pins toward the spine and its wave pins toward the die edge.
+No slice is flipped north to south, and the writeback bus runs straight down
+each column.
+
+The spine is 30.24 um wide in the floorplan settings (30.264 um as placed,
+which ``make check-top-floorplan`` reports). The channel between the north
+and south slice of a column is 5.4 um, and so is the strip along every die
+edge. The channels carry only the writeback wires and power straps. The top
+routes signals on M1 to M7 and the slices on M1 to M6.
+
+====================================================  =========================  =====
+pins                                                  edge                       layer
+====================================================  =========================  =====
+``clk``, resets, ``axi_clk_en``, ``test_mode``, scan  north, at the spine        M5
+``rast_*``, ``s_axi_*``                               north, at the spine        M5
+``wb_west_in``, ``wb_east_in``                        north, above their column  M5
+``wb_west_out``, ``wb_east_out``                      south, below their column  M5
+``wave0_*``, ``wave2_*``                              west                       M4
+``wave1_*``, ``wave3_*``                              east                       M4
+====================================================  =========================  =====
+
+Each writeback and wave pin sits level with the slice pin on its net, and
+every writeback bit runs straight from the north edge to the south edge.
 
 Hand-off views
 --------------
@@ -12,8 +46,7 @@ Hand-off views
 ``make handoff`` collects the views in ``build/handoff``. It expects the flow
 and sign-off runs of ``make signoff`` to have finished, and it stops with the
 name of each missing file and leaves no ``build/handoff`` behind. The netlists
-and SPEF files are those of the sign-off runs. ASAP7 has one set of RC rules,
-so the three SPEF files of a level are the same.
+and SPEF files are those of the sign-off runs.
 
 ==========================  ====================================================
 view                        file
@@ -27,70 +60,213 @@ constraints                 ``constraints/fsr_{slice,top}_{func,shift}.sdc`` and
 flat timing reports         ``flat_timing/``, a report, log and port table for SS and FF in each mode
 ==========================  ====================================================
 
+The top has no abstract or Liberty view of its own. You time it from its
+netlist and SPEF under the top SDC, with each slice read either as its
+Liberty view or flat from the slice netlist and SPEF, as the flat timing
+reports do.
+
 The slice Liberty views are written one corner per OpenROAD session, from the
 slice SDC without ``set_driving_cell``. With several corners loaded, the fast
 view would take the slow clock-to-output time and hide hold misses at the top.
 
-The SRAM macros have typical views only. Every timing figure that rests on
-them is an estimate, and the constraints derate them by 10% at every corner.
-
 Clocks and resets
 -----------------
 
-``clk`` is the only clock input. Drive ``axi_clk_en`` high in every other
-cycle, in the cycle before each rising edge of your 450 MHz AXI clock, so that
-the internal ``axi_clk`` and your AXI master share edges. The AXI4-Lite ports
-are timed against ``axi_clk`` with 1.1 ns outside the block.
+``clk`` is the only clock input. It runs at 1.111 ns in the functional mode
+and at 10 ns in the scan shift mode. The AXI clock is made inside the top by
+one integrated clock gate at the north end of the spine, with ``axi_clk_en``
+as its enable. Drive ``axi_clk_en`` high in every core cycle that ends on a
+rising edge of your 450 MHz AXI clock, that is in every other cycle, from
+before any reset is released and without a break. The generated clock
+``axi_clk`` then passes one ``clk`` pulse in two. It has a period of
+2.222 ns and is high for half a core cycle, and your AXI master must use the
+same rising edges. Paths between ``clk`` and ``axi_clk`` are timed as
+synchronous paths of one core period and need no synchronizer.
 
-``rst_n`` and ``s_axi_aresetn`` are asynchronous inputs. Each has its own
-synchronizer, so you can assert either at any time. In test mode
-(``test_mode`` = 1) both bypass their synchronizers and must be driven by the
-tester on its own timing.
+``rst_n`` (core) and ``s_axi_aresetn`` (AXI) are asynchronous and active
+low. Each has its own synchronizer at the top, which lets you assert either
+at any time, and the logic enters and leaves reset on clock edges. No port
+accepts a transfer while the logic behind it is in reset. A core reset alone
+empties the rasterizer beat register, the FIFOs, the slices and the counters
+and drops all work in flight. It never touches the writeback bus, the AXI
+slave or CONTROL, and AXI transfers go on throughout it. An AXI reset alone
+drops the slave's held requests and responses and returns CONTROL to its
+default. Quads, waves, the counters and the writeback bus go on, and passes
+already open keep their ``wave_beats``. The minimum low time and the exact
+edges are given in the Interface document, section Resets.
+
+In test mode (``test_mode`` = 1) the raw reset ports replace the
+synchronizer outputs, and the tester controls both resets directly.
 
 Port timing
 -----------
 
 The top's ports meet these budgets, counted from the mean clock arrival at
-the top's registers:
+the top's registers (of ``axi_clk`` for the AXI ports). Both levels take
+33 ps setup and 8 ps hold uncertainty and 5% OCV.
 
-============================  ===========================
-ports                         outside delay, in and out
-============================  ===========================
-rasterizer (``rast_*``)       500 ps
-waves (``wave*``)             450 ps
-writeback (``wb_*``)          560 ps, 10 fF load
-AXI4-Lite (``s_axi_*``)       1.1 ns on ``axi_clk``
-other ports                   500 ps
-every port in shift mode      3.0 ns of 10 ns
-============================  ===========================
+======================================================  ===========================================
+ports                                                   outside delay, in and out
+======================================================  ===========================================
+rasterizer (``rast_*``)                                 500 ps
+waves (``wave*``)                                       450 ps
+writeback (``wb_*``)                                    560 ps, 10 fF load on the outputs
+AXI4-Lite (``s_axi_*``)                                 1.1 ns of 2.222 ns, on ``axi_clk``
+``axi_clk_en``, ``scan_en``, ``scan_in``, ``scan_out``  500 ps
+``rst_n``, ``s_axi_aresetn``                            1.111 ns to the synchronizer, no hold check
+every port in the shift mode                            3.0 ns of 10 ns
+======================================================  ===========================================
 
-Drive every input with the strength of a ``BUFx4_ASAP7_75t_R`` or more.
+Drive every input with the strength of a ``BUFx4_ASAP7_75t_R`` or more. The
+outputs other than the writeback bus are timed with 5 fF. Bits 44, 48, 101
+and 150 of every ``waveN_data`` are tied low and have no timing arc, because
+lane b carries only pixels of node bank b (Interface document, section Wave
+beat).
 
-Floorplan and power
--------------------
+One slice constraint set holds in all four placements. Its budgets were
+revised once, after the first top placement, to leave the top room for the
+``scan_en`` tree and for port buffers on the wave and writeback outputs
+(Design specification, section Revised budgets). The inside share is the
+cycle less 33 ps and the outside delay. Slice ports are driven by a
+``BUFx4_ASAP7_75t_R`` and loaded with 5 fF, or 10 fF on the writeback bus.
 
-The rasterizer and AXI4-Lite pins sit at the north end of the spine. The
-writeback inputs are on the north edge above each slice column and the
-outputs on the south edge below it, each bit at the same x. The wave ports of
-slices 0 and 2 are on the west edge and those of slices 1 and 3 on the east
-edge. The top routes signals on M1 to M7. Supply the top from bumps 40 um
-apart for each rail, each feeding a pad-sized area of about 16 um square of
-the top's M9 straps. The static drop is shared out as 0.8% inside a slice and
-2.2% at the top.
+========================================================  ======  ======  ==============
+slice ports                                               before  after   inside (after)
+========================================================  ======  ======  ==============
+``quad_valid``, ``quad_data``, ``quad_last`` in           700 ps  700 ps  378 ps
+``cfg_wave_beats``, ``rst_n`` in, ``quad_ready`` out      700 ps  700 ps  378 ps
+``event_*`` out                                           600 ps  800 ps  278 ps
+``wave_*`` out, ``wave_ready`` in                         470 ps  550 ps  528 ps
+``wb_in``, ``wb_out``                                     600 ps  650 ps  428 ps
+``scan_en``, ``scan_in``, ``scan_out`` (functional mode)  500 ps  700 ps  378 ps
+every port in the shift mode                              3.0 ns  3.0 ns  6.967 ns
+========================================================  ======  ======  ==============
+
+The budget table in the hand-off gives the worst flat slack of each slice
+port in each of the four instances.
+
+Writeback bus
+~~~~~~~~~~~~~
+
+Each column's bus enters at the north die edge, is registered once in the
+band across the middle of the north slice, crosses the 5.4 um channel on M5,
+is registered in the south slice and leaves at the south die edge. The bus
+has no reset and no ready, and its latency is two edges (Interface document,
+section Writeback bus). With 650 ps outside on each side of the boundary,
+each slice keeps 428 ps, which leaves 1,111 - 33 - 2 x 428 = 222 ps for the
+wire across the channel. At the die edges the top has 650 - 560 = 90 ps
+between its port and the slice pin.
+
+Power grid
+----------
+
+The top has no supply pins other than its bump pads. Its grid is built as
+follows, with every pitch given per rail.
+
+======  ==========  ================================  =====================
+layer   direction   straps                            where
+======  ==========  ================================  =====================
+M1, M2  horizontal  rails along the rows              spine and edge strips
+M5      vertical    0.12 um every 2.7 um              spine and edge strips
+M6      horizontal  0.288 um every 5.4 um             spine and edge strips
+M7      vertical    0.544 um every 10.8 um            outside the slices
+M7      vertical    0.544 um every 2.7 um, a VDD and  over each slice
+                    VSS pair centred on the middle
+                    of the slice
+M8      horizontal  1.6 um every 8 um                 whole die
+M9      vertical    1.6 um every 8 um                 whole die
+======  ==========  ================================  =====================
+
+The power pins of a slice are horizontal M6 straps, 29 per rail, 0.288 um
+wide every 5.4 um, and the top's M7 straps over the slice join them. The
+routing limit of M1 to M7 applies to signals. M8 and M9 carry only the grid
+from the chip's bumps and hold no signal, so they are the power interface to
+the chip and not a breach of that limit.
+
+The chip must land one bump per rail every 40 um on the array below. The two
+rails share the bump columns and alternate by row, 20 um apart. A bump
+position is used where its pad lies inside the core, which is 1.08 um inside
+the die edge. Each bump feeds a 16 um square pad, made of the two M9 straps
+of its rail under it.
+
+====  =========================  ==================================
+rail  columns (x)                rows (y)
+====  =========================  ==================================
+VDD   69.768 um and every 40 um  144.7 um and every 40 um
+      (29.768 to 269.768 um)     (24.7 to 304.7 um)
+VSS   the same                   164.7 um, the middle of the die,
+                                 and every 40 um (44.7 to 284.7 um)
+====  =========================  ==================================
+
+The column at 69.768 um runs through the middle of the west slices, and the
+column at 229.768 um lies about 1 um east of the middle of the east slices.
+
+The static drop limit is 3% per rail of a 0.70 V supply. Because the drops
+of the two levels add, 0.8% (5.6 mV) is kept inside a slice and 2.2%
+(15.4 mV) at the top. Each slice counts at 77.6 mW, which is 111 mA per
+rail at 0.70 V, from the slice's sign-off run. That run counts each of its
+eight 256x64 node banks at 3.55 mW, the kit's Liberty figure of 2.55 mW with
+1.0 mW added to reach the specification's 3.5 mW. Each of its eight 64x64
+tables counts at its Liberty figure of 4.97 mW, which is above the
+specification's 2.0 mW.
+
+The early grid analysis of the placed top (``make top-ir``, recorded in the
+Top static IR drop run record) gave these drops at that load:
+
+===========================================================================  =====  =====
+grid, 77.6 mW a slice                                                        VDD    VSS
+===========================================================================  =====  =====
+as built, M7 every 2.7 um over the slices, shared bump columns               0.87%  1.03%
+previous, M7 every 10.8 um everywhere, bumps of the rails offset diagonally  2.57%  2.03%
+===========================================================================  =====  =====
+
+The sign-off figures are in the README.
 
 Scan
 ----
 
-``scan_in[8n+7:8n]`` and ``scan_out[8n+7:8n]`` are the eight chains of slice
-n, and bits 39 to 32 are the top's own chains. Chains are built from ``SDFH``
-flops, which have only an inverted output, so a chain inverts once per flop.
-Each ``scan_out`` is gated by ``scan_en`` and reads 0 outside shift. Hold
-``scan_en`` and ``test_mode`` low in functional operation.
+Shift at 10 ns with ``scan_en`` and ``test_mode`` at 1. ``scan_in`` and
+``scan_out`` carry 40 chains of at most 500 flops, one bit of each per chain.
+Bits 8n+7 to 8n are the eight chains of slice n, and bits 39 to 32 are the
+top's own eight chains of 370 or 371 flops.
+
+Chains are built from ``SDFH`` flops, which have only an inverted output, so
+a chain inverts its data once per flop. Each ``scan_out`` is its chain's
+last flop gated by ``scan_en``, and it reads 0 outside shift. Every clock
+gate, the AXI clock gate included, takes ``scan_en`` as its test enable, so
+``axi_clk`` follows ``clk`` during shift.
+
+Hold ``scan_en``, ``test_mode`` and every ``scan_in`` bit low in functional
+operation. The functional mode still times ``scan_en`` against ``clk``, down
+to the scan enable pin of every flop in both levels. A tester that captures
+at speed lowers ``scan_en`` after the last shift edge and pulses the capture
+edge one core period later, so ``scan_en`` must settle within one period of
+``clk``.
 
 Known limits
 ------------
 
-A slice takes a bin of N quads about every N + L cycles with L of about 2, so
-equal bins of 192 quads give about 15.9 fragments per cycle. Bins of unequal
-size cost more, because a bin cannot open until the buffer of the bin two
-back is free. The design is not signed off yet; the README lists what is open.
+* The design is not signed off yet. At the last recorded run, flat timing
+  across both levels and the static IR drop of the top were open. See the
+  README for what is open and for the figures.
+* Every figure that rests on the SRAM macros is an estimate, because the kit
+  gives them typical views only. The constraints derate their delays by 10%
+  at every corner.
+* ASAP7 has one set of RC rules. The SS, TT and FF SPEF files of a level
+  are therefore the same.
+* Four mutants of the top survive, which no test at the ports can tell apart
+  from the design. The README lists them.
+* The slice budgets were revised after the first top placement and not after
+  flat timing with extracted parasitics.
+* The top's hold repair runs with both corners loaded, and at the last
+  recorded run it inserted about 3,650 hold buffers on paths that sign-off
+  finds met.
+* The top's DRC covers 198 of its 990 windows of 10 um, and the rest are
+  not checked.
+* Equal bins of N quads take at most N + 3 cycles each on a slice. The
+  workload of equal bins of 192 quads gave 15.852 fragments per cycle
+  (``make bench``, ``+test=workload``) against the 15.2 required. Bins of unequal size cost
+  more, because a bin cannot open until the buffer of the bin two back is
+  free. The Design specification, section Throughput, gives the estimates.
+* The known gaps of the testbench are listed in the Design specification,
+  section Verification.

@@ -14,8 +14,8 @@ NAME = "budget_table"
 PORTS = [
     ("rst_n", "input", 0.70, 0.70),
     ("scan_en", "input", 0.50, 0.70),
-    ("scan_in", "input", None, None),
-    ("scan_out", "output", None, None),
+    ("scan_in", "input", 0.50, 0.70),
+    ("scan_out", "output", 0.50, 0.70),
     ("quad_valid", "input", 0.70, 0.70),
     ("quad_ready", "output", 0.70, 0.70),
     ("quad_data", "input", 0.70, 0.70),

@@ -73,3 +73,8 @@ reason = "scan flops are swapped in and stitched after floorplan; the RTL ties s
 what = "constant_output"
 names = ["wave_data[44]", "wave_data[48]", "wave_data[101]", "wave_data[150]"]
 reason = "lane b carries only pixels of bank b = {pixel_y[0], pixel_x[0]}, and an invalid lane is all zero, so lane 0's pixel_x[0] and pixel_y[0], lane 1's pixel_y[0] and lane 2's pixel_x[0] are always 0"
+
+# Committed timing views, compared with the rebuilt ones
+[[rebuilt]]
+committed = "views/fsr_slice_*.lib"
+built = "build/fsr_slice/views/fsr_slice_*.lib"
