@@ -24,6 +24,11 @@ if {[info exists ::env(FSR_ECO_FREE_PORTS)]} {
   }
 }
 
+# Read the level's own clock balance procedures
+if {[info exists ::env(FSR_ECO_TRUNKS_TCL)]} {
+  source $::env(FSR_ECO_TRUNKS_TCL)
+}
+
 # Record every net's pins and their places
 proc net_pins {block} {
   set pins [dict create]
@@ -60,7 +65,9 @@ foreach inst [$block getInsts] {
 # where the routed wires came out longer than the global routes.
 proc report_repairs {repairs} {
   foreach repair $repairs {
-    if {$repair eq "design"} {
+    if {$repair eq "trunks"} {
+      report_slice_clocks
+    } elseif {$repair eq "design"} {
       report_check_types -max_slew -max_capacitance -violators
     } elseif {$repair eq "hold"} {
       report_worst_slack -min -digits 1
@@ -72,7 +79,9 @@ proc report_repairs {repairs} {
 }
 report_repairs $repairs
 foreach repair $repairs {
-  if {$repair eq "design"} {
+  if {$repair eq "trunks"} {
+    balance_slice_trunks
+  } elseif {$repair eq "design"} {
     set margin $::env(FSR_ECO_SLEW_MARGIN)
     repair_design -slew_margin $margin -cap_margin $margin
   } elseif {$repair eq "hold"} {

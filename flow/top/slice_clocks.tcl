@@ -1,6 +1,7 @@
 # Slice clock balance
 
-# Read the insertion delay of the slice view at the slow corner
+# Read the insertion delay of the slice view
+# The view is the slow one unless the session has the fast corner alone.
 # write_timing_model puts the earliest and the latest flop of the slice's own
 # tree into the min_ and max_clock_tree_path arcs of its clk pin, and the
 # slice's budgets count from about midway. A view written before the slice
@@ -10,7 +11,8 @@ proc slice_insertion {} {
   if {[info exists ::env(FSR_SLICE_INSERTION)] && $::env(FSR_SLICE_INSERTION) ne ""} {
     return $::env(FSR_SLICE_INSERTION)
   }
-  set liberty [lindex [lsearch -all -inline $::env(SLOW_LIB_FILES) *fsr_slice*] 0]
+  set libraries [expr {$::env(CORNERS) eq "fast" ? $::env(FAST_LIB_FILES) : $::env(SLOW_LIB_FILES)}]
+  set liberty [lindex [lsearch -all -inline $libraries *fsr_slice*] 0]
   set channel [open $liberty]
   set text [read $channel]
   close $channel

@@ -37,44 +37,55 @@ top-placed-report: top-place
 	  openroad -exit -no_init -threads 1 $(TOP_ROOT)/flow/top/top_image.tcl
 
 # Static drop of the top grid from the bump pads
+# Each slice draws the power of its own sign-off run.
+TOP_SLICE_REPORT ?= $(TOP_ROOT)/build/signoff/fsr_slice/report.json
 top-ir: top-place
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/grid_drop.tcl
+	FSR_SLICE_MW=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(TOP_SLICE_REPORT)) $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/grid_drop.tcl RUN_LOG_NAME_STEM=3_grid_drop
 
 # Check the constraints on the placed top
 top-early: top-place
 	cd $(TOP_ROOT) && signoff run signoff/fsr_top.toml -j $(TOP_CORES) --early $(TOP_RESULTS)/3_place.odb \
 	  --out build/signoff/fsr_top.early
 
-# Clock tree with timing repair against it
+# Clock tree with setup repair, then hold repair at the fast corner alone
+TOP_HOLD_DONE = $(TOP_RESULTS)/4_2_hold.done
 top-cts:
-	$(TOP_FLOW) cts
+	$(TOP_FLOW) $(TOP_RESULTS)/4_1_cts.odb
+	if [ ! -e $(TOP_HOLD_DONE) ] || [ $(TOP_RESULTS)/4_1_cts.odb -nt $(TOP_HOLD_DONE) ]; then \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/hold_repair.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast \
+	  && touch $(TOP_HOLD_DONE); \
+	else echo "top-cts: hold repair is up to date"; fi
 
 # Global and detailed routing, then fill
-top-route:
+top-route: top-cts
 	$(TOP_FLOW) route
 
 # Final report and the GDS merged with the slice layout
-top-final:
+top-final: top-route
 	$(TOP_FLOW) finish
 
 # Repair rounds on the routed top
 # The flow's filled database is kept as 6_1_fill_routed.odb and every run
-# starts from it again. The first round mends slew and setup on the routed
-# wires in the functional mode, the second slew, hold and removal in the
-# shift mode, and the third takes back the setup that the second cost on
-# scan_en.
+# starts from it again. Each round loads one corner. The first balances the
+# slice trunks at SS and mends slew and setup on the routed wires in the
+# functional mode. The second and third pad hold at FF in the functional
+# and the shift mode, and the last takes back the setup that padding cost.
+TOP_ECO = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl
 top-eco: top-final
 	[ $(TOP_RESULTS)/6_1_fill_routed.odb -nt $(TOP_RESULTS)/5_route.odb ] || \
 	  cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_routed.odb
 	cp $(TOP_RESULTS)/6_1_fill_routed.odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_ROOT)/constraints/fsr_top_shift.sdc $(TOP_RESULTS)/6_eco_shift.sdc
-	FSR_ECO_REPAIR="design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SLEW_MARGIN=20 FSR_ECO_SETUP_MARGIN=20 \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_func
-	FSR_ECO_REPAIR="design hold" FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_SLEW_MARGIN=30 FSR_ECO_HOLD_MARGIN=10 \
-	  FSR_ECO_FREE_PORTS=scan_en \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_shift
+	FSR_ECO_REPAIR="trunks design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SLEW_MARGIN=20 \
+	  FSR_ECO_SETUP_MARGIN=20 FSR_ECO_TRUNKS_TCL=$(TOP_ROOT)/flow/top/trunk_balance.tcl \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_func CORNERS=slow
+	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_HOLD_MARGIN=10 \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold CORNERS=fast
+	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_HOLD_MARGIN=10 FSR_ECO_FREE_PORTS=scan_en \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_shift CORNERS=fast
 	FSR_ECO_REPAIR=setup FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SETUP_MARGIN=20 \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_func2
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_func2 CORNERS=slow
 	$(TOP_FLOW) do-6_report do-gds
 
 # Time the routed top and save a picture of it
