@@ -45,6 +45,7 @@ signoff:
 	$(MAKE) slice-eco
 	$(MAKE) slice-views
 	$(MAKE) top-eco
+	$(MAKE) top-eco-hold
 	signoff run signoff/fsr_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/fsr_slice
 	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --out build/signoff/fsr_top
 	$(MAKE) own-checks

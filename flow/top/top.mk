@@ -18,7 +18,7 @@ TOP_FLOW = OMP_NUM_THREADS=$(TOP_CORES) $(MAKE) --no-print-directory -C $(FLOW_H
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan top-place top-placed-report top-ir top-early top-cts top-route \
-  top-final top-eco top-routed-report top-clean
+  top-final top-eco top-eco-hold top-routed-report top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -67,8 +67,9 @@ top-final: top-route
 
 # Repair rounds on the routed top
 # The flow's filled database is kept as 6_1_fill_routed.odb and every run
-# starts from it again. Each round loads one corner. The first balances the
-# slice trunks at SS and mends slew and setup on the routed wires in the
+# starts from it again. Each round loads one corner. The slice trunks are
+# measured on the extracted wires at SS first, and the first round takes
+# off or adds their pads and mends slew and setup on the routed wires in the
 # functional mode. The second and third pad hold at FF in the functional
 # and the shift mode, and the last takes back the setup that padding cost.
 TOP_ECO = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl
@@ -77,6 +78,7 @@ top-eco: top-final
 	  cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_routed.odb
 	cp $(TOP_RESULTS)/6_1_fill_routed.odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_ROOT)/constraints/fsr_top_shift.sdc $(TOP_RESULTS)/6_eco_shift.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/trunk_measure.tcl RUN_LOG_NAME_STEM=6_trunks CORNERS=slow
 	FSR_ECO_REPAIR="trunks design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SLEW_MARGIN=20 \
 	  FSR_ECO_SETUP_MARGIN=20 FSR_ECO_TRUNKS_TCL=$(TOP_ROOT)/flow/top/trunk_balance.tcl \
 	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_func CORNERS=slow
@@ -86,6 +88,23 @@ top-eco: top-final
 	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_shift CORNERS=fast
 	FSR_ECO_REPAIR=setup FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SETUP_MARGIN=20 \
 	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_func2 CORNERS=slow
+	$(TOP_FLOW) do-6_report do-gds
+
+# Hold rounds after the repair rounds
+# Sign-off times hold at SS, TT and FF on extracted wires, and after the
+# rounds above it still found misses of up to 10 ps at SS in both modes and
+# of 4 ps at FF on the writeback feed-throughs into the north slices, where
+# the global routes had shown 10 ps to spare. These rounds pad hold at SS,
+# and again at FF with a wider margin.
+top-eco-hold:
+	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_HOLD_MARGIN=15 \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold_ss CORNERS=slow
+	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_HOLD_MARGIN=15 FSR_ECO_FREE_PORTS=scan_en \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_shift_ss CORNERS=slow
+	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_HOLD_MARGIN=25 \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold_ff CORNERS=fast
+	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_HOLD_MARGIN=25 FSR_ECO_FREE_PORTS=scan_en \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_shift_ff CORNERS=fast
 	$(TOP_FLOW) do-6_report do-gds
 
 # Time the routed top and save a picture of it
