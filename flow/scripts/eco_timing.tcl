@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
 # where the routed wires came out longer than the global routes.
 proc report_repairs {repairs} {
   foreach repair $repairs {
-    if {$repair eq "trunks"} {
+    if {$repair in {trunks unpad}} {
       report_slice_clocks
     } elseif {$repair eq "design"} {
       report_check_types -max_slew -max_capacitance -violators
@@ -81,6 +81,8 @@ report_repairs $repairs
 foreach repair $repairs {
   if {$repair eq "trunks"} {
     balance_slice_trunks
+  } elseif {$repair eq "unpad"} {
+    unpad_slice_scan_enable
   } elseif {$repair eq "design"} {
     set margin $::env(FSR_ECO_SLEW_MARGIN)
     repair_design -slew_margin $margin -cap_margin $margin

@@ -18,7 +18,7 @@ TOP_FLOW = OMP_NUM_THREADS=$(TOP_CORES) $(MAKE) --no-print-directory -C $(FLOW_H
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan top-place top-placed-report top-ir top-early top-cts top-route \
-  top-final top-eco top-eco-hold top-routed-report top-clean
+  top-final top-eco top-eco-hold top-eco-unpad top-routed-report top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -105,6 +105,13 @@ top-eco-hold:
 	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold_ff CORNERS=fast
 	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_HOLD_MARGIN=25 FSR_ECO_FREE_PORTS=scan_en \
 	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_shift_ff CORNERS=fast
+	$(MAKE) top-eco-unpad
+
+# Take the hold pads off the slices' scan enable, then repair setup at SS
+top-eco-unpad:
+	FSR_ECO_REPAIR="unpad setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SETUP_MARGIN=20 \
+	  FSR_ECO_TRUNKS_TCL=$(TOP_ROOT)/flow/top/trunk_balance.tcl \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_unpad CORNERS=slow
 	$(TOP_FLOW) do-6_report do-gds
 
 # Time the routed top and save a picture of it
