@@ -68,11 +68,32 @@ On the new placed top, built with the final grid:
 
 .. code-block:: text
 
-   grid_drop: slice 77.55 mW each, top logic 17.2 mW
+   grid_drop: slice 77.55 mW each, top logic 15.4 mW
    Net              : VDD
    Percentage drop  : 0.87 %
    Net              : VSS
    Percentage drop  : 1.03 %
 
-The sign-off run of the routed top gives the figure that counts. It is recorded in the closure
-record of the top.
+Sign-off
+--------
+
+The sign-off run of the routed top confirms it. The worst VDD drop is the early analysis's figure;
+VSS comes out 0.35 points higher on the routed top, still well inside the share. With the slice's
+own drop the two levels add to 1.37% and 1.85% of the 3% limit.
+
+.. code-block:: text
+
+   ir/VDD.log   Worstcase IR drop: 6.11e-03 V   Percentage drop  : 0.87 %
+   ir/VSS.log   Worstcase IR drop: 9.65e-03 V   Percentage drop  : 1.38 %
+
+=====================  =============  =============  =====
+rail                   RTL freeze     this build     limit
+=====================  =============  =============  =====
+VDD, top               3.76%          0.87%          2.2%
+VSS, top               2.97%          1.38%          2.2%
+VDD, slice             0.70%          0.50%          0.8%
+VSS, slice             --             0.47%          0.8%
+=====================  =============  =============  =====
+
+The freeze column is at the old load of 113.55 mW a slice. Not checked: the drop at the old load
+with the new grid.
