@@ -246,9 +246,9 @@ edge one core period later, so ``scan_en`` must settle within one period of
 Known limits
 ------------
 
-* The design is not signed off yet. At the last recorded run, flat timing
-  across both levels and the static IR drop of the top were open. See the
-  README for what is open and for the figures.
+* The design is not signed off yet. Both levels give SIGNOFF PASS on the
+  closure build, and flat timing across both levels misses hold by 1.0 ps at
+  FF on ``quad_data`` into ``u_slice_ne``. The README gives the figures.
 * Every figure that rests on the SRAM macros is an estimate, because the kit
   gives them typical views only. The constraints derate their delays by 10%
   at every corner.
@@ -258,9 +258,8 @@ Known limits
   from the design. The README lists them.
 * The slice budgets were revised after the first top placement and not after
   flat timing with extracted parasitics.
-* The top's hold repair runs with both corners loaded, and at the last
-  recorded run it inserted about 3,650 hold buffers on paths that sign-off
-  finds met.
+* The top carries 4,797 hold buffers, most of them from a hold round at FF
+  with a 25 ps margin that padded more endpoints than sign-off needed.
 * The top's DRC covers 198 of its 990 windows of 10 um, and the rest are
   not checked.
 * Equal bins of N quads take at most N + 3 cycles each on a slice. The
