@@ -40,16 +40,34 @@ ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl chec
 	$(MAKE) early-top
 
 # Every level from a clean checkout to GDS, then sign-off and the own checks
-# This takes hours and is not part of CI.
+# This takes hours and is not part of CI. The slice's sign-off run goes on
+# beside the top flow, which needs only the slice's views; the thread
+# counts are fixed, so that a run repeats exactly.
+SLICE_SIGNOFF_CORES ?= 6
+SIGNOFF_LOGS = build/logs
+SIGNOFF_MISSES = $(SIGNOFF_LOGS)/signoff-misses.txt
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_MISSES)
+	@date -u +'signoff: %F %T slice flow'
 	$(MAKE) slice-eco
 	$(MAKE) slice-views
-	$(MAKE) top-eco
-	$(MAKE) top-eco-hold
-	signoff run signoff/fsr_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/fsr_slice
-	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --out build/signoff/fsr_top
-	$(MAKE) own-checks
-	$(MAKE) handoff
+	@date -u +'signoff: %F %T top flow, with the slice sign-off run beside it'
+	signoff run signoff/fsr_slice.toml -j $(SLICE_SIGNOFF_CORES) --out build/signoff/fsr_slice \
+	  > $(SIGNOFF_LOGS)/signoff-slice.log 2>&1 & slice=$$!; \
+	$(MAKE) top-eco && $(MAKE) top-eco-hold; top=$$?; \
+	wait $$slice || echo "the slice sign-off run" >> $(SIGNOFF_MISSES); \
+	cat $(SIGNOFF_LOGS)/signoff-slice.log; \
+	[ $$top -eq 0 ] || { echo "signoff: the top flow failed"; exit 1; }
+	@date -u +'signoff: %F %T top sign-off'
+	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --out build/signoff/fsr_top \
+	  || echo "the top sign-off run" >> $(SIGNOFF_MISSES)
+	@date -u +'signoff: %F %T own checks'
+	$(MAKE) -k own-checks || echo "the own checks" >> $(SIGNOFF_MISSES)
+	@date -u +'signoff: %F %T hand-off'
+	$(MAKE) handoff || echo "the hand-off" >> $(SIGNOFF_MISSES)
+	@date -u +'signoff: %F %T done'
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: not passed:"; cat $(SIGNOFF_MISSES); exit 1; fi
+	@echo "signoff: every run and check passed"
 
 # Hand-off views for chip integration
 # The slice and top SPEF and netlists are the sign-off runs' own, since

@@ -5,7 +5,7 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 
 TOP_CONFIG = $(TOP_ROOT)/flow/top/config.mk
 TOP_WORK ?= $(TOP_ROOT)/build/fsr_top
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 TOP_RESULTS = $(TOP_WORK)/results/asap7/fsr_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/fsr_top/base
 
