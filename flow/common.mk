@@ -85,6 +85,13 @@ slice-eco: slice-final
 	$(SLICE_FLOW) do-6_report do-gds
 
 # Timing views and abstract for the top
+# The views are written from a copy of the functional SDC without port
+# drivers and without the loads on inputs: write_timing_model folds an
+# input's set_load into its pin capacitance (5.7 fF on quad_data[1], whose
+# own load is 0.7 fF), and the top, whose wires are extracted, would then
+# see its drivers slower than they are and hold met where flat timing
+# misses it. The loads on outputs are kept: the views' output arcs are
+# tables over the load.
 # Each corner has a session of its own. SLICE_VIEW_STAGE picks the database,
 # 3_place for the early views and 6_final for the hand-off.
 SLICE_VIEW_STAGE ?= 6_final
@@ -92,7 +99,9 @@ SLICE_VIEWS = $(SLICE_WORK)/views
 slice-views:
 	rm -rf $(SLICE_VIEWS).new
 	mkdir -p $(SLICE_VIEWS).new $(SLICE_VIEWS)
-	sed '/set_driving_cell/d' $(FSR_ROOT)/constraints/fsr_slice_func.sdc > $(SLICE_VIEWS).new/fsr_slice_views.sdc
+	sed -e '/set_driving_cell/d' -e '/^set_load .*all_inputs/d' -e '/^set_load .*wb_in/s/wb_in\[\*\] //' \
+	  $(FSR_ROOT)/constraints/fsr_slice_func.sdc > $(SLICE_VIEWS).new/fsr_slice_views.sdc
+	! grep -n 'set_driving_cell\|set_load.*\(all_inputs\|wb_in\)' $(SLICE_VIEWS).new/fsr_slice_views.sdc
 	for corner in slow typical fast; do \
 	  FSR_VIEW_CORNER=$$corner FSR_VIEW_ODB=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb \
 	  FSR_VIEW_SDC=$(SLICE_VIEWS).new/fsr_slice_views.sdc FSR_VIEW_DIR=$(SLICE_VIEWS).new \
