@@ -66,8 +66,19 @@ Liberty view or flat from the slice netlist and SPEF, as the flat timing
 reports do.
 
 The slice Liberty views are written one corner per OpenROAD session, from the
-slice SDC without ``set_driving_cell``. With several corners loaded, the fast
-view would take the slow clock-to-output time and hide hold misses at the top.
+slice SDC without ``set_driving_cell`` and without the loads that it puts on
+the inputs. With several corners loaded, the fast view would take the slow
+clock-to-output time and hide hold misses at the top. The OpenROAD command
+that writes them, ``write_timing_model``, adds a port's driving cell to every
+arc and an input's ``set_load`` to its pin capacitance. With the 5 fF load in,
+``quad_data[1]`` read 5.66 fF where its net and the hold buffer on it load
+0.69 fF, so the top saw its drivers slower than they are and read hold on that
+pin 11 ps better than flat timing did. Each input pin capacitance of the views
+is therefore the slice's own load at that pin, and the top's extracted wires
+come on top of it. Hold at a slice input still reads about 6 ps better from
+the views than flat (+5.2 against -1.0 ps on that pin of the closure build),
+since a view holds one hold time per pin where flat timing follows the slew
+at the slice's clock and data pins.
 
 Clocks and resets
 -----------------

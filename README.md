@@ -112,4 +112,4 @@ Each open item stands in `signoff/pending` with its figure and cause.
 - The top's DRC runs on 198 of its 990 windows of 10 um, as the sign-off command samples a large
   die; the other windows are not checked.
 - The slice budgets were revised once, after the first top placement, not after flat timing with
-  extracted parasitics as the plan intended (doc/plan.rst, Revised budgets).
+  extracted parasitics as the plan intended (Design specification, section Revised budgets).
