@@ -76,7 +76,8 @@ arc and an input's ``set_load`` to its pin capacitance. With the 5 fF load in,
 pin 11 ps better than flat timing did. Each input pin capacitance of the views
 is therefore the slice's own load at that pin, and the top's extracted wires
 come on top of it. Hold at a slice input still reads about 6 ps better from
-the views than flat (+5.2 against -1.0 ps on that pin of the closure build),
+the views than flat (+5.2 against -1.0 ps on that pin of the closure build,
++4.1 against -2.6 ps in the release 1.0 run),
 since a view holds one hold time per pin where flat timing follows the slew
 at the slice's clock and data pins.
 
@@ -257,9 +258,15 @@ edge one core period later, so ``scan_en`` must settle within one period of
 Known limits
 ------------
 
-* The design is not signed off yet. Both levels give SIGNOFF PASS on the
-  closure build, and flat timing across both levels misses hold by 1.0 ps at
-  FF on ``quad_data`` into ``u_slice_ne``. The README gives the figures.
+* The design is not signed off. In the release 1.0 run the slice has SIGNOFF
+  PASS and the top fails two single-pin checks: a clock slew of 83.9 ps at
+  the core reset synchronizer and a slew of 0.342 ns on the buffer that
+  drives ``quad_valid`` of ``u_slice_sw``. Flat timing across both levels
+  misses setup by 33.9 ps at SS on ``scan_en`` into ``u_slice_se`` and hold
+  by 2.6 ps at FF on ``quad_data[1]`` into ``u_slice_ne``. Time the top flat
+  (as the hand-off's flat timing reports do) rather than from the slice
+  views alone: the views read ``scan_en`` setup 43 ps and ``quad_data`` hold
+  about 6.5 ps better than flat timing. The README gives the figures.
 * Every figure that rests on the SRAM macros is an estimate, because the kit
   gives them typical views only. The constraints derate their delays by 10%
   at every corner.
@@ -269,7 +276,7 @@ Known limits
   from the design. The README lists them.
 * The slice budgets were revised after the first top placement and not after
   flat timing with extracted parasitics.
-* The top carries 4,797 hold buffers, most of them from a hold round at FF
+* The top carries 5,298 hold buffers, most of them from a hold round at FF
   with a 25 ps margin that padded more endpoints than sign-off needed.
 * The top's DRC covers 198 of its 990 windows of 10 um, and the rest are
   not checked.
