@@ -29,34 +29,6 @@ if {[info exists ::env(FSR_ECO_TRUNKS_TCL)]} {
   source $::env(FSR_ECO_TRUNKS_TCL)
 }
 
-# Buffer the register clock pins whose slew is over the limit
-# A leaf of the tree can hang a lone register far from the rest of its
-# cluster, so that the long wire alone breaks the clock slew limit. A
-# buffer at the register restores the edge; its own delay moves that
-# register's clock later, and the hold round after this one pads what that
-# costs.
-proc buffer_slow_clock_sinks {} {
-  set limit $::env(FSR_ECO_SINK_SLEW)
-  set cell [get_lib_cells $::env(FSR_ECO_SINK_CELL)]
-  set block [ord::get_db_block]
-  set count 0
-  foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew <= $limit} continue
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x [ord::dbu_to_microns [$box xMin]]
-    set y [ord::dbu_to_microns [$box yMin]]
-    puts "eco: clock pin [get_full_name $pin] has [format %.1f $slew] ps of slew; buffered at ($x, $y)"
-    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
-      -buffer_name clock_sink_buffer_$count -net_name clock_sink_net_$count
-    incr count
-  }
-  puts "eco: $count clock pins buffered"
-  estimate_parasitics -global_routing
-}
-
 # Record every net's pins and their places
 proc net_pins {block} {
   set pins [dict create]
@@ -95,8 +67,6 @@ proc report_repairs {repairs} {
   foreach repair $repairs {
     if {$repair in {trunks unpad}} {
       report_slice_clocks
-    } elseif {$repair eq "sinks"} {
-      continue
     } elseif {$repair eq "design"} {
       report_check_types -max_slew -max_capacitance -violators
     } elseif {$repair eq "hold"} {
@@ -109,9 +79,7 @@ proc report_repairs {repairs} {
 }
 report_repairs $repairs
 foreach repair $repairs {
-  if {$repair eq "sinks"} {
-    buffer_slow_clock_sinks
-  } elseif {$repair eq "trunks"} {
+  if {$repair eq "trunks"} {
     balance_slice_trunks
   } elseif {$repair eq "unpad"} {
     unpad_slice_scan_enable

@@ -18,7 +18,7 @@ TOP_FLOW = OMP_NUM_THREADS=$(TOP_CORES) $(MAKE) --no-print-directory -C $(FLOW_H
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan top-place top-placed-report top-ir top-early top-cts top-route \
-  top-final top-eco top-eco-hold top-eco-unpad top-eco-final top-routed-report top-clean
+  top-final top-eco top-eco-hold top-eco-unpad top-routed-report top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -112,22 +112,6 @@ top-eco-unpad:
 	FSR_ECO_REPAIR="unpad setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SETUP_MARGIN=20 \
 	  FSR_ECO_TRUNKS_TCL=$(TOP_ROOT)/flow/top/trunk_balance.tcl \
 	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_unpad CORNERS=slow
-	$(TOP_FLOW) do-6_report do-gds
-
-# Last repair round on the routed top
-# The release 1.0 run failed sign-off on one register clock pin of 83.9 ps
-# slew at TT (limit 60), hung on a leaf 75 um away, and on one signal of
-# 0.342 ns slew at SS (limit 0.32). At SS the clock pin reads 87.4 ps and
-# the next register clock pin 40 ps, so a 60 ps threshold at SS picks the
-# failing pin alone. The round buffers such pins at the register, mends
-# slew with a margin and repairs setup, all at SS; a hold round at FF then
-# pads what the later clock edge costs.
-top-eco-final:
-	FSR_ECO_REPAIR="sinks design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SINK_SLEW=60 \
-	  FSR_ECO_SINK_CELL=BUFx4_ASAP7_75t_L FSR_ECO_SLEW_MARGIN=20 FSR_ECO_SETUP_MARGIN=20 \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_final CORNERS=slow
-	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_HOLD_MARGIN=10 \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_final_hold CORNERS=fast
 	$(TOP_FLOW) do-6_report do-gds
 
 # Time the routed top and save a picture of it
