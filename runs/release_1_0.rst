@@ -112,5 +112,13 @@ rounds put in 7 (functional) and 37 (shift) buffers, the SS hold rounds 1 and 0,
 Not done
 --------
 
-* No repair of the two failing pins and of the flat misses was made on this build.
+* No repair of the two failing pins and of the flat misses was made on this build. One scripted
+  round was tried on a copy of the routed top (commit 44b5057, reverted in 6a7494e): it found the
+  synchronizer's clock pin at 81.8 ps on the round's SS estimate, and OpenROAD's
+  ``insert_buffer -location`` then stopped with a floating-point exception in the detailed
+  placer's legality check (``dpl::Opendp::pointOffMacro``). Without ``-location`` a quick trial
+  found no instance under the given buffer name. The round was not run further, and the release
+  database was left as the run wrote it.
+* ``.ci/run`` passed (exit 0, about 29 minutes of CPU in ``make ci``) from an empty build with an
+  empty HOME on commit e01f01d.
 * The top's DRC ran on the windows that the sign-off command samples, as at every earlier top run.
