@@ -119,6 +119,6 @@ Not done
   placer's legality check (``dpl::Opendp::pointOffMacro``). Without ``-location`` a quick trial
   found no instance under the given buffer name. The round was not run further, and the release
   database was left as the run wrote it.
-* ``.ci/run`` passed (exit 0, about 29 minutes of CPU in ``make ci``) from an empty build with an
+* ``.ci/run`` passed (exit 0, 11 minutes 20 seconds of wall time) from an empty build with an
   empty HOME on commit e01f01d.
 * The top's DRC ran on the windows that the sign-off command samples, as at every earlier top run.
