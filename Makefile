@@ -54,7 +54,7 @@ signoff:
 	@date -u +'signoff: %F %T top flow, with the slice sign-off run beside it'
 	signoff run signoff/fsr_slice.toml -j $(SLICE_SIGNOFF_CORES) --out build/signoff/fsr_slice \
 	  > $(SIGNOFF_LOGS)/signoff-slice.log 2>&1 & slice=$$!; \
-	$(MAKE) top-eco && $(MAKE) top-eco-hold; top=$$?; \
+	$(MAKE) top-eco; top=$$?; \
 	wait $$slice || echo "the slice sign-off run" >> $(SIGNOFF_MISSES); \
 	cat $(SIGNOFF_LOGS)/signoff-slice.log; \
 	[ $$top -eq 0 ] || { echo "signoff: the top flow failed"; exit 1; }
@@ -85,7 +85,7 @@ HANDOFF_FILES = \
   fsr_top/fsr_top.gds=$(TOP_RESULTS)/6_final.gds \
   fsr_top/fsr_top.v=$(TOP_NETLIST) \
   $(foreach corner,$(HANDOFF_CORNERS),fsr_top/fsr_top_$(corner).spef=$(call TOP_SPEF,$(corner))) \
-  $(foreach sdc,fsr_slice_func fsr_slice_shift fsr_top_func fsr_top_shift,constraints/$(sdc).sdc=constraints/$(sdc).sdc) \
+  $(foreach sdc,fsr_slice_func fsr_slice_shift fsr_top_func fsr_top_shift scan_en_idle,constraints/$(sdc).sdc=constraints/$(sdc).sdc) \
   constraints/budget_table.rst=$(CHECKS_WORK)/flat/budget_table.rst \
   $(foreach session,$(HANDOFF_SESSIONS),flat_timing/$(session).rpt=$(CHECKS_WORK)/flat/$(session).rpt \
     flat_timing/$(session).ports=$(CHECKS_WORK)/flat/$(session).ports \

@@ -7,8 +7,12 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold the scan enable high, the shift state
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is timed here, not held
+# With a slow scan enable (doc/plan.rst, Scan) scan_en changes only in this
+# mode, at least one shift cycle before the capture edge. It is left free
+# with the shift budget below, so that its transitions into every scan
+# flop's SE pin and every clock gate's test enable are timed against the
+# 10 ns clock, together with both the shift and the capture paths.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -21,9 +21,14 @@ if {[llength $typical_only] > 0} {
   set_timing_derate -cell_delay -late 1.10 $typical_only
 }
 
-# Hold the shift path
-# scan_en selects every scan flop's scan input and opens the AXI clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is timed here, not held
+# With a slow scan enable (doc/plan.rst, Scan) scan_en changes only in this
+# mode: it rises before the first shift edge and falls at least one shift
+# cycle before the capture edge. It is therefore left free, with the shift
+# budget below, so that its transitions into every scan flop's SE pin and
+# into the AXI clock gate's test enable are timed against the 10 ns clock,
+# and both the shift paths (scan_en = 1) and the capture paths (scan_en = 0)
+# are timed at that clock.
 
 # Hold test mode
 # test_mode hands the raw reset ports to the reset registers, so both

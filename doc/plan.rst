@@ -325,15 +325,44 @@ gives chains of 370 or 371 flops and a shorter shift. Every chain has its own
 top port. A depth of 10 or more needs more than 8 chains and therefore more
 scan ports.
 
-The shift mode runs ``clk`` at 10 ns with ``scan_en`` and ``test_mode`` at 1.
-A scan shift simulation pushes a pattern through every chain of the netlist.
+The shift mode runs ``clk`` at 10 ns with ``test_mode`` at 1. A scan shift
+simulation pushes a pattern through every chain of the netlist.
 
-``scan_en`` is low in functional operation, yet the functional mode times it
-against ``clk`` with the budget of the other ports, down to every flop's
-``SE`` pin in both levels. A tester that captures at speed lowers ``scan_en``
-after the last shift edge and pulses the capture edge one core period later,
-so ``scan_en`` must settle within one period of ``clk``. No other mode covers
-that transition, since the shift mode holds ``scan_en`` at 1.
+Scan protocol
+~~~~~~~~~~~~~
+
+The scan enable is slow (launch-off-capture, with no capture at speed). The
+requirements name two modes, functional and scan shift, and ask for no
+at-speed test, so ``scan_en`` does not have to settle within one core
+period. The tester raises ``scan_en``, shifts at 10 ns, lowers ``scan_en``,
+leaves at least one whole shift cycle (10 ns) with no clock edge, pulses one
+capture edge, and raises ``scan_en`` again at least one shift cycle before
+the next shift edge.
+
+The constraints follow that protocol:
+
+* The functional mode holds ``scan_en`` at 0 (constraints/scan_en_idle.sdc,
+  which sign-off reads after each level's functional constraints), since it
+  is 0 in functional operation.
+* The shift mode leaves ``scan_en`` free, with the shift budget of every
+  port, so that its transitions into every scan flop's ``SE`` pin and into
+  the test enable of every clock gate, the AXI clock gate included, are timed
+  against the 10 ns shift clock in both levels. The shift paths
+  (``scan_en`` = 1) and the capture paths (``scan_en`` = 0) are both timed in
+  that mode, at the shift clock.
+* The flows read the functional constraints without the idle file, so they
+  still time ``scan_en`` against ``clk`` with the port budgets (700 ps at a
+  slice, 500 ps at the top). That over-constrains the scan enable trees, and
+  it makes the flows' hold repair see the shift paths.
+
+The first plan timed ``scan_en`` at the core clock in the functional mode,
+for a tester that lowers it after the last shift edge and captures one core
+period later (launch-off-shift). Flat timing across both levels missed that
+by 33.9 ps at SS into ``u_slice_se`` in the release 1.0 run: the top's run
+on the slice views met it, but flat timing counts the slice budget from the
+mean register arrival over both levels. The protocol was changed instead of
+adding a scan enable pipeline register at each slice's entry, since no
+at-speed test is asked for.
 
 
 Floorplan
@@ -523,8 +552,8 @@ slice keeps, 1,111 - 33 ps less the outside delay.
    * - ``scan_en``, ``scan_in``, ``scan_out`` (func)
      - 500 ps
      - 578 ps
-     - The top's budget for other ports. Both levels time ``scan_en`` in
-       the functional mode too (see Scan).
+     - The top's budget for other ports. The flows time ``scan_en`` at
+       this budget; sign-off's functional mode holds it at 0 (see Scan).
    * - every port in the shift mode
      - 3.0 ns
      - 6.97 ns

@@ -96,6 +96,16 @@ slice-eco: slice-final
 # 3_place for the early views and 6_final for the hand-off.
 SLICE_VIEW_STAGE ?= 6_final
 SLICE_VIEWS = $(SLICE_WORK)/views
+
+# Clock slew at the slices' clk pins, in ps, that each view takes
+# A view otherwise takes an ideal edge at clk. These are the worst slews
+# at the four slice clk pins of the top, whose last trunk buffer is the
+# same BUFx4 pad at every build: SS and FF as the release 1.0 run's routed
+# top gave them on its extracted wires (48.8 to 49.3 ps and about 26 ps),
+# TT on the placement estimate after the tree (33.2 to 33.7 ps).
+SLICE_VIEW_CLOCK_SLEW_slow = 49
+SLICE_VIEW_CLOCK_SLEW_typical = 34
+SLICE_VIEW_CLOCK_SLEW_fast = 26
 slice-views:
 	rm -rf $(SLICE_VIEWS).new
 	mkdir -p $(SLICE_VIEWS).new $(SLICE_VIEWS)
@@ -105,6 +115,8 @@ slice-views:
 	for corner in slow typical fast; do \
 	  FSR_VIEW_CORNER=$$corner FSR_VIEW_ODB=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb \
 	  FSR_VIEW_SDC=$(SLICE_VIEWS).new/fsr_slice_views.sdc FSR_VIEW_DIR=$(SLICE_VIEWS).new \
+	  FSR_VIEW_CLOCK_SLEW=$$(case $$corner in slow) echo $(SLICE_VIEW_CLOCK_SLEW_slow);; \
+	    typical) echo $(SLICE_VIEW_CLOCK_SLEW_typical);; fast) echo $(SLICE_VIEW_CLOCK_SLEW_fast);; esac) \
 	  $(SLICE_FLOW) run RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/slice_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done

@@ -45,7 +45,14 @@ set status [catch {
   set block [setting FLAT_BLOCK fsr_slice]
   set copies [setting FLAT_COPIES 4]
   set root [setting FLAT_ROOT [file normalize [file dirname [info script]]/..]]
-  set sdc [need_file [setting FLAT_SDC $root/constraints/${top}_$mode.sdc]]
+  # The mode's constraint files, in the order that sign-off reads them
+  # (signoff/fsr_top.toml): the functional mode adds the file that holds
+  # the scan enable idle.
+  set default_sdc [list $root/constraints/${top}_$mode.sdc]
+  if {$mode eq "func"} {
+    lappend default_sdc $root/constraints/scan_en_idle.sdc
+  }
+  set sdcs [lmap path [setting FLAT_SDC $default_sdc] { need_file $path }]
   set out [setting FLAT_OUT]
   set liberty_copies $out/${corner}_$mode.liberty
   file mkdir $out $liberty_copies
@@ -137,11 +144,13 @@ set status [catch {
   } elseif {$stage ne "placed"} {
     error "FLAT_STAGE is $stage, final or placed expected"
   }
-  source $sdc
+  foreach sdc $sdcs {
+    source $sdc
+  }
   if {$stage eq "final"} {
     set_propagated_clock [all_clocks]
   }
-  say "constraints from [file tail $sdc]: clocks [join [lmap clock [all_clocks] { get_name $clock }] {, }]"
+  say "constraints from [join [lmap sdc $sdcs { file tail $sdc }] {, }]: clocks [join [lmap clock [all_clocks] { get_name $clock }] {, }]"
 
   # Report the worst paths
   set setup [worst_slack -max]

@@ -11,12 +11,11 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Free the ports that hold a clock gate open
-# OpenSTA passes no edge through an ICG whose SE is held at 1, so in the
-# shift mode the registers behind the AXI clock gate would go untimed here,
-# while sign-off times them. The port is freed for this round only, and its
-# own hold paths are dropped, since it is static in that mode and padding
-# its tree would cost functional setup.
+# Free ports that the constraints hold
+# The top frees test_mode, so that the paths through the reset bypass,
+# which only the shift mode has, are repaired with the functional ones
+# (scan_en is free in the flow's functional constraints already). The port
+# itself is static in both modes, so its own hold paths are dropped.
 if {[info exists ::env(FSR_ECO_FREE_PORTS)]} {
   foreach port [get_ports $::env(FSR_ECO_FREE_PORTS)] {
     unset_case_analysis $port
@@ -48,10 +47,27 @@ proc net_pins {block} {
   return $pins
 }
 
+# Extract the routed wires
+# The repairs then see the loads that sign-off sees: timed on the global
+# routes, a routed top hid a 51 fF wire on a slice input and about 20 ps of
+# hold. Nets that a repair changes are estimated from their global routes.
+proc extract_routed {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  read_spef $spef
+  puts "eco: parasitics extracted into [file tail $spef]"
+}
+set extract [expr {[info exists ::env(FSR_ECO_EXTRACT)] && $::env(FSR_ECO_EXTRACT)}]
+
 # Take out the fillers and time on the global routes
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
+if {$extract} {
+  extract_routed eco_${stem}_before
+}
 set before [net_pins $block]
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -63,9 +79,13 @@ foreach inst [$block getInsts] {
 # mode. Hold and removal are padded in the shift mode, which the flow does
 # not see, since it times the functional mode only. Setup is repaired
 # where the routed wires came out longer than the global routes.
+source [file join [file dirname [info script]] worst_pins.tcl]
 proc report_repairs {repairs} {
+  report_worst_clock_slews
+  report_worst_slews
+  report_worst_caps
   foreach repair $repairs {
-    if {$repair in {trunks unpad}} {
+    if {$repair eq "trunks"} {
       report_slice_clocks
     } elseif {$repair eq "design"} {
       report_check_types -max_slew -max_capacitance -violators
@@ -81,8 +101,6 @@ report_repairs $repairs
 foreach repair $repairs {
   if {$repair eq "trunks"} {
     balance_slice_trunks
-  } elseif {$repair eq "unpad"} {
-    unpad_slice_scan_enable
   } elseif {$repair eq "design"} {
     set margin $::env(FSR_ECO_SLEW_MARGIN)
     repair_design -slew_margin $margin -cap_margin $margin
@@ -153,6 +171,9 @@ if {![design_is_routed]} {
 
 # Time the result on the new routes
 estimate_parasitics -global_routing
+if {$extract} {
+  extract_routed eco_${stem}_after
+}
 report_repairs $repairs
 
 # Fill the rows again and save

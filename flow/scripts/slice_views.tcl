@@ -42,6 +42,17 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Give the clock port the slew that the top delivers
+# Without it the view's arcs take an ideal edge at clk, and the top's hold
+# repair saw up to 6.5 ps more hold at a slice input than flat timing did.
+# The slew is measured on the routed top at this corner (flow/common.mk).
+if {[info exists ::env(FSR_VIEW_CLOCK_SLEW)] && $::env(FSR_VIEW_CLOCK_SLEW) ne ""} {
+  set_input_transition $::env(FSR_VIEW_CLOCK_SLEW) [get_ports clk]
+  puts "slice_views: clk slew $::env(FSR_VIEW_CLOCK_SLEW) ps"
+} else {
+  utl::error FLW 965 "slice_views: FSR_VIEW_CLOCK_SLEW is not set for the $view_corner corner"
+}
+
 # Write the timing model
 # The top adds its own source latency, so the model keeps only the slice's
 # insertion delay.

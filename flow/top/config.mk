@@ -82,6 +82,10 @@ export SLEW_MARGIN = 20
 export PRE_CTS_TCL = $(FSR_TOP)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FSR_TOP)/post_cts.tcl
+# A register farther than this from its leaf buffer moves to the nearest
+# leaf (flow/top/clock_sinks.tcl), in um. A leaf's own cluster spans about
+# 10 um in the spine.
+export FSR_CLOCK_SINK_REACH = 30
 export HOLD_SLACK_MARGIN = 15
 
 # Routing

@@ -1,6 +1,9 @@
 # Top timing after the clock tree
 
 source [file join [file dirname [info script]] slice_clocks.tcl]
+
+# Far sinks and scan chains against the tree just built
+source [file join [file dirname [info script]] clock_sinks.tcl]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set clock_port [$block findBTerm clk]
@@ -128,6 +131,8 @@ source $::env(FSR_SDC_FILE)
 estimate_parasitics -placement
 report_slice_clocks
 report_clock_skew -include_internal_latency
+source [file join [file dirname [info script]] .. scripts worst_pins.tcl]
+report_worst_clock_slews
 
 # Repair setup against the tree and legalize
 # Hold is repaired in a session of its own with the fast corner alone.

@@ -18,7 +18,7 @@ TOP_FLOW = OMP_NUM_THREADS=$(TOP_CORES) $(MAKE) --no-print-directory -C $(FLOW_H
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan top-place top-placed-report top-ir top-early top-cts top-route \
-  top-final top-eco top-eco-hold top-eco-unpad top-routed-report top-clean
+  top-final top-eco top-routed-report top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -67,51 +67,34 @@ top-final: top-route
 
 # Repair rounds on the routed top
 # The flow's filled database is kept as 6_1_fill_routed.odb and every run
-# starts from it again. Each round loads one corner. The slice trunks are
-# measured on the extracted wires at SS first, and the first round takes
-# off or adds their pads and mends slew and setup on the routed wires in the
-# functional mode. The second and third pad hold at FF in the functional
-# and the shift mode, and the last takes back the setup that padding cost.
+# starts from it again. Each round loads one corner and times the routed
+# wires as extracted (FSR_ECO_EXTRACT), so that the repairs see the loads
+# that sign-off sees; the global routes had hidden a 51 fF wire on a slice
+# input and 20 ps of hold. Three rounds, each routed once:
+#   1. SS, functional: the slice trunks are measured on the extracted wires
+#      first and padded; then slew, capacitance and fanout with a margin of
+#      20% below the limits, and setup.
+#   2. FF, functional with test_mode free, so that the shift mode's paths
+#      through the reset bypass are padded too (scan_en is free in the
+#      functional constraints already): hold with a 10 ps margin.
+#   3. SS: hold with a 5 ps margin (SS hold misses that FF does not show),
+#      then slew, capacitance and fanout once more, and setup, so that the
+#      hold pads of round 2 are judged against the slow limits last.
 TOP_ECO = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl
+TOP_ECO_HOLD_MARGIN ?= 10
 top-eco: top-final
 	[ $(TOP_RESULTS)/6_1_fill_routed.odb -nt $(TOP_RESULTS)/5_route.odb ] || \
 	  cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_routed.odb
 	cp $(TOP_RESULTS)/6_1_fill_routed.odb $(TOP_RESULTS)/6_1_fill.odb
-	cp $(TOP_ROOT)/constraints/fsr_top_shift.sdc $(TOP_RESULTS)/6_eco_shift.sdc
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/trunk_measure.tcl RUN_LOG_NAME_STEM=6_trunks CORNERS=slow
-	FSR_ECO_REPAIR="trunks design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SLEW_MARGIN=20 \
+	FSR_ECO_REPAIR="trunks design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_EXTRACT=1 FSR_ECO_SLEW_MARGIN=20 \
 	  FSR_ECO_SETUP_MARGIN=20 FSR_ECO_TRUNKS_TCL=$(TOP_ROOT)/flow/top/trunk_balance.tcl \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_func CORNERS=slow
-	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_HOLD_MARGIN=10 \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold CORNERS=fast
-	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_HOLD_MARGIN=10 FSR_ECO_FREE_PORTS=scan_en \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_shift CORNERS=fast
-	FSR_ECO_REPAIR=setup FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SETUP_MARGIN=20 \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_func2 CORNERS=slow
-	$(TOP_FLOW) do-6_report do-gds
-
-# Hold rounds after the repair rounds
-# Sign-off times hold at SS, TT and FF on extracted wires, and after the
-# rounds above it still found misses of up to 10 ps at SS in both modes and
-# of 4 ps at FF on the writeback feed-throughs into the north slices, where
-# the global routes had shown 10 ps to spare. These rounds pad hold at SS,
-# and again at FF with a wider margin.
-top-eco-hold:
-	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_HOLD_MARGIN=15 \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold_ss CORNERS=slow
-	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_HOLD_MARGIN=15 FSR_ECO_FREE_PORTS=scan_en \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_shift_ss CORNERS=slow
-	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_HOLD_MARGIN=25 \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_hold_ff CORNERS=fast
-	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_HOLD_MARGIN=25 FSR_ECO_FREE_PORTS=scan_en \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_shift_ff CORNERS=fast
-	$(MAKE) top-eco-unpad
-
-# Take the hold pads off the slices' scan enable, then repair setup at SS
-top-eco-unpad:
-	FSR_ECO_REPAIR="unpad setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SETUP_MARGIN=20 \
-	  FSR_ECO_TRUNKS_TCL=$(TOP_ROOT)/flow/top/trunk_balance.tcl \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_unpad CORNERS=slow
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_1 CORNERS=slow
+	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_EXTRACT=1 FSR_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  FSR_ECO_FREE_PORTS=test_mode $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_2 CORNERS=fast
+	FSR_ECO_REPAIR="hold design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_EXTRACT=1 FSR_ECO_HOLD_MARGIN=5 \
+	  FSR_ECO_SLEW_MARGIN=20 FSR_ECO_SETUP_MARGIN=20 FSR_ECO_FREE_PORTS=test_mode \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_3 CORNERS=slow
 	$(TOP_FLOW) do-6_report do-gds
 
 # Time the routed top and save a picture of it

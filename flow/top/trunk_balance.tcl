@@ -38,35 +38,3 @@ proc balance_slice_trunks {} {
   puts "trunk_balance: $removed pad buffers taken off, $added added"
   estimate_parasitics -global_routing
 }
-
-# Take the hold pads off the slices' scan enable
-# The hold round at FF with a 25 ps margin padded the scan enable on its way
-# to the slices, and flat timing then missed setup at SS by up to 44 ps into
-# the south slices. The pads between the scan_en port and each slice's
-# scan_en pin are taken off again; the slices' own hold on scan_en is met
-# without them.
-proc unpad_slice_scan_enable {} {
-  set block [ord::get_db_block]
-  set pads {}
-  foreach slice [get_cells -filter "ref_name == fsr_slice" *] {
-    set iterm [[$block findInst [get_full_name $slice]] findITerm scan_en]
-    for {set step 0} {$step < 40} {incr step} {
-      set net [$iterm getNet]
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set inst [$driver getInst]
-      set input [$inst findITerm A]
-      if {$input eq "NULL"} break
-      if {[string match hold* [$inst getName]]} {
-        lappend pads [$inst getName]
-      }
-      set iterm $input
-    }
-  }
-  set pads [lsort -unique $pads]
-  puts "trunk_balance: [llength $pads] hold pads on the slices' scan enable"
-  if {[llength $pads] > 0} {
-    remove_buffers {*}$pads
-  }
-  estimate_parasitics -global_routing
-}
