@@ -240,7 +240,9 @@ Scan
 Shift at 10 ns with ``scan_en`` and ``test_mode`` at 1. ``scan_in`` and
 ``scan_out`` carry 40 chains of at most 500 flops, one bit of each per chain.
 Bits 8n+7 to 8n are the eight chains of slice n, and bits 39 to 32 are the
-top's own eight chains of 370 or 371 flops.
+top's own eight chains of 370 or 371 flops. The top's chains are ordered
+leaf by leaf of its clock tree, so their flop order differs from build to
+build; the netlist in the hand-off gives it.
 
 Chains are built from ``SDFH`` flops, which have only an inverted output, so
 a chain inverts its data once per flop. Each ``scan_out`` is its chain's
@@ -248,12 +250,23 @@ last flop gated by ``scan_en``, and it reads 0 outside shift. Every clock
 gate, the AXI clock gate included, takes ``scan_en`` as its test enable, so
 ``axi_clk`` follows ``clk`` during shift.
 
-Hold ``scan_en``, ``test_mode`` and every ``scan_in`` bit low in functional
-operation. The functional mode still times ``scan_en`` against ``clk``, down
-to the scan enable pin of every flop in both levels. A tester that captures
-at speed lowers ``scan_en`` after the last shift edge and pulses the capture
-edge one core period later, so ``scan_en`` must settle within one period of
-``clk``.
+Scan protocol: the scan enable is slow (launch-off-capture), and no capture
+is at speed. Raise ``scan_en`` and shift at 10 ns; lower ``scan_en`` and
+leave at least one whole shift cycle (10 ns) with no clock edge; pulse one
+capture edge; raise ``scan_en`` again at least one shift cycle before the
+next shift edge. The constraints time it so:
+
+* Functional mode: the hand-off's constraints/scan_en_idle.sdc, read after
+  the functional constraints of each level, holds ``scan_en`` at 0. Hold
+  ``scan_en``, ``test_mode`` and every ``scan_in`` bit low in functional
+  operation.
+* Shift mode: ``scan_en`` is free with the shift budget of 3.0 ns, and its
+  transitions into every scan flop's enable and every clock gate's test
+  enable are timed against the 10 ns shift clock, with both the shift and
+  the capture paths.
+
+A tester that lowers ``scan_en`` after the last shift edge and captures one
+core period later (launch-off-shift) is outside these constraints.
 
 Known limits
 ------------

@@ -17,7 +17,7 @@ SLICE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(SLICE_CORES) DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
 .PHONY: slice-synth slice-floorplan slice-place slice-check-floorplan slice-place-report \
-  slice-redo-place slice-cts slice-redo-cts slice-grt slice-route slice-final slice-eco slice-views slice-images slice-stage-report slice-clean
+  slice-redo-place slice-cts slice-redo-cts slice-grt slice-route slice-final slice-eco slice-views slice-images slice-routed-image slice-stage-report slice-clean
 
 slice-synth:
 	$(SLICE_FLOW) synth
@@ -129,6 +129,11 @@ slice-images:
 	  openroad -exit -no_init -threads 1 $(FSR_ROOT)/flow/scripts/slice_image.tcl
 	$(PYTHON_EXE) $(FSR_ROOT)/flow/scripts/slice_gds_image.py $(SLICE_RESULTS)/6_final.gds \
 	  $(SLICE_WORK)/fsr_slice_routed.png 600
+
+# Routed slice with its memories, cells, writeback band and upper wires
+slice-routed-image:
+	IMAGE_ODB=$(SLICE_RESULTS)/6_final.odb IMAGE_PNG=$(SLICE_WORK)/fsr_slice_routed.png IMAGE_WIDTH=700 \
+	  openroad -exit -no_init -threads 1 $(FSR_ROOT)/flow/scripts/slice_routed_image.tcl
 
 # Timing, clock arrival and area of one stage's database
 SLICE_REPORT_STAGE ?= 4_cts
