@@ -61,14 +61,12 @@ set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Scan enable to scan outputs
-# scan_en reaches scan_out only through the AND that holds each chain's
-# output low outside shift. It changes only on entering and leaving shift,
-# and the shift mode times the path against its own 10 ns clock.
-set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
-
-# Scan outputs
-# Each scan_out is its chain's last flop gated by scan_en, and the tester
-# samples it only in shift mode, which times the path from scan_en. In this
-# mode scan_en changes only between shift and capture, when no scan_out is
-# sampled, so the path from scan_en to scan_out is false here.
-set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+# Sign-off reads scan_en_idle.sdc ahead of this file, which holds scan_en
+# at 0 and sets scan_en_idle. The flows leave scan_en free, and there each
+# scan_out is its chain's last flop gated by scan_en, which the tester
+# samples only in shift, after scan_en has settled for a whole shift cycle.
+# The shift mode times that path against its own clock, so it is false
+# here.
+if {![info exists ::scan_en_idle]} {
+  set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+}

@@ -46,6 +46,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports {wb_west_out[*] wb_east_out[*]}]
 
+# Slew limit at the slices' pins
+# The slice views carry no slew limit on their inputs, and their setup and
+# hold checks are scalars that assume the sharp edge of the slice's own port
+# driver. Without a limit, routed spine wires reached the south slices'
+# inputs with up to 645 ps of slew at SS. The kit's cell limit is applied
+# to every pin of the design, so that the slice pins are repaired too.
+set_max_transition 320 [current_design]
+
 # Budgets from the mean clock arrival
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
@@ -91,12 +99,16 @@ set_input_delay {*}$core -min 0 $control_inputs
 set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
-# Scan outputs
-# Each scan_out is its chain's last flop gated by scan_en, and the tester
-# samples it only in shift mode, which times the path from scan_en. In this
-# mode scan_en changes only between shift and capture, when no scan_out is
-# sampled, so the path from scan_en to scan_out is false here.
-set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+# Scan enable to scan outputs
+# Sign-off reads scan_en_idle.sdc ahead of this file, which holds scan_en
+# at 0 and sets scan_en_idle. The flows leave scan_en free, and there each
+# scan_out is its chain's last flop gated by scan_en, which the tester
+# samples only in shift, after scan_en has settled for a whole shift cycle.
+# The shift mode times that path against its own clock, so it is false
+# here.
+if {![info exists ::scan_en_idle]} {
+  set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+}
 
 # Resets
 # rst_n and s_axi_aresetn are asynchronous: each reaches only its

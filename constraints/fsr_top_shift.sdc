@@ -47,6 +47,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports {wb_west_out[*] wb_east_out[*]}]
 
+# Slew limit at the slices' pins
+# The slice views carry no slew limit on their inputs, and their setup and
+# hold checks are scalars that assume the sharp edge of the slice's own port
+# driver. Without a limit, routed spine wires reached the south slices'
+# inputs with up to 645 ps of slew at SS. The kit's cell limit is applied
+# to every pin of the design, so that the slice pins are repaired too.
+set_max_transition 320 [current_design]
+
 # Budgets from the mean clock arrival
 set shift [at_mean_arrival clk]
 set timed_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]

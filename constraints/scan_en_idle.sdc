@@ -1,5 +1,8 @@
 # Functional mode of both levels: the scan enable is idle
 #
+# Read ahead of the level's functional constraints, which drop their false
+# path from scan_en to scan_out once scan_en_idle is set.
+#
 # Scan protocol (doc/plan.rst, Scan): the scan enable is slow. The tester
 # raises scan_en, shifts at the shift clock, lowers scan_en, leaves at
 # least one full shift-clock cycle (10 ns) with no clock edge, and then
@@ -11,4 +14,5 @@
 # The flows read the functional constraints without this file, so that
 # they time scan_en at the core clock as well, which covers the shift
 # paths' hold and over-constrains the scan enable trees.
+set ::scan_en_idle 1
 set_case_analysis 0 [get_ports scan_en]

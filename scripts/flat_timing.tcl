@@ -46,11 +46,11 @@ set status [catch {
   set copies [setting FLAT_COPIES 4]
   set root [setting FLAT_ROOT [file normalize [file dirname [info script]]/..]]
   # The mode's constraint files, in the order that sign-off reads them
-  # (signoff/fsr_top.toml): the functional mode adds the file that holds
-  # the scan enable idle.
+  # (signoff/fsr_top.toml): the functional mode reads the file that holds
+  # the scan enable idle first.
   set default_sdc [list $root/constraints/${top}_$mode.sdc]
   if {$mode eq "func"} {
-    lappend default_sdc $root/constraints/scan_en_idle.sdc
+    set default_sdc [linsert $default_sdc 0 $root/constraints/scan_en_idle.sdc]
   }
   set sdcs [lmap path [setting FLAT_SDC $default_sdc] { need_file $path }]
   set out [setting FLAT_OUT]

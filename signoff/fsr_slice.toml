@@ -8,7 +8,7 @@ gds = "build/fsr_slice/results/asap7/fsr_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fsr_slice_func.sdc", "constraints/scan_en_idle.sdc"]
+sdc = ["constraints/scan_en_idle.sdc", "constraints/fsr_slice_func.sdc"]
 
 [[mode]]
 name = "shift"

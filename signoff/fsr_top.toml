@@ -9,7 +9,7 @@ gds = "build/fsr_top/results/asap7/fsr_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fsr_top_func.sdc", "constraints/scan_en_idle.sdc"]
+sdc = ["constraints/scan_en_idle.sdc", "constraints/fsr_top_func.sdc"]
 
 [[mode]]
 name = "shift"

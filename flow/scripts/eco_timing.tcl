@@ -47,26 +47,18 @@ proc net_pins {block} {
   return $pins
 }
 
-# Extract the routed wires
-# The repairs then see the loads that sign-off sees: timed on the global
-# routes, a routed top hid a 51 fF wire on a slice input and about 20 ps of
-# hold. Nets that a repair changes are estimated from their global routes.
-proc extract_routed {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  read_spef $spef
-  puts "eco: parasitics extracted into [file tail $spef]"
-}
-set extract [expr {[info exists ::env(FSR_ECO_EXTRACT)] && $::env(FSR_ECO_EXTRACT)}]
-
 # Take out the fillers and time on the global routes
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
-if {$extract} {
-  extract_routed eco_${stem}_before
+
+# Time the routed wires as extracted
+# The repairs then see the loads that sign-off sees: on the global routes
+# a routed top hid a 51 fF wire on a slice input and about 20 ps of hold.
+# Nets that a repair changes are estimated from their global routes.
+if {[info exists ::env(FSR_ECO_SPEF)]} {
+  read_spef $::env(RESULTS_DIR)/$::env(FSR_ECO_SPEF)
+  puts "eco: parasitics from $::env(FSR_ECO_SPEF)"
 }
 set before [net_pins $block]
 set masters [dict create]
@@ -90,6 +82,7 @@ proc report_repairs {repairs} {
     } elseif {$repair eq "design"} {
       report_check_types -max_slew -max_capacitance -violators
     } elseif {$repair eq "hold"} {
+      report_worst_slice_input_hold
       report_worst_slack -min -digits 1
     } else {
       report_worst_slack -max -digits 1
@@ -171,9 +164,6 @@ if {![design_is_routed]} {
 
 # Time the result on the new routes
 estimate_parasitics -global_routing
-if {$extract} {
-  extract_routed eco_${stem}_after
-}
 report_repairs $repairs
 
 # Fill the rows again and save

@@ -96,3 +96,23 @@ proc report_worst_caps {} {
   }
   print_worst "signal nets, capacitance on the driver (fF)" $rows "%7.1f  %s (%s), net %s"
 }
+
+# Hold slack at each input pin of a hardened slice
+proc report_worst_slice_input_hold {} {
+  set rows {}
+  foreach cell [get_cells -quiet -filter "ref_name == fsr_slice" *] {
+    foreach pin [get_pins -quiet [get_full_name $cell]/*] {
+      if {[get_property $pin direction] ne "input"} continue
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} continue
+      lappend rows [list [expr {-$slack}] [get_full_name $pin]]
+    }
+  }
+  if {[llength $rows] == 0} return
+  puts "worst_pins: slice input pins, worst hold slack (ps)"
+  set count 0
+  foreach row [lsort -real -decreasing -index 0 $rows] {
+    puts [format "worst_pins:   %7.1f  %s" [expr {-[lindex $row 0]}] [lindex $row 1]]
+    if {[incr count] >= [worst_pins_count]} break
+  }
+}
