@@ -147,6 +147,12 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/eco_${stem}_congestion.rpt
 
 # Route the new wires
+# With nothing changed the database is left as it was, since a detailed
+# route of the top takes ten minutes even with no net to route.
+if {$changed == 0} {
+  puts "eco: no change, the database is not written again"
+  exit
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_${stem}_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1

@@ -67,36 +67,42 @@ top-final: top-route
 
 # Repair rounds on the routed top
 # The flow's filled database is kept as 6_1_fill_routed.odb and every run
-# starts from it again. Each round loads one corner and times the routed
-# wires as extracted in a session before it (FSR_ECO_SPEF). Three rounds,
-# each routed once:
+# starts from it again. Each round loads one corner and one mode, times the
+# routed wires as extracted in a session before it (FSR_ECO_SPEF), and is
+# routed once; a round that changes nothing is not routed.
 #   1. SS, functional: the slice trunks are measured on the extracted wires
 #      first and padded; then slew, capacitance and fanout with a margin of
 #      20% below the limits, and setup.
-#   2. FF, functional with test_mode free, so that the shift mode's paths
-#      through the reset bypass are padded too (scan_en is free in the
-#      functional constraints already): hold with a 10 ps margin.
-#   3. SS: hold with a 5 ps margin (SS hold misses that FF does not show),
-#      then slew, capacitance and fanout once more, and setup, so that the
-#      hold pads of round 2 are judged against the slow limits last.
+#   2. FF, functional with test_mode free: hold with a 10 ps margin.
+#   3. FF and 4. SS, shift: hold and removal with a 10 and a 5 ps margin.
+#      The shift mode times the reset ports into the synchronizers and the
+#      AXI ports against clk, which the functional mode does not.
+#   5. SS, functional: hold with a 5 ps margin, then slew, capacitance and
+#      fanout once more, and setup, so that the slow limits are judged last.
 TOP_ECO = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl
 TOP_EXTRACT = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/extract_spef.tcl
-TOP_ECO_HOLD_MARGIN ?= 10
 top-eco: top-final
 	[ $(TOP_RESULTS)/6_1_fill_routed.odb -nt $(TOP_RESULTS)/5_route.odb ] || \
 	  cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_routed.odb
 	cp $(TOP_RESULTS)/6_1_fill_routed.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_ROOT)/constraints/fsr_top_shift.sdc $(TOP_RESULTS)/6_eco_shift.sdc
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/trunk_measure.tcl RUN_LOG_NAME_STEM=6_trunks CORNERS=slow
 	FSR_ECO_REPAIR="trunks design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_trunks.spef FSR_ECO_SLEW_MARGIN=20 \
 	  FSR_ECO_SETUP_MARGIN=20 FSR_ECO_TRUNKS_TCL=$(TOP_ROOT)/flow/top/trunk_balance.tcl \
 	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_1 CORNERS=slow
 	FSR_EXTRACT_SPEF=6_eco_2.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_2_extract CORNERS=fast
-	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_2.spef FSR_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_2.spef FSR_ECO_HOLD_MARGIN=10 \
 	  FSR_ECO_FREE_PORTS=test_mode $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_2 CORNERS=fast
-	FSR_EXTRACT_SPEF=6_eco_3.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_3_extract CORNERS=slow
-	FSR_ECO_REPAIR="hold design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_3.spef FSR_ECO_HOLD_MARGIN=5 \
+	FSR_EXTRACT_SPEF=6_eco_3.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_3_extract CORNERS=fast
+	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_SPEF=6_eco_3.spef FSR_ECO_HOLD_MARGIN=10 \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_3 CORNERS=fast
+	FSR_EXTRACT_SPEF=6_eco_4.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_4_extract CORNERS=slow
+	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_SPEF=6_eco_4.spef FSR_ECO_HOLD_MARGIN=5 \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_4 CORNERS=slow
+	FSR_EXTRACT_SPEF=6_eco_5.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_5_extract CORNERS=slow
+	FSR_ECO_REPAIR="hold design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_5.spef FSR_ECO_HOLD_MARGIN=5 \
 	  FSR_ECO_SLEW_MARGIN=20 FSR_ECO_SETUP_MARGIN=20 FSR_ECO_FREE_PORTS=test_mode \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_3 CORNERS=slow
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_5 CORNERS=slow
 	$(TOP_FLOW) do-6_report do-gds
 
 # Time the routed top and save a picture of it

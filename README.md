@@ -91,7 +91,8 @@ you want results to outlive the checkout.
 | `make ci` | the test command (about 16 minutes on a 15-core machine): bench, coverage and mutants at both levels, slice placement and its floorplan check, early constraint checks of both levels, the RTL reset check, and each own check on its bad input |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice flow by stage; `slice-eco` repairs router markers and then setup on the routed database |
-| `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco`, `top-eco-hold` | the top flow by stage, on the slice views; `top-cts` repairs hold with the fast corner alone, `top-eco` measures the slice trunks on extracted wires and runs the repair rounds on the routed top, one corner each, and `top-eco-hold` pads hold at SS and FF |
+| `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | the top flow by stage, on the slice views; after the tree, `top-cts` moves far registers to their nearest leaf, reorders the top's scan chains leaf by leaf and repairs hold with the fast corner alone; `top-eco` measures the slice trunks on extracted wires and runs three repair rounds on the routed top, each on a corner's extracted wires and routed once (SS slew and setup, FF hold, SS hold, slew and setup) |
+| `make slice-images`, `slice-routed-image` | pictures of the placed slice and of the routed slice with its memories, cells, writeback band and upper wires |
 | `make top-ir` | the early static drop of the placed top from the bump pads, with each slice at its sign-off power |
 | `make signoff` | every level from a clean build to GDS with its repair rounds, both sign-off runs, the own checks and the hand-off views; 235 minutes on a 15-core machine in the release 1.0 run; lists every step that did not pass and then fails (not in CI) |
 | `make own-checks` | flat timing and the budget table, scan shift, reset check, Vt share, top floorplan |
