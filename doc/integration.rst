@@ -271,15 +271,14 @@ core period later (launch-off-shift) is outside these constraints.
 Known limits
 ------------
 
-* The design is not signed off. In the release 1.0 run the slice has SIGNOFF
-  PASS and the top fails two single-pin checks: a clock slew of 83.9 ps at
-  the core reset synchronizer and a slew of 0.342 ns on the buffer that
-  drives ``quad_valid`` of ``u_slice_sw``. Flat timing across both levels
-  misses setup by 33.9 ps at SS on ``scan_en`` into ``u_slice_se`` and hold
-  by 2.6 ps at FF on ``quad_data[1]`` into ``u_slice_ne``. Time the top flat
-  (as the hand-off's flat timing reports do) rather than from the slice
-  views alone: the views read ``scan_en`` setup 43 ps and ``quad_data`` hold
-  about 6.5 ps better than flat timing. The README gives the figures.
+* The design is not signed off. In the first build of the current flow (at commit 8af3eb8, the
+  run record Top misses at their causes) the slice has SIGNOFF PASS, and the top misses shift-mode
+  removal of ``rst_n`` and ``s_axi_aresetn`` into the reset synchronizers by up to 102 ps and
+  functional hold by 5.4 ps at FF on ``wb_in`` of ``u_slice_nw``. Flat timing across both levels
+  meets the functional mode and misses the shift mode on the same paths. The README gives the
+  figures.
+* At the slices' inputs the views read hold 9 to 11 ps worse than flat timing at FF. Time the top
+  flat, as the hand-off's flat timing reports do, for the real margins.
 * Every figure that rests on the SRAM macros is an estimate, because the kit
   gives them typical views only. The constraints derate their delays by 10%
   at every corner.
@@ -289,8 +288,6 @@ Known limits
   from the design. The README lists them.
 * The slice budgets were revised after the first top placement and not after
   flat timing with extracted parasitics.
-* The top carries 5,298 hold buffers, most of them from a hold round at FF
-  with a 25 ps margin that padded more endpoints than sign-off needed.
 * The top's DRC covers 198 of its 990 windows of 10 um, and the rest are
   not checked.
 * Equal bins of N quads take at most N + 3 cycles each on a slice. The

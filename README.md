@@ -8,49 +8,53 @@ macros (eight `fakeram_256x64` node banks and eight `fakeregfile_64x64` pixel ta
 buffers). It is built in ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-**Release 1.0** (tag `v1.0`). **Status: not signed off.** The release figures come from one
-`make signoff` run of commit bf9b3db from a clean checkout (the Release 1.0 run record,
-runs/release_1_0.rst); later commits change documents and records only. In that run `fsr_slice`
-has SIGNOFF PASS (also with `--release`) and rebuilt bit for bit against its committed views.
-`fsr_top` has SIGNOFF FAIL on two single pins: a clock slew of 83.9 ps (limit 60) at the core reset
-synchronizer and a signal slew of 0.342 ns (limit 0.32) on a buffer that drives `quad_valid` of
-`u_slice_sw`. Flat timing across both levels misses setup by 33.9 ps at SS on `scan_en` into
-`u_slice_se` and hold by 2.6 ps at FF on `quad_data[1]` into `u_slice_ne`. Scan shift, the reset
-check, the Vt share, the floorplan check and the hand-off pass. Every miss stands in
-`signoff/pending` and under [Open items](#open-items). An earlier build (the Top closure record)
-had SIGNOFF PASS at both levels and a 1.0 ps flat hold miss, but not from a clean checkout.
+**Status: not signed off.** Release 1.0 (tag `v1.0`, one `make signoff` of commit bf9b3db, the
+Release 1.0 run record, runs/release_1_0.rst) had SIGNOFF PASS for `fsr_slice` and SIGNOFF FAIL for
+`fsr_top` on two single-pin slews, and flat timing missed on `scan_en` and `quad_data[1]`. The flow
+since then fixes each of those at its cause (runs/top_causes.rst): registers far from their clock
+leaf move to the nearest leaf, the top's scan chains are reordered leaf by leaf after the tree, the
+top applies the 320 ps slew limit to the slices' pins, the slice views take the clock slew that the
+top delivers, the scan enable is slow (launch-off-capture, doc/plan.rst, Scan), and the top's repair
+rounds read extracted wires. Its first build, at commit 8af3eb8, gave `fsr_slice` SIGNOFF PASS and
+`fsr_top` 28 passing checks, with `clocks` and `electrical` passed; `fsr_top` failed `slack` in the
+shift mode (removal of the reset ports into the synchronizers, -102.4 ps at SS) and by 5.4 ps of
+functional hold at FF, and `record`. Flat timing met the functional mode and missed the shift mode
+on the same paths. The flow at commit 2eca4a6 adds the shift mode to the repair rounds; a clean
+`make signoff` of it (release 1.1) has not completed. Every miss stands in `signoff/pending` and
+under [Open items](#open-items).
 
 ![Routed top: four slices around the spine](runs/fsr_top_routed.png)
 
 ## Targets and results
 
 Figures name the run that made them; the records are in `runs/`. The RTL is frozen at 19ccdd7.
-The placed WNS row comes from earlier runs, which the release run does not report.
+The placed WNS row comes from earlier runs. The build of 8af3eb8 is the first build of the current
+flow (runs/top_causes.rst), not a clean `make signoff`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.0 run |
-| top sign-off | SIGNOFF PASS | **FAIL**: 28 checks pass, `clocks` and `electrical` fail on one pin each | release 1.0 run |
-| slice setup at 1.111 ns, SS / TT / FF | slack at least 0 | +15.2 / +86.7 / +118.4 ps | release 1.0 run, slice sign-off |
-| slice hold, SS / TT / FF | slack at least 0 | +21.4 / +12.1 / +4.9 ps | release 1.0 run, slice sign-off |
-| top setup, func SS / TT / FF | slack at least 0 | +9.2 / +110.3 / +159.9 ps | release 1.0 run, top sign-off |
-| top hold, func SS / TT / FF | slack at least 0 | +17.7 / +11.3 / +4.1 ps | release 1.0 run, top sign-off |
-| flat timing across both levels, SS and FF | slack at least 0 | SS setup -33.9 ps (**missed**), hold +19.6 ps; FF hold -2.6 ps (**missed**) | release 1.0 run, `make flat-timing`, runs/flat_budget_table.rst |
-| throughput, equal bins of 192 quads | at least 15.2 fragments/cycle | 15.852 | release 1.0 run, `+test=workload` |
-| bench runs | all pass | 12 of 12 at both levels | release 1.0 run, both sign-off runs |
-| coverage, lines and branches | at least 90% | slice 100%, 100%; top 100%, 99.1% | release 1.0 run, both sign-off runs |
-| mutants | 85% of 30, 70% of 20 in control | slice 100% and 100%; top 90.0% and 95.0% | release 1.0 run, both sign-off runs |
-| slice cells | about 23,000 (limit 46,000) | 15,799 at synthesis, 17,879 placed | release 1.0 run, slice sign-off |
-| top cells | about 16,000 (limit 32,000) | 15,906 at synthesis, 23,529 final (5,298 hold buffers) | release 1.0 run, top sign-off |
-| slice outline | aspect 0.8 to 1.2, 50% start; at most 20,200 um2 | 128.736 x 156.6 um (20,160 um2), aspect 0.822 | release 1.0 run, slice sign-off |
-| top die | at most 99,500 um2 | 298.512 x 329.4 um (98,330 um2) | release 1.0 run, top sign-off |
-| channels between slices | at most 12 um | 5.4 um (spine 30.264 um) | release 1.0 run, `make check-top-floorplan` |
+| slice sign-off | SIGNOFF PASS | PASS, 29 checks | build of 8af3eb8, slice sign-off (release 1.0 run: PASS, 30 checks) |
+| top sign-off | SIGNOFF PASS | **FAIL**: 28 checks pass, `slack` (shift-mode removal and hold, FF functional hold) and `record` fail; `clocks` and `electrical` pass | build of 8af3eb8, top sign-off |
+| slice setup at 1.111 ns, SS / TT / FF | slack at least 0 | +39.6 / +133.2 / +158.0 ps | build of 8af3eb8, slice sign-off |
+| slice hold, SS / TT / FF | slack at least 0 | +21.4 / +12.1 / +4.9 ps | build of 8af3eb8, slice sign-off |
+| top setup, func SS / TT / FF | slack at least 0 | +27.2 / +140.0 / +196.2 ps | build of 8af3eb8, top sign-off |
+| top hold, func SS / TT / FF; shift SS / TT / FF | slack at least 0 | -2.3 / -2.4 / -5.4 ps; -102.4 / -74.0 / -64.0 ps (**missed**) | build of 8af3eb8, top sign-off |
+| flat timing across both levels, SS and FF | slack at least 0 | func: SS setup +39.6 ps, hold +4.4 ps, FF hold +3.7 ps; shift: hold -90.4 ps at SS, -50.8 ps at FF (**missed**) | build of 8af3eb8, `make flat-timing` |
+| throughput, equal bins of 192 quads | at least 15.2 fragments/cycle | 15.852 | build of 8af3eb8, `+test=workload` |
+| bench runs | all pass | every bench item passes (15 of 15) at both levels | build of 8af3eb8, both sign-off runs |
+| coverage, lines and branches | at least 90% | slice 100%, 100%; top 100%, 99.1% | build of 8af3eb8, both sign-off runs |
+| mutants | 85% of 30, 70% of 20 in control | slice 100% and 100%; top 90.0% and 95.0% | build of 8af3eb8, both sign-off runs |
+| slice cells | about 23,000 (limit 46,000) | 15,799 at synthesis, 17,879 placed | build of 8af3eb8, slice sign-off |
+| top cells | about 16,000 (limit 32,000) | 15,906 at synthesis, 20,416 final (2,172 hold buffers; 23,529 and 5,298 in release 1.0) | build of 8af3eb8, top sign-off |
+| slice outline | aspect 0.8 to 1.2, 50% start; at most 20,200 um2 | 128.736 x 156.6 um (20,160 um2), aspect 0.822 | build of 8af3eb8, slice sign-off |
+| top die | at most 99,500 um2 | 298.512 x 329.4 um (98,330 um2) | build of 8af3eb8, top sign-off |
+| channels between slices | at most 12 um | 5.4 um (spine 30.264 um) | build of 8af3eb8, `make check-top-floorplan` |
 | placed WNS at SS | no worse than -55 ps | slice -3.7 ps, top +6.7 ps | runs/slice_freeze.rst, runs/top_closure.rst |
-| SLVT share | at most 32% | slice 11.2%, top 8.7%, flat 10.6% | release 1.0 run, `make vt-share` |
-| static IR drop | slice 0.8%, top 2.2% | slice VDD 0.50%, VSS 0.47%; top VDD 0.87%, VSS 1.72% | release 1.0 run, both sign-off runs |
-| DRC, LVS | no marker beyond a stock block's | both levels 0 beyond stock, LVS passes | release 1.0 run, both sign-off runs (top DRC on sampled windows) |
-| scan shift, every chain | pass | 8 slice chains, 40 top chains | release 1.0 run, `make scan-shift` |
-| no control output unknown after reset | pass | RTL and final netlists pass | release 1.0 run, `make reset-xcheck` |
+| SLVT share | at most 32% | slice 11.2%, top 10.0%, flat 10.9% | build of 8af3eb8, `make vt-share` |
+| static IR drop | slice 0.8%, top 2.2% | slice VDD 0.50%, VSS 0.47%; top VDD 0.87%, VSS 1.44% | build of 8af3eb8, both sign-off runs |
+| DRC, LVS | no marker beyond a stock block's | both levels 0 beyond stock, LVS passes | build of 8af3eb8, both sign-off runs (top DRC on sampled windows) |
+| scan shift, every chain | pass | 8 slice chains, 40 top chains | build of 8af3eb8, `make scan-shift` |
+| no control output unknown after reset | pass | RTL and final netlists pass | build of 8af3eb8, `make reset-xcheck` |
 | writeback latency | two edges | two edges, also through a core reset | `+test=writeback` |
 
 Figures that rest on the kit's typical-only SRAM views are estimates.
@@ -94,7 +98,7 @@ you want results to outlive the checkout.
 | `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | the top flow by stage, on the slice views; after the tree, `top-cts` moves far registers to their nearest leaf, reorders the top's scan chains leaf by leaf and repairs hold with the fast corner alone; `top-eco` measures the slice trunks on extracted wires and runs three repair rounds on the routed top, each on a corner's extracted wires and routed once (SS slew and setup, FF hold, SS hold, slew and setup) |
 | `make slice-images`, `slice-routed-image` | pictures of the placed slice and of the routed slice with its memories, cells, writeback band and upper wires |
 | `make top-ir` | the early static drop of the placed top from the bump pads, with each slice at its sign-off power |
-| `make signoff` | every level from a clean build to GDS with its repair rounds, both sign-off runs, the own checks and the hand-off views; 235 minutes on a 15-core machine in the release 1.0 run; lists every step that did not pass and then fails (not in CI) |
+| `make signoff` | every level from a clean build to GDS with its repair rounds, both sign-off runs, the own checks and the hand-off views; 235 minutes on a 15-core machine in the release 1.0 run (the current flow's top took 78 minutes to its repaired database in the build of 8af3eb8, against 140); lists every step that did not pass and then fails (not in CI) |
 | `make own-checks` | flat timing and the budget table, scan shift, reset check, Vt share, top floorplan |
 | `make handoff` | copies the slice LEF, Liberty, GDS, netlist and SPEF, the top GDS, netlist and SPEF, the SDC by mode, the budget table and the flat timing reports into `build/handoff`, and fails, naming each missing file, when any is absent |
 | `make model` | the Murphi models |
@@ -103,18 +107,20 @@ you want results to outlive the checkout.
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
-- Top sign-off, `clocks`: the second stage of the core reset synchronizer hangs on a leaf buffer
-  75 um away and sees 83.9 ps of clock slew at TT (limit 60). Not repaired in this release.
-- Top sign-off, `electrical`: a BUFx2 from placement drives `quad_valid` of `u_slice_sw` over 51 fF
-  of wire, 0.342 ns of slew at SS (limit 0.32). Not repaired in this release.
-- Flat timing across both levels misses setup by 33.9 ps at SS on `scan_en` into `u_slice_se`
-  (28.9 ps into `u_slice_sw`), where the top's own run reads +9.2 ps from the slice views, and hold
-  by 2.6 ps at FF on `quad_data[1]` into `u_slice_ne` (+4.1 ps from the views). The views now
-  leave out the slice SDC's input loads, which had hidden 11 ps of hold at the top; a view still
-  takes an ideal clock edge at the slice's `clk`, and flat timing counts the port budgets from the
-  mean register arrival over both levels. The attempts are listed in `signoff/pending`.
-- The top's FF hold round at a 25 ps margin put in 2,409 buffers, so the top ends with 23,529 cells
-  (5,298 hold buffers). A margin fitted to the endpoints that sign-off names was not tried.
+- Top sign-off, `slack`, in the build of 8af3eb8: the shift mode times the reset ports into the
+  synchronizers' asynchronous pins and the AXI ports against `clk`, which the functional mode does
+  not; removal missed by 102.4 ps at SS and hold by up to 18.5 ps, since that build's repair rounds
+  had no shift round. Functional hold missed by 5.4 ps at FF on `wb_in` of `u_slice_nw`, where the
+  rounds' global routes read 15 ps better than extraction. The flow at 2eca4a6 repairs both modes on
+  extracted wires; it has not been through sign-off.
+- Top sign-off, `record`: runs/signoff.csv holds release 1.0's top figures, which the current flow
+  no longer matches; they are recorded again from the first top run that passes the other checks.
+- Flat timing met the functional mode in the build of 8af3eb8 and missed the shift mode on the same
+  paths as the top's `slack`.
+- At the slices' inputs the views now read hold 9 to 11 ps worse than flat timing at FF, where in
+  release 1.0 they read about 6.5 ps better; the top pads some inputs that flat timing finds met.
+- Whether the top's registers need the 180 ps of insertion delay that the balance to the slices
+  gives them was reasoned (runs/top_causes.rst) and not measured.
 - Four mutants survive at the top (the slice catches all of its own). Two only add table reads whose
   data nothing uses, one repeats a node bank's last write after dispatch has read that node, and one forces a term of the
   short-wave decision that is already implied where it matters, so no test can tell it apart.
