@@ -243,3 +243,25 @@ rounds had left out. The flow now has five rounds on extracted wires, with hold 
 shift mode at FF and SS (commit 2eca4a6); a trial round on this build's database, reading its
 extracted wires at FF, found the 453 functional hold endpoints within 12 ps and padded them with 552
 buffers.
+
+Trial of the five extracted rounds
+----------------------------------
+
+The routed database of this build was copied and run again through the rounds of commit 2eca4a6
+(``make top-eco``, 6 threads), each on its corner's extracted wires: round 1 (SS) read setup -0.8 ps
+and mended it with 11 cells; round 2 (FF, functional) read hold -11.9 ps and put in 756 buffers;
+round 3 (FF, shift) read -52.0 ps and put in 10; round 4 (SS, shift) read -11.5 ps and put in 18;
+round 5 (SS) found no hold miss and mended 8 slews and setup with 13 cells. Its sign-off run (with
+``--record``, which wrote the top's figures into runs/signoff.csv) gave:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed
+         fail hold/shift/SS: -0.000248 ns (at least 0), s_axi_wdata[1] to u_axi_slave.write_data[1]$_DFFE_PP_/D; 1 of 10270 endpoints miss
+   figures: ... cell_area_um2=2730.1 wire_length_um=1.5757e+05 power_mw=320.33 setup_slack_ns=0.026861 hold_slack_ns=-0.000248
+   SIGNOFF FAIL fsr_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed, ``clocks``, ``electrical``, ``drc`` and ``lvs`` among them. Round 5's setup
+repair sped up the one AXI input path that round 4 had padded, so the flow now ends with a sixth
+round (``make top-eco-last``, SS, shift-mode hold at a 5 ps margin, not routed when it changes
+nothing).

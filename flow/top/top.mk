@@ -18,7 +18,7 @@ TOP_FLOW = OMP_NUM_THREADS=$(TOP_CORES) $(MAKE) --no-print-directory -C $(FLOW_H
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan top-place top-placed-report top-ir top-early top-cts top-route \
-  top-final top-eco top-routed-report top-clean
+  top-final top-eco top-eco-last top-routed-report top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -79,6 +79,9 @@ top-final: top-route
 #      AXI ports against clk, which the functional mode does not.
 #   5. SS, functional: hold with a 5 ps margin, then slew, capacitance and
 #      fanout once more, and setup, so that the slow limits are judged last.
+#   6. SS, shift: hold and removal again with a 5 ps margin, since the
+#      setup repair of round 5 can speed up a shift-mode hold path (a trial
+#      build missed one AXI input by 0.25 ps after it).
 TOP_ECO = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl
 TOP_EXTRACT = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/extract_spef.tcl
 top-eco: top-final
@@ -103,6 +106,14 @@ top-eco: top-final
 	FSR_ECO_REPAIR="hold design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_5.spef FSR_ECO_HOLD_MARGIN=5 \
 	  FSR_ECO_SLEW_MARGIN=20 FSR_ECO_SETUP_MARGIN=20 FSR_ECO_FREE_PORTS=test_mode \
 	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_5 CORNERS=slow
+	$(MAKE) --no-print-directory top-eco-last
+
+# The last round, then the final report and GDS
+top-eco-last:
+	cp $(TOP_ROOT)/constraints/fsr_top_shift.sdc $(TOP_RESULTS)/6_eco_shift.sdc
+	FSR_EXTRACT_SPEF=6_eco_6.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_6_extract CORNERS=slow
+	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_SPEF=6_eco_6.spef FSR_ECO_HOLD_MARGIN=5 \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_6 CORNERS=slow
 	$(TOP_FLOW) do-6_report do-gds
 
 # Time the routed top and save a picture of it

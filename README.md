@@ -19,8 +19,9 @@ rounds read extracted wires. Its first build, at commit 8af3eb8, gave `fsr_slice
 `fsr_top` 28 passing checks, with `clocks` and `electrical` passed; `fsr_top` failed `slack` in the
 shift mode (removal of the reset ports into the synchronizers, -102.4 ps at SS) and by 5.4 ps of
 functional hold at FF, and `record`. Flat timing met the functional mode and missed the shift mode
-on the same paths. The flow at commit 2eca4a6 adds the shift mode to the repair rounds; a clean
-`make signoff` of it (release 1.1) has not completed. Every miss stands in `signoff/pending` and
+on the same paths. The flow at commit 2eca4a6 adds the shift mode to the repair rounds; run on a copy of that
+top, its sign-off failed only one shift-mode hold endpoint at SS, by 0.25 ps, and the flow now ends
+with a sixth round for it. A clean `make signoff` (release 1.1) has not completed. Every miss stands in `signoff/pending` and
 under [Open items](#open-items).
 
 ![Routed top: four slices around the spine](runs/fsr_top_routed.png)
@@ -113,8 +114,8 @@ Each open item stands in `signoff/pending` with its figure and cause.
   had no shift round. Functional hold missed by 5.4 ps at FF on `wb_in` of `u_slice_nw`, where the
   rounds' global routes read 15 ps better than extraction. The flow at 2eca4a6 repairs both modes on
   extracted wires; it has not been through sign-off.
-- Top sign-off, `record`: runs/signoff.csv holds release 1.0's top figures, which the current flow
-  no longer matches; they are recorded again from the first top run that passes the other checks.
+- The top's figures in runs/signoff.csv come from the trial run of the five rounds (`--record`),
+  which failed one endpoint by 0.25 ps.
 - Flat timing met the functional mode in the build of 8af3eb8 and missed the shift mode on the same
   paths as the top's `slack`.
 - At the slices' inputs the views now read hold 9 to 11 ps worse than flat timing at FF, where in
