@@ -38,6 +38,7 @@ PORTS = [
 SHIFT_BUDGET = 3.0
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
+IDLE = {("func", "scan_en"), ("func", "scan_out")}
 ROW = re.compile(r"^(\S+) (func|shift) (\S+) ([A-Za-z_]\w*)(?:\[(\d+)\])? (input|output) (\S+) (\S+)$")
 
 
@@ -121,8 +122,9 @@ def main():
             say(f"{path}: {rows} port bits of {len(found)} instances")
 
     # Check every port in every instance
-    # In shift mode scan_en is held by case analysis, so only func mode
-    # requires a timed path through every port.
+    # The functional mode holds scan_en at 0, and each scan_out is its
+    # chain's last flop gated by scan_en, so both are constant there. Every
+    # other port needs a timed path in both modes.
     misses = []
     for mode in MODES:
         for instance in instances:
@@ -130,7 +132,7 @@ def main():
                 if (mode, instance, name) not in slacks:
                     fail(f"{instance}/{name} is missing in {mode} mode")
                 sides = slacks[(mode, instance, name)]
-                if mode == "func" and worst(sides["setup"]) is None and worst(sides["hold"]) is None:
+                if (mode, name) not in IDLE and worst(sides["setup"]) is None and worst(sides["hold"]) is None:
                     misses.append(f"{mode} {instance}/{name} has no timed path")
                 for side in ("setup", "hold"):
                     value = worst(slacks[(mode, instance, name)][side])
