@@ -265,3 +265,9 @@ Every other check passed, ``clocks``, ``electrical``, ``drc`` and ``lvs`` among 
 repair sped up the one AXI input path that round 4 had padded, so the flow now ends with a sixth
 round (``make top-eco-last``, SS, shift-mode hold at a 5 ps margin, not routed when it changes
 nothing).
+
+Flat timing on the trial database's final netlists (``make own-checks``, with the budget table's
+rule brought to the slow scan enable at 603d505) met every session: SS functional setup +39.6 ps and
+hold +19.0 ps, SS shift hold +10.3 ps, FF functional and shift hold +4.9 ps. The budget table of that
+run is runs/flat_budget_table.rst. Scan shift (8 slice and 40 top chains), the reset check, the Vt
+share and the top floorplan check passed on it too.

@@ -19,7 +19,7 @@ rounds read extracted wires. Its first build, at commit 8af3eb8, gave `fsr_slice
 `fsr_top` 28 passing checks, with `clocks` and `electrical` passed; `fsr_top` failed `slack` in the
 shift mode (removal of the reset ports into the synchronizers, -102.4 ps at SS) and by 5.4 ps of
 functional hold at FF, and `record`. Flat timing met the functional mode and missed the shift mode
-on the same paths. The flow at commit 2eca4a6 adds the shift mode to the repair rounds; run on a copy of that
+on the same paths; on the trial of the extracted rounds it met both. The flow at commit 2eca4a6 adds the shift mode to the repair rounds; run on a copy of that
 top, its sign-off failed only one shift-mode hold endpoint at SS, by 0.25 ps, and the flow now ends
 with a sixth round for it. A clean `make signoff` (release 1.1) has not completed. Every miss stands in `signoff/pending` and
 under [Open items](#open-items).
@@ -40,7 +40,7 @@ flow (runs/top_causes.rst), not a clean `make signoff`.
 | slice hold, SS / TT / FF | slack at least 0 | +21.4 / +12.1 / +4.9 ps | build of 8af3eb8, slice sign-off |
 | top setup, func SS / TT / FF | slack at least 0 | +27.2 / +140.0 / +196.2 ps | build of 8af3eb8, top sign-off |
 | top hold, func SS / TT / FF; shift SS / TT / FF | slack at least 0 | -2.3 / -2.4 / -5.4 ps; -102.4 / -74.0 / -64.0 ps (**missed**) | build of 8af3eb8, top sign-off |
-| flat timing across both levels, SS and FF | slack at least 0 | func: SS setup +39.6 ps, hold +4.4 ps, FF hold +3.7 ps; shift: hold -90.4 ps at SS, -50.8 ps at FF (**missed**) | build of 8af3eb8, `make flat-timing` |
+| flat timing across both levels, SS and FF | slack at least 0 | func: SS setup +39.6 ps, hold +19.0 ps, FF hold +4.9 ps; shift: SS hold +10.3 ps, FF hold +4.9 ps | trial of the extracted rounds on the build of 8af3eb8, `make flat-timing`, runs/flat_budget_table.rst |
 | throughput, equal bins of 192 quads | at least 15.2 fragments/cycle | 15.852 | build of 8af3eb8, `+test=workload` |
 | bench runs | all pass | every bench item passes (15 of 15) at both levels | build of 8af3eb8, both sign-off runs |
 | coverage, lines and branches | at least 90% | slice 100%, 100%; top 100%, 99.1% | build of 8af3eb8, both sign-off runs |
@@ -116,8 +116,8 @@ Each open item stands in `signoff/pending` with its figure and cause.
   extracted wires; it has not been through sign-off.
 - The top's figures in runs/signoff.csv come from the trial run of the five rounds (`--record`),
   which failed one endpoint by 0.25 ps.
-- Flat timing met the functional mode in the build of 8af3eb8 and missed the shift mode on the same
-  paths as the top's `slack`.
+- Flat timing met both modes at SS and FF on the trial database (runs/top_causes.rst); it missed the
+  shift mode in the build of 8af3eb8, whose rounds had no shift round.
 - At the slices' inputs the views now read hold 9 to 11 ps worse than flat timing at FF, where in
   release 1.0 they read about 6.5 ps better; the top pads some inputs that flat timing finds met.
 - Whether the top's registers need the 180 ps of insertion delay that the balance to the slices
