@@ -79,9 +79,10 @@ top-final: top-route
 #      AXI ports against clk, which the functional mode does not.
 #   5. SS, functional: hold with a 5 ps margin, then slew, capacitance and
 #      fanout once more, and setup, so that the slow limits are judged last.
-#   6. SS, shift: hold and removal again with a 5 ps margin, since the
-#      setup repair of round 5 can speed up a shift-mode hold path (a trial
-#      build missed one AXI input by 0.25 ps after it).
+#   6. SS, shift: hold and removal again with a 10 ps margin, since the
+#      setup repair of round 5 can speed up a shift-mode hold path. A trial
+#      build missed one AXI input by 0.25 ps after it, where this round's
+#      extraction read +5.2 ps.
 TOP_ECO = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl
 TOP_EXTRACT = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/extract_spef.tcl
 top-eco: top-final
@@ -112,7 +113,7 @@ top-eco: top-final
 top-eco-last:
 	cp $(TOP_ROOT)/constraints/fsr_top_shift.sdc $(TOP_RESULTS)/6_eco_shift.sdc
 	FSR_EXTRACT_SPEF=6_eco_6.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_6_extract CORNERS=slow
-	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_SPEF=6_eco_6.spef FSR_ECO_HOLD_MARGIN=5 \
+	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_SPEF=6_eco_6.spef FSR_ECO_HOLD_MARGIN=10 \
 	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_6 CORNERS=slow
 	$(TOP_FLOW) do-6_report do-gds
 
