@@ -271,3 +271,34 @@ rule brought to the slow scan enable at 603d505) met every session: SS functiona
 hold +19.0 ps, SS shift hold +10.3 ps, FF functional and shift hold +4.9 ps. The budget table of that
 run is runs/flat_budget_table.rst. Scan shift (8 slice and 40 top chains), the reset check, the Vt
 share and the top floorplan check passed on it too.
+
+Last round and sign-off
+-----------------------
+
+The sixth round (``make top-eco-last``, SS, shift-mode hold), first at a 5 ps margin, read +5.2 ps
+at its worst endpoint on its own extraction and changed nothing, where sign-off had read -0.25 ps.
+At a 10 ps margin (commit 9701685) it found 7 endpoints and put in 7 buffers (+11.5 ps after, on
+global routes). The sign-off run of that database:
+
+.. code-block:: text
+
+   SIGNOFF PASS fsr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=====================================  ==============================================================
+figure                                 value
+=====================================  ==============================================================
+setup, func SS / TT / FF               +26.5 / +139.5 / +195.7 ps
+hold, func SS / TT / FF                +8.7 / +9.2 / +8.4 ps
+hold, shift SS / TT / FF               +8.8 / +8.8 / +8.1 ps
+removal, shift SS / TT / FF            +17.7 / +20.3 / +11.1 ps
+cells, cell area                       20,883 placed, 2,730.6 um2
+worst register clock slew (TT)         23.7 ps
+static IR drop                         VDD 0.87%, VSS 1.44% (limit 2.2%)
+power on the workload                  320.3 mW
+=====================================  ==============================================================
+
+Its worst setup path at SS runs from ``u_slice_se/quad_ready`` into a FIFO entry of slice port 3,
+and its worst hold at FF from ``wb_west_in[60]`` into ``u_slice_nw/wb_in[60]``. This is the first top
+of the current flow with SIGNOFF PASS. It is not a clean ``make signoff``: it is this build's routed
+database run through the rounds of 2eca4a6 and then the sixth round of 9701685, and its record check
+compared with the figures that the same database's previous sign-off run had recorded.

@@ -8,21 +8,17 @@ macros (eight `fakeram_256x64` node banks and eight `fakeregfile_64x64` pixel ta
 buffers). It is built in ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-**Status: not signed off.** Release 1.0 (tag `v1.0`, one `make signoff` of commit bf9b3db, the
-Release 1.0 run record, runs/release_1_0.rst) had SIGNOFF PASS for `fsr_slice` and SIGNOFF FAIL for
-`fsr_top` on two single-pin slews, and flat timing missed on `scan_en` and `quad_data[1]`. The flow
-since then fixes each of those at its cause (runs/top_causes.rst): registers far from their clock
-leaf move to the nearest leaf, the top's scan chains are reordered leaf by leaf after the tree, the
-top applies the 320 ps slew limit to the slices' pins, the slice views take the clock slew that the
-top delivers, the scan enable is slow (launch-off-capture, doc/plan.rst, Scan), and the top's repair
-rounds read extracted wires. Its first build, at commit 8af3eb8, gave `fsr_slice` SIGNOFF PASS and
-`fsr_top` 28 passing checks, with `clocks` and `electrical` passed; `fsr_top` failed `slack` in the
-shift mode (removal of the reset ports into the synchronizers, -102.4 ps at SS) and by 5.4 ps of
-functional hold at FF, and `record`. Flat timing met the functional mode and missed the shift mode
-on the same paths; on the trial of the extracted rounds it met both. The flow at commit 2eca4a6 adds the shift mode to the repair rounds; run on a copy of that
-top, its sign-off failed only one shift-mode hold endpoint at SS, by 0.25 ps, and the flow now ends
-with a sixth round for it. A clean `make signoff` (release 1.1) has not completed. Every miss stands in `signoff/pending` and
-under [Open items](#open-items).
+**Release 1.1** (the Release 1.1 run record, runs/release_1_1.rst: one `make signoff` of commit
+2eca4a6 from a clean checkout, 191 minutes). **Status: not signed off.** `fsr_slice` has SIGNOFF
+PASS, and its views and figures rebuilt equal to the committed ones. `fsr_top` has SIGNOFF FAIL:
+30 checks pass, `clocks` and `electrical` among them, and `slack` fails on one shift-mode hold
+endpoint at SS by 0.25 ps, with `record` failing against the release 1.0 figures that the records
+still held. Flat timing met both modes at SS and FF, scan shift, the reset check, the Vt share and
+the floorplan check passed, and the hand-off passed. The flow since then (commit 9701685) ends with
+a sixth repair round for that endpoint; on a copy of the same top it gave `fsr_top` SIGNOFF PASS
+(runs/top_causes.rst), but no clean run of it has been made. The release 1.0 misses are fixed at
+their causes (runs/top_causes.rst). Every open item stands in `signoff/pending` and under
+[Open items](#open-items).
 
 ![Routed top: four slices around the spine](runs/fsr_top_routed.png)
 
