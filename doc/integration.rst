@@ -271,12 +271,10 @@ core period later (launch-off-shift) is outside these constraints.
 Known limits
 ------------
 
-* The design is not signed off. In the first build of the current flow (at commit 8af3eb8, the
-  run record Top misses at their causes) the slice has SIGNOFF PASS, and the top misses shift-mode
-  removal of ``rst_n`` and ``s_axi_aresetn`` into the reset synchronizers by up to 102 ps and
-  functional hold by 5.4 ps at FF on ``wb_in`` of ``u_slice_nw``. Flat timing across both levels
-  meets the functional mode and misses the shift mode on the same paths. The README gives the
-  figures.
+* The design is not signed off. In the release 1.1 run the slice has SIGNOFF PASS and the top
+  misses one shift-mode hold endpoint at SS (``s_axi_wdata[1]`` into ``u_axi_slave``) by 0.25 ps.
+  The flow's last round closes it on a trial copy of that top, whose sign-off passed. Flat timing
+  across both levels meets both modes at SS and FF. The README gives the figures.
 * At the slices' inputs the views read hold 9 to 11 ps worse than flat timing at FF. Time the top
   flat, as the hand-off's flat timing reports do, for the real margins.
 * Every figure that rests on the SRAM macros is an estimate, because the kit

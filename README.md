@@ -30,19 +30,19 @@ flow (runs/top_causes.rst), not a clean `make signoff`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | PASS, 29 checks | build of 8af3eb8, slice sign-off (release 1.0 run: PASS, 30 checks) |
-| top sign-off | SIGNOFF PASS | **FAIL**: 28 checks pass, `slack` (shift-mode removal and hold, FF functional hold) and `record` fail; `clocks` and `electrical` pass | build of 8af3eb8, top sign-off |
+| slice sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.1 run, slice sign-off |
+| top sign-off | SIGNOFF PASS | **FAIL**: 30 checks pass; `slack` (one shift-mode hold endpoint at SS, -0.25 ps) and `record` (stale figures) fail. PASS on the trial with the sixth round | release 1.1 run; runs/top_causes.rst |
 | slice setup at 1.111 ns, SS / TT / FF | slack at least 0 | +39.6 / +133.2 / +158.0 ps | build of 8af3eb8, slice sign-off |
 | slice hold, SS / TT / FF | slack at least 0 | +21.4 / +12.1 / +4.9 ps | build of 8af3eb8, slice sign-off |
-| top setup, func SS / TT / FF | slack at least 0 | +27.2 / +140.0 / +196.2 ps | build of 8af3eb8, top sign-off |
-| top hold, func SS / TT / FF; shift SS / TT / FF | slack at least 0 | -2.3 / -2.4 / -5.4 ps; -102.4 / -74.0 / -64.0 ps (**missed**) | build of 8af3eb8, top sign-off |
-| flat timing across both levels, SS and FF | slack at least 0 | func: SS setup +39.6 ps, hold +19.0 ps, FF hold +4.9 ps; shift: SS hold +10.3 ps, FF hold +4.9 ps | trial of the extracted rounds on the build of 8af3eb8, `make flat-timing`, runs/flat_budget_table.rst |
+| top setup, func SS / TT / FF | slack at least 0 | +26.9 / +139.8 / +196.0 ps | release 1.1 run, top sign-off |
+| top hold, func SS / TT / FF; shift SS / TT / FF | slack at least 0 | +7.8 / +8.3 / +8.6 ps; **-0.25** / +5.0 / +4.6 ps (trial with the sixth round: +8.8 / +8.8 / +8.1 ps) | release 1.1 run, top sign-off; runs/top_causes.rst |
+| flat timing across both levels, SS and FF | slack at least 0 | func: SS setup +39.6 ps, hold +19.0 ps, FF hold +4.9 ps; shift: SS hold +10.3 ps, FF hold +4.9 ps | release 1.1 run, `make flat-timing`, runs/flat_budget_table.rst (from the trial database) |
 | throughput, equal bins of 192 quads | at least 15.2 fragments/cycle | 15.852 | build of 8af3eb8, `+test=workload` |
 | bench runs | all pass | every bench item passes (15 of 15) at both levels | build of 8af3eb8, both sign-off runs |
 | coverage, lines and branches | at least 90% | slice 100%, 100%; top 100%, 99.1% | build of 8af3eb8, both sign-off runs |
 | mutants | 85% of 30, 70% of 20 in control | slice 100% and 100%; top 90.0% and 95.0% | build of 8af3eb8, both sign-off runs |
 | slice cells | about 23,000 (limit 46,000) | 15,799 at synthesis, 17,879 placed | build of 8af3eb8, slice sign-off |
-| top cells | about 16,000 (limit 32,000) | 15,906 at synthesis, 20,416 final (2,172 hold buffers; 23,529 and 5,298 in release 1.0) | build of 8af3eb8, top sign-off |
+| top cells | about 16,000 (limit 32,000) | 15,906 at synthesis, 20,876 placed (23,529 in release 1.0) | release 1.1 run, top sign-off |
 | slice outline | aspect 0.8 to 1.2, 50% start; at most 20,200 um2 | 128.736 x 156.6 um (20,160 um2), aspect 0.822 | build of 8af3eb8, slice sign-off |
 | top die | at most 99,500 um2 | 298.512 x 329.4 um (98,330 um2) | build of 8af3eb8, top sign-off |
 | channels between slices | at most 12 um | 5.4 um (spine 30.264 um) | build of 8af3eb8, `make check-top-floorplan` |
@@ -104,16 +104,17 @@ you want results to outlive the checkout.
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
-- Top sign-off, `slack`, in the build of 8af3eb8: the shift mode times the reset ports into the
-  synchronizers' asynchronous pins and the AXI ports against `clk`, which the functional mode does
-  not; removal missed by 102.4 ps at SS and hold by up to 18.5 ps, since that build's repair rounds
-  had no shift round. Functional hold missed by 5.4 ps at FF on `wb_in` of `u_slice_nw`, where the
-  rounds' global routes read 15 ps better than extraction. The flow at 2eca4a6 repairs both modes on
-  extracted wires; it has not been through sign-off.
+- Top sign-off, `slack`, in the release 1.1 run: one shift-mode hold endpoint at SS
+  (`s_axi_wdata[1]` into `u_axi_slave.write_data[1]`) misses by 0.25 ps, after the last round's
+  setup repair sped it up. The sixth round added at 9701685 closed it on the trial database; no
+  clean run of it has been made.
+- Top sign-off, `record`, in the release 1.1 run: the recorded top figures were release 1.0's.
 - The top's figures in runs/signoff.csv come from the trial run of the five rounds (`--record`),
-  which failed one endpoint by 0.25 ps.
-- Flat timing met both modes at SS and FF on the trial database (runs/top_causes.rst); it missed the
-  shift mode in the build of 8af3eb8, whose rounds had no shift round.
+  which failed one endpoint by 0.25 ps. The release 1.1 run's top gave the same figures (cell area
+  2,730.1 um2, 320.33 mW, setup +26.9 ps, hold -0.25 ps), but its checkout predates them.
+- In the release 1.1 run `make flat-timing` failed although all four sessions met: its budget table
+  still wanted a timed path through `scan_en` and `scan_out` in the functional mode (fixed at
+  603d505).
 - At the slices' inputs the views now read hold 9 to 11 ps worse than flat timing at FF, where in
   release 1.0 they read about 6.5 ps better; the top pads some inputs that flat timing finds met.
 - Whether the top's registers need the 180 ps of insertion delay that the balance to the slices
