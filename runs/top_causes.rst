@@ -7,7 +7,9 @@ This build fixed each at its cause and was built from an empty ``build/`` at 8 t
 with the inputs of release 1.0 (its flow did not change) and new views, then the top from synthesis
 at commit 8af3eb8. It is a development build, not a clean ``make signoff``: the top's repair rounds
 ran on global-route estimates, because its ``make`` had read the rounds' recipe before the change
-that gave them extracted wires. The figures below come from its logs and its sign-off run.
+that gave them extracted wires. Its third round then stopped after writing its database, since the
+round's script was edited while it ran, and the final report and GDS (``do-6_report do-gds``) were
+run by hand. The figures below come from its logs and its sign-off run.
 
 Wall time
 ---------
