@@ -32,7 +32,7 @@ TOP_CHAINS = --chains 40 --group fsr_slice:0:8 --group fsr_slice:8:8 --group fsr
 
 .PHONY: own-checks flat-timing budget-table scan-shift scan-shift-slice scan-shift-top \
   reset-xcheck reset-xcheck-rtl reset-xcheck-netlist vt-share check-top-floorplan \
-  checks-placed-views checks-cases
+  checks-placed-views checks-cases view-gap
 
 own-checks: flat-timing scan-shift reset-xcheck vt-share check-top-floorplan
 
@@ -67,6 +67,31 @@ flat-timing: flat-timing-SS-func flat-timing-SS-shift flat-timing-FF-func flat-t
 budget-table:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/budget_table.py --ports $(CHECKS_WORK)/flat \
 	  --output $(CHECKS_WORK)/flat/budget_table.rst --source "$(FLAT_SOURCE)"
+
+# Hold at the slices' inputs, read through the views and flat
+# A measurement beside the checks, not one of them: scripts/view_gap.tcl
+# times both sides from the same port reference pins, and view_gap.py
+# writes the table. One corner and mode a session, as in sign-off.
+SLICE_VIEW_LIBERTY ?= $(CHECKS_ROOT)/build/fsr_slice/views/fsr_slice_$(1).lib
+VIEW_GAP_SESSION ?= FF-func
+VIEW_GAP_SOURCE ?= $(FLAT_SOURCE)
+view-gap:
+	@corner=$(word 1,$(subst -, ,$(VIEW_GAP_SESSION))); mode=$(word 2,$(subst -, ,$(VIEW_GAP_SESSION))); \
+	library=$$([ $$corner = SS ] && echo WC || echo BC); view=$$([ $$corner = SS ] && echo slow || echo fast); \
+	out=$(CHECKS_WORK)/view_gap/$(VIEW_GAP_SESSION); rm -rf $$out; mkdir -p $$out; \
+	sdc="$$([ $$mode = func ] && echo $(CHECKS_ROOT)/constraints/scan_en_idle.sdc) $(CHECKS_ROOT)/constraints/fsr_top_$$mode.sdc"; \
+	for side in view flat; do \
+	  GAP_SIDE=$$side GAP_OUT=$$out GAP_REFERENCE=$$out/reference_pins GAP_SDC="$$sdc" \
+	  GAP_LIBERTY="$(call CHECKS_LIBERTY,$${library}) $(CHECKS_MACRO_LIBERTY)" \
+	  GAP_VIEW_LIBERTY=$(call SLICE_VIEW_LIBERTY,$${view}) \
+	  GAP_TOP_NETLIST=$(TOP_NETLIST) GAP_BLOCK_NETLIST=$(SLICE_NETLIST) \
+	  GAP_TOP_SPEF=$(call TOP_SPEF,$$corner) GAP_BLOCK_SPEF=$(call SLICE_SPEF,$$corner) \
+	  timeout 3600 sta -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/view_gap.tcl > $$out/$$side.log 2>&1 \
+	    || { tail -n 3 $$out/$$side.log; exit 1; }; \
+	  grep '^view_gap:' $$out/$$side.log; \
+	done; \
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/view_gap.py --view $$out/view.pins --flat $$out/flat.pins \
+	  --session "$$corner $$mode" --source "$(VIEW_GAP_SOURCE)" --output $$out/view_gap.rst
 
 # Scan shift through every chain
 scan-shift: scan-shift-slice scan-shift-top
