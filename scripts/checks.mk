@@ -32,7 +32,7 @@ TOP_CHAINS = --chains 40 --group fsr_slice:0:8 --group fsr_slice:8:8 --group fsr
 
 .PHONY: own-checks flat-timing budget-table scan-shift scan-shift-slice scan-shift-top \
   reset-xcheck reset-xcheck-rtl reset-xcheck-netlist vt-share check-top-floorplan \
-  checks-placed-views checks-cases view-gap
+  checks-placed-views checks-cases view-gap insertion-probe
 
 own-checks: flat-timing scan-shift reset-xcheck vt-share check-top-floorplan
 
@@ -45,7 +45,7 @@ flat-timing-%:
 	@corner=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); \
 	library=$$([ $$corner = SS ] && echo WC || echo BC); \
 	FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_STAGE=$(FLAT_STAGE) FLAT_ROOT=$(CHECKS_ROOT) \
-	FLAT_OUT=$(CHECKS_WORK)/flat FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_BLOCK_NETLIST=$(SLICE_NETLIST) \
+	FLAT_OUT=$(CHECKS_WORK)/flat FLAT_AFTER_SDC=$(FLAT_AFTER_SDC) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_BLOCK_NETLIST=$(SLICE_NETLIST) \
 	FLAT_TOP_SPEF=$(call TOP_SPEF,$$corner) FLAT_BLOCK_SPEF=$(call SLICE_SPEF,$$corner) \
 	FLAT_LIBERTY="$(call CHECKS_LIBERTY,$${library})" FLAT_MACRO_LIBERTY="$(CHECKS_MACRO_LIBERTY)" \
 	timeout 3600 sta -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl \
@@ -92,6 +92,15 @@ view-gap:
 	done; \
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/view_gap.py --view $$out/view.pins --flat $$out/flat.pins \
 	  --session "$$corner $$mode" --source "$(VIEW_GAP_SOURCE)" --output $$out/view_gap.rst
+
+# Probe: flat timing without the delay ahead of the top's register tree
+# Not a check: it shows whether the top's registers need the insertion
+# delay that balancing them to the slices gives them. The sessions run as
+# flat-timing's do, in a folder of their own.
+insertion-probe:
+	$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/scripts/checks.mk flat-timing-SS-func flat-timing-FF-func \
+	  CHECKS_WORK=$(CHECKS_WORK)/insertion_probe FLAT_AFTER_SDC=$(CHECKS_ROOT)/scripts/insertion_probe.tcl
+	@grep -h '^flat_timing: \(PASS\|FAIL\|worst\)\|insertion_probe' $(CHECKS_WORK)/insertion_probe/flat/*.log
 
 # Scan shift through every chain
 scan-shift: scan-shift-slice scan-shift-top

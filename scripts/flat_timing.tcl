@@ -150,6 +150,12 @@ set status [catch {
   if {$stage eq "final"} {
     set_propagated_clock [all_clocks]
   }
+  # A probe may change the timing graph after the constraints (for
+  # example make insertion-probe). The sign-off checks set none.
+  if {[info exists ::env(FLAT_AFTER_SDC)] && $::env(FLAT_AFTER_SDC) ne ""} {
+    say "probe [file tail $::env(FLAT_AFTER_SDC)] applied after the constraints"
+    source [need_file $::env(FLAT_AFTER_SDC)]
+  }
   say "constraints from [join [lmap sdc $sdcs { file tail $sdc }] {, }]: clocks [join [lmap clock [all_clocks] { get_name $clock }] {, }]"
 
   # Report the worst paths
