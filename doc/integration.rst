@@ -256,8 +256,8 @@ leave at least one whole shift cycle (10 ns) with no clock edge; pulse one
 capture edge; raise ``scan_en`` again at least one shift cycle before the
 next shift edge. The constraints time it so:
 
-* Functional mode: the hand-off's constraints/scan_en_idle.sdc, read after
-  the functional constraints of each level, holds ``scan_en`` at 0. Hold
+* Functional mode: the hand-off's constraints/scan_en_idle.sdc, read ahead
+  of the functional constraints of each level, holds ``scan_en`` at 0. Hold
   ``scan_en``, ``test_mode`` and every ``scan_in`` bit low in functional
   operation.
 * Shift mode: ``scan_en`` is free with the shift budget of 3.0 ns, and its
@@ -271,12 +271,15 @@ core period later (launch-off-shift) is outside these constraints.
 Known limits
 ------------
 
-* The design is not signed off. In the release 1.1 run the slice has SIGNOFF PASS and the top
-  misses one shift-mode hold endpoint at SS (``s_axi_wdata[1]`` into ``u_axi_slave``) by 0.25 ps.
-  The flow's last round closes it on a trial copy of that top, whose sign-off passed. Flat timing
-  across both levels meets both modes at SS and FF. The README gives the figures.
-* At the slices' inputs the views read hold 9 to 11 ps worse than flat timing at FF. Time the top
-  flat, as the hand-off's flat timing reports do, for the real margins.
+* Release 1.1 is signed off: in one clean ``make signoff`` both levels have SIGNOFF PASS and flat
+  timing across both levels meets both modes at SS and FF. The README gives the figures.
+* At the slices' inputs the views read hold up to 9.4 ps better than flat timing at FF, timed from
+  the same port reference pins (runs/view_gap_ff_func.rst). The top was repaired with a 10 ps
+  margin there, and flat timing met FF hold with +4.9 ps. When you time the top through the views,
+  keep that margin; the hand-off's flat timing reports give the real figures.
+* The sign-off SDC library counts every port budget from the register clock pin nearest the mean
+  clock arrival. Flat timing counts the slices' flops into that mean, so its port budgets sit 14.8 ps
+  later at FF than those of the top timed through the views (release 1.1 run).
 * Every figure that rests on the SRAM macros is an estimate, because the kit
   gives them typical views only. The constraints derate their delays by 10%
   at every corner.
@@ -286,8 +289,8 @@ Known limits
   from the design. The README lists them.
 * The slice budgets were revised after the first top placement and not after
   flat timing with extracted parasitics.
-* The top's DRC covers 198 of its 990 windows of 10 um, and the rest are
-  not checked.
+* The top's DRC covers two draws of 198 of its 990 windows of 10 um each,
+  which overlap; the rest of the die is not checked.
 * Equal bins of N quads take at most N + 3 cycles each on a slice. The
   workload of equal bins of 192 quads gave 15.852 fragments per cycle
   (``make bench``, ``+test=workload``) against the 15.2 required. Bins of unequal size cost

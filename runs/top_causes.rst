@@ -151,7 +151,10 @@ made up for the 15 to 20 ps by which the global routes read hold better than ext
 the rounds now read extracted wires instead.
 
 Whether the top's registers need the insertion delay that the balance to the slices gives them
-(seven BUFx4 ahead of the register tree, about 180 ps at SS) was not measured. Without it the top's
+(seven BUFx4 ahead of the register tree, about 180 ps at SS) was not measured. (Measured after the
+release 1.1 run with ``make insertion-probe``: with those seven buffers set to zero delay, flat
+timing of that run's top misses SS setup by 104.2 ps, and hold by 142.0 ps at SS and 95.9 ps at FF.
+A top built and repaired without the delay was not built.) Without it the top's
 registers would be clocked about 180 ps ahead of the slices' flops, and the slice port budgets,
 which count from a common mean arrival, would lose that much setup on every path from a slice to the
 top.
@@ -203,7 +206,16 @@ slice input (FF, functional)    view, hold ps       flat, hold ps
 ==============================  ==================  ==================
 
 The view column is the top's extracted wires at FF before the trial round below; the flat column is
-the port's worst hold over the slice's inside loads. The release 1.0 pin ``quad_data[1]`` of
+the port's worst hold over the slice's inside loads.
+
+Correction, after the release 1.1 run: this table compares unlike figures. The sign-off command's
+SDC library counts every port budget from the register clock pin nearest the mean clock arrival,
+and flat timing counts the slices' flops into that mean, so its reference pin falls 14.8 ps later
+at FF than the view session's in the release 1.1 run (13.5 ps in its first run), and every ``wb_in`` path, which starts at a top port, reads
+that much more hold flat. Timed from the same reference pins (``make view-gap``,
+view_gap_ff_func.rst, on the release 1.1 run), the views read hold at the slice inputs up to 9.4 ps
+*better* than flat timing, not worse: the view is still optimistic at these pins, by less than the
+10 ps margin of the top's FF hold round. The release 1.1 run's flat timing met FF hold with +4.9 ps. The release 1.0 pin ``quad_data[1]`` of
 ``u_slice_ne`` (view +4.1, flat -2.6 ps then) is not among the view's worst here. The shift mode
 failed flat timing as it failed sign-off (removal -90.4 ps at SS, -50.8 ps at FF). Scan shift, the
 reset check (RTL and final netlists), the Vt share (slice 11.2%, top 10.0%, flat 10.9% SLVT) and the
