@@ -10,7 +10,9 @@ measurements below. Every run and check passed: the make target ended with "sign
 passed".
 
 The flow of 2c564e9 is that of 9701685, which added the sixth repair round after the first release
-1.1 run (release_1_1_first.rst); the commits since 9701685 changed only records and documents.
+1.1 run (release_1_1_first.rst); the commits since 9701685 changed only records and documents. After
+the run, scripts/flat_timing.tcl gained an optional hook (``FLAT_AFTER_SDC``) for the probes below,
+which the own checks leave unset; the flow, constraints and RTL are unchanged since 2c564e9.
 
 Wall time
 ---------
