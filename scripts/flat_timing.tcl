@@ -225,6 +225,88 @@ set status [catch {
   close $file
   say "$rows slice port slacks written to $table"
 
+  # Arrival and required times at each slice pin, for the budget derivation
+  # Each copy's times count from its own mean register clock arrival, as
+  # the slice's port budgets do (at_mean_arrival in the sign-off command's
+  # SDC library): the mean over the copy's flops and latches, each midway
+  # between its early and late latency, memories left out. For an input
+  # the times are those of the worst path at the pin's loads inside the
+  # copy, for an output those at its driver inside the copy. Written only
+  # where the constraints read that library; scripts/budget_derive.py
+  # fails on a missing file.
+  if {[namespace exists ::clock_arrival]} {
+    set latencies [::clock_arrival::latencies]
+    set times $out/${corner}_$mode.times
+    set file [open $times w]
+    puts $file "# corner mode instance pin direction side reference_ps arrival_ps required_ps"
+    set rows 0
+    foreach name $names {
+      set sum 0.0
+      set count 0
+      foreach clock [dict keys $latencies] {
+        dict for {pin corners} [dict get $latencies $clock] {
+          if {![string match $name/* [get_full_name $pin]]} continue
+          if {[string match fake* [get_property [$pin instance] ref_name]]} continue
+          foreach {key seconds} $corners {
+            set sum [expr {$sum + $seconds}]
+            incr count
+          }
+        }
+      }
+      if {!$count} {
+        error "no register clock arrival in $name"
+      }
+      set reference [expr {$sum / $count * 1e12}]
+      foreach pin [get_pins $name/*] {
+        set port [string range [get_full_name $pin] [string length $name/] end]
+        if {$port eq "clk"} continue
+        set direction [get_property $pin direction]
+        set net [$pin net]
+        if {$net eq "NULL"} continue
+        set ends {}
+        set connected [$net connected_pin_iterator]
+        while {[$connected has_next]} {
+          set leaf [$connected next]
+          if {[$leaf is_hierarchical]} continue
+          set inside [string match $name/* [get_full_name $leaf]]
+          if {$direction eq "input" && $inside && [$leaf is_load]} {
+            lappend ends $leaf
+          } elseif {$direction eq "output" && $inside && [$leaf is_driver]} {
+            lappend ends $leaf
+          }
+        }
+        $connected finish
+        foreach side {max min} {
+          set worst ""
+          foreach leaf $ends {
+            foreach vertex [$leaf vertices] {
+              set path [sta::vertex_worst_slack_path $vertex $side]
+              if {$path eq "NULL" || $path eq ""} continue
+              set slack [$path slack]
+              if {abs($slack) > 1e-3} continue
+              if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack [$path arrival] [$path required]]
+              }
+            }
+          }
+          if {$worst eq ""} {
+            puts $file "$corner $mode $name $port $direction $side [format %.2f $reference] untimed untimed"
+          } else {
+            lassign $worst slack arrival required
+            puts $file [format "%s %s %s %s %s %s %.2f %.2f %.2f" $corner $mode $name $port $direction $side \
+              $reference [expr {$arrival * 1e12 - $reference}] [expr {$required * 1e12 - $reference}]]
+          }
+          incr rows
+        }
+      }
+      say [format "%s: mean register clock arrival %.1f ps over %d flops and latches" $name $reference $count]
+    }
+    close $file
+    say "$rows slice pin times written to $times"
+  } else {
+    say "the constraints do not read the sign-off SDC library: no slice pin times written"
+  }
+
   if {$setup < 0 || $hold < 0} {
     say [format "FAIL %s %s: setup %.1f ps, hold %.1f ps" $corner $mode $setup $hold]
     exit 1
