@@ -34,8 +34,8 @@ set outside [at_mean_arrival clk]
 
 # Reset, configuration and quads from the spine
 set spine_inputs [get_ports {rst_n cfg_wave_beats[*] quad_valid quad_data[*] quad_last}]
-set_input_delay {*}$outside -max 470 $spine_inputs
-set_input_delay {*}$outside -min -14 $spine_inputs
+set_input_delay {*}$outside -max 453 $spine_inputs
+set_input_delay {*}$outside -min -19 $spine_inputs
 
 # Ready to the spine's quad FIFO
 set quad_ready [get_ports {quad_ready}]
@@ -49,8 +49,8 @@ set_output_delay {*}$outside -min 5 $event_outputs
 
 # Ready from the shader cluster
 set wave_ready [get_ports {wave_ready}]
-set_input_delay {*}$outside -max 560 $wave_ready
-set_input_delay {*}$outside -min -26 $wave_ready
+set_input_delay {*}$outside -max 547 $wave_ready
+set_input_delay {*}$outside -min -31 $wave_ready
 
 # Waves to the shader cluster
 set wave_outputs [get_ports {wave_valid wave_data[*] wave_bin[*] wave_last wave_bin_last}]
@@ -59,8 +59,8 @@ set_output_delay {*}$outside -min 20 $wave_outputs
 
 # Writeback bus in
 set wb_in [get_ports {wb_in[*]}]
-set_input_delay {*}$outside -max 758 $wb_in
-set_input_delay {*}$outside -min -12 $wb_in
+set_input_delay {*}$outside -max 721 $wb_in
+set_input_delay {*}$outside -min -30 $wb_in
 
 # Writeback bus out
 set wb_out [get_ports {wb_out[*]}]
@@ -76,8 +76,8 @@ set_input_delay {*}$outside -min 0 $scan_en
 
 # Scan inputs from the spine
 set scan_in [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -max 816 $scan_in
-set_input_delay {*}$outside -min -6 $scan_in
+set_input_delay {*}$outside -max 801 $scan_in
+set_input_delay {*}$outside -min -11 $scan_in
 
 # Scan outputs to the spine
 # The max untimed in flat timing: kept at 700 ps.

@@ -41,8 +41,8 @@ set outside [at_mean_arrival clk]
 
 # Reset, configuration and quads from the spine
 set spine_inputs [get_ports {rst_n cfg_wave_beats[*] quad_valid quad_data[*] quad_last}]
-set_input_delay {*}$outside -max 470 $spine_inputs
-set_input_delay {*}$outside -min -14 $spine_inputs
+set_input_delay {*}$outside -max 453 $spine_inputs
+set_input_delay {*}$outside -min -19 $spine_inputs
 
 # Ready to the spine's quad FIFO
 set quad_ready [get_ports {quad_ready}]
@@ -56,8 +56,8 @@ set_output_delay {*}$outside -min 5 $event_outputs
 
 # Ready from the shader cluster
 set wave_ready [get_ports {wave_ready}]
-set_input_delay {*}$outside -max 3110 $wave_ready
-set_input_delay {*}$outside -min -26 $wave_ready
+set_input_delay {*}$outside -max 3098 $wave_ready
+set_input_delay {*}$outside -min -31 $wave_ready
 
 # Waves to the shader cluster
 set wave_outputs [get_ports {wave_valid wave_data[*] wave_bin[*] wave_last wave_bin_last}]
@@ -66,8 +66,8 @@ set_output_delay {*}$outside -min 20 $wave_outputs
 
 # Writeback bus in
 set wb_in [get_ports {wb_in[*]}]
-set_input_delay {*}$outside -max 3198 $wb_in
-set_input_delay {*}$outside -min -13 $wb_in
+set_input_delay {*}$outside -max 3161 $wb_in
+set_input_delay {*}$outside -min -30 $wb_in
 
 # Writeback bus out
 set wb_out [get_ports {wb_out[*]}]
@@ -76,13 +76,13 @@ set_output_delay {*}$outside -min -8 $wb_out
 
 # Scan enable from the spine, free in the flows
 set scan_en [get_ports {scan_en}]
-set_input_delay {*}$outside -max 3284 $scan_en
-set_input_delay {*}$outside -min 49 $scan_en
+set_input_delay {*}$outside -max 3269 $scan_en
+set_input_delay {*}$outside -min 43 $scan_en
 
 # Scan inputs from the spine
 set scan_in [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -max 3317 $scan_in
-set_input_delay {*}$outside -min -6 $scan_in
+set_input_delay {*}$outside -max 3301 $scan_in
+set_input_delay {*}$outside -min -11 $scan_in
 
 # Scan outputs to the spine
 set scan_out [get_ports {scan_out[*]}]

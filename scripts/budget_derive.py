@@ -3,12 +3,14 @@
 
 Two steps:
 
---times DIR --table CSV
+--times DIR --drives DIR --table CSV
     reads the slice pin times that scripts/flat_timing.tcl writes
     (SS_func.times, FF_func.times, SS_shift.times, FF_shift.times) and
-    writes, for each mode, slice instance and port, the worst time outside
-    and inside the slice, counted from that instance's mean register clock
-    arrival. The table is committed (runs/budget_port_times.csv).
+    the drive of each slice input that scripts/port_slack.tcl writes for
+    the same slice alone, and writes, for each mode, slice instance and
+    port, the worst time outside and inside the slice, counted from that
+    instance's mean register clock arrival. The table is committed
+    (runs/budget_port_times.csv).
 
 --from CSV
     applies the budget rule below to the table and writes the generated
@@ -27,7 +29,9 @@ The rule, per port group of the slice constraints and per mode:
                    the four instances at FF, rounded down to 1 ps, less the
                    top's hold margin.
 The outside time of an input is the top's data arrival at the pin's loads
-inside the slice. That of an output is what the outside needs of the
+inside the slice, less the delay that the slice's constraints add there
+alone: the modelled driving cell into the pin and the wire to the loads,
+which flat timing replaces by the top's real driver. That of an output is what the outside needs of the
 period: for setup the period less the setup uncertainty less the required
 time at the slice's driver of the pin, for hold the hold uncertainty less
 the hold required time there. A group with no timed pin in a mode keeps its
@@ -96,7 +100,32 @@ def group_of(mode, port, direction):
     return None
 
 
-def read_times(folder):
+def read_drives(folder):
+    """{(corner, mode, pin): (max, min)}: each input's modelled drive in ps"""
+    drives = {}
+    for (corner, mode) in SESSIONS:
+        path = os.path.join(folder, f"{corner}_{mode}.ports")
+        if not os.path.isfile(path):
+            fail(f"{path} not found")
+        with open(path) as source:
+            for number, line in enumerate(source, 1):
+                if line.startswith("#") or not line.strip():
+                    continue
+                fields = line.split()
+                if len(fields) != 8 or fields[0] != corner or fields[1] != mode:
+                    fail(f"{path}:{number}: unparsed line: {line.strip()}")
+                if fields[3] != "input" or fields[6] == "-":
+                    continue
+                try:
+                    drives[(corner, mode, fields[2])] = (float(fields[6]), float(fields[7]))
+                except ValueError:
+                    fail(f"{path}:{number}: unparsed line: {line.strip()}")
+    if not drives:
+        fail(f"{folder} holds no input drive")
+    return drives
+
+
+def read_times(folder, drives):
     """{(mode, instance, port, direction, side): (outside, inside, bits)}"""
     table = {}
     for (corner, mode), side in SESSIONS.items():
@@ -126,6 +155,15 @@ def read_times(folder):
                     continue
                 arrival = float(arrival)
                 required = float(required)
+                if direction == "input":
+                    # The block's constraints put the budget ahead of a
+                    # modelled driver and the wire inside; flat timing
+                    # measures at the loads, past the real driver.
+                    if (corner, mode, pin) not in drives:
+                        fail(f"{pin} has no modelled drive at {corner} {mode}")
+                    drive = drives[(corner, mode, pin)][0 if side == "max" else 1]
+                    arrival -= drive
+                    required -= drive
                 if side == "max":
                     if direction == "input":
                         outside, inside = arrival, required          # worst: max, min
@@ -350,6 +388,7 @@ def replace_block(text, begin, end, block, path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--times", help="folder of the flat sessions' .times files")
+    parser.add_argument("--drives", help="folder of scripts/port_slack.tcl's .ports files of the same block")
     parser.add_argument("--table", help="the port times table to write")
     parser.add_argument("--source", default="flat timing sessions", help="what the times come from")
     parser.add_argument("--from", dest="source_table", help="the port times table to derive from")
@@ -363,7 +402,9 @@ def main():
     if args.times:
         if not args.table:
             fail("--times needs --table")
-        table = read_times(args.times)
+        if not args.drives:
+            fail("--times needs --drives")
+        table = read_times(args.times, read_drives(args.drives))
         write_table(table, args.table, args.source)
         print(f"budget_derive: {len(table)} rows written to {args.table}")
         return

@@ -30,7 +30,7 @@ SLICE_CHAINS = --chains 8 --group fsr_slice:0:8
 TOP_CHAINS = --chains 40 --group fsr_slice:0:8 --group fsr_slice:8:8 --group fsr_slice:16:8 \
   --group fsr_slice:24:8 --group fsr_top:32:8
 
-.PHONY: own-checks flat-timing budget-table scan-shift scan-shift-slice scan-shift-top \
+.PHONY: own-checks flat-timing budget-table budgets-check scan-shift scan-shift-slice scan-shift-top \
   reset-xcheck reset-xcheck-rtl reset-xcheck-netlist vt-share check-top-floorplan \
   checks-placed-views checks-cases view-gap insertion-probe
 
@@ -53,10 +53,29 @@ flat-timing-%:
 	echo $$? > $(CHECKS_WORK)/flat/$*.status; \
 	grep '^flat_timing:' $(CHECKS_WORK)/flat/$*.log || true
 
-flat-timing: flat-timing-SS-func flat-timing-SS-shift flat-timing-FF-func flat-timing-FF-shift
-	@$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/budget_table.py --ports $(CHECKS_WORK)/flat \
-	  --output $(CHECKS_WORK)/flat/budget_table.rst --source "$(FLAT_SOURCE)" || failed=1; \
-	for session in SS-func SS-shift FF-func FF-shift; do \
+# The slice alone at each port against its budgets, for the budget table
+# The slice's final netlist and parasitics and its sign-off constraints.
+slice-port-slack-%:
+	@mkdir -p $(CHECKS_WORK)/slice_ports
+	@rm -f $(CHECKS_WORK)/slice_ports/$(subst -,_,$*).ports
+	@corner=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); \
+	library=$$([ $$corner = SS ] && echo WC || echo BC); \
+	sdc="$$([ $$mode = func ] && echo $(CHECKS_ROOT)/constraints/scan_en_idle.sdc) $(CHECKS_ROOT)/constraints/fsr_slice_$$mode.sdc"; \
+	PORT_CORNER=$$corner PORT_MODE=$$mode PORT_BLOCK=fsr_slice PORT_OUT=$(CHECKS_WORK)/slice_ports PORT_SDC="$$sdc" \
+	PORT_NETLIST=$(SLICE_NETLIST) PORT_SPEF=$(call SLICE_SPEF,$$corner) \
+	PORT_LIBERTY="$(call CHECKS_LIBERTY,$${library}) $(CHECKS_MACRO_LIBERTY)" \
+	timeout 1800 sta -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/port_slack.tcl \
+	  > $(CHECKS_WORK)/slice_ports/$*.log 2>&1; \
+	grep '^port_slack:' $(CHECKS_WORK)/slice_ports/$*.log || true
+
+FLAT_SESSIONS = SS-func SS-shift FF-func FF-shift
+BUDGET_TABLE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/budget_table.py --ports $(CHECKS_WORK)/flat \
+  --slice-ports $(CHECKS_WORK)/slice_ports --budgets $(CHECKS_ROOT)/runs/budget_port_times.csv \
+  --output $(CHECKS_WORK)/flat/budget_table.rst --source "$(FLAT_SOURCE)"
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS)) $(addprefix slice-port-slack-,$(FLAT_SESSIONS))
+	@$(BUDGET_TABLE) || failed=1; \
+	for session in $(FLAT_SESSIONS); do \
 	  if [ "$$(cat $(CHECKS_WORK)/flat/$$session.status 2>/dev/null)" != 0 ] \
 	     || ! grep -q '^flat_timing: PASS' $(CHECKS_WORK)/flat/$$session.log; then \
 	    echo "flat_timing: FAIL in session $$session"; failed=1; \
@@ -65,8 +84,7 @@ flat-timing: flat-timing-SS-func flat-timing-SS-shift flat-timing-FF-func flat-t
 
 # Table from the sessions that already ran
 budget-table:
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/budget_table.py --ports $(CHECKS_WORK)/flat \
-	  --output $(CHECKS_WORK)/flat/budget_table.rst --source "$(FLAT_SOURCE)"
+	$(BUDGET_TABLE)
 
 # Hold at the slices' inputs, read through the views and flat
 # A measurement beside the checks, not one of them: scripts/view_gap.tcl

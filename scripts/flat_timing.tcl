@@ -235,6 +235,7 @@ set status [catch {
   # where the constraints read that library; scripts/budget_derive.py
   # fails on a missing file.
   if {[namespace exists ::clock_arrival]} {
+    sta::find_requireds
     set latencies [::clock_arrival::latencies]
     set times $out/${corner}_$mode.times
     set file [open $times w]
