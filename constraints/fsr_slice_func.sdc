@@ -45,12 +45,12 @@ set_output_delay {*}$outside -min 52 $quad_ready
 # Event pulses to the counters
 set event_outputs [get_ports {event_quad event_fragments[*] event_wave event_bin event_bin_full}]
 set_output_delay {*}$outside -max 692 $event_outputs
-set_output_delay {*}$outside -min 5 $event_outputs
+set_output_delay {*}$outside -min 1 $event_outputs
 
 # Ready from the shader cluster
 set wave_ready [get_ports {wave_ready}]
 set_input_delay {*}$outside -max 547 $wave_ready
-set_input_delay {*}$outside -min -31 $wave_ready
+set_input_delay {*}$outside -min -45 $wave_ready
 
 # Waves to the shader cluster
 set wave_outputs [get_ports {wave_valid wave_data[*] wave_bin[*] wave_last wave_bin_last}]
@@ -60,7 +60,7 @@ set_output_delay {*}$outside -min 20 $wave_outputs
 # Writeback bus in
 set wb_in [get_ports {wb_in[*]}]
 set_input_delay {*}$outside -max 721 $wb_in
-set_input_delay {*}$outside -min -30 $wb_in
+set_input_delay {*}$outside -min -47 $wb_in
 
 # Writeback bus out
 set wb_out [get_ports {wb_out[*]}]
@@ -77,7 +77,7 @@ set_input_delay {*}$outside -min 0 $scan_en
 # Scan inputs from the spine
 set scan_in [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max 801 $scan_in
-set_input_delay {*}$outside -min -11 $scan_in
+set_input_delay {*}$outside -min -17 $scan_in
 
 # Scan outputs to the spine
 # The max untimed in flat timing: kept at 700 ps.

@@ -22,12 +22,12 @@ Two steps:
     fails on any file that differs from what the rule gives.
 
 The rule, per port group of the slice constraints and per mode:
-  maximum budget = the worst outside time of the group over its bits and
-                   the four instances at SS, rounded up to 1 ps, plus the
-                   top's setup margin;
-  minimum budget = the earliest outside time of the group over its bits and
-                   the four instances at FF, rounded down to 1 ps, less the
-                   top's hold margin.
+  maximum budget = the latest outside time of the group over its bits,
+                   the four instances and the SS and FF corners, rounded up
+                   to 1 ps, plus the top's setup margin;
+  minimum budget = the earliest outside time of the group over its bits,
+                   the four instances and both corners, rounded down to
+                   1 ps, less the top's hold margin.
 The outside time of an input is the top's data arrival at the pin's loads
 inside the slice, less the delay that the slice's constraints add there
 alone: the modelled driving cell into the pin and the wire to the loads,
@@ -53,8 +53,10 @@ HOLD_UNCERTAINTY = 8.0
 SETUP_MARGIN = 30
 HOLD_MARGIN = 10
 INSTANCES = ["u_slice_nw", "u_slice_ne", "u_slice_sw", "u_slice_se"]
-SESSIONS = {("SS", "func"): "max", ("FF", "func"): "min",
-            ("SS", "shift"): "max", ("FF", "shift"): "min"}
+# Both sides are read at both corners: the slice's one set of budgets holds
+# at each, and at SS the top's earliest data leads the slice's slower clock
+# by more than at FF at some ports.
+SESSIONS = [("SS", "func"), ("FF", "func"), ("SS", "shift"), ("FF", "shift")]
 
 # Port groups of the slice constraints: (mode, name, direction, ports,
 # heading comment, budget before as (max, min) in ps). The shift mode takes
@@ -128,7 +130,7 @@ def read_drives(folder):
 def read_times(folder, drives):
     """{(mode, instance, port, direction, side): (outside, inside, bits)}"""
     table = {}
-    for (corner, mode), side in SESSIONS.items():
+    for corner, mode in SESSIONS:
         path = os.path.join(folder, f"{corner}_{mode}.times")
         if not os.path.isfile(path):
             fail(f"{path} not found")
@@ -146,8 +148,7 @@ def read_times(folder, drives):
                     fail(f"{path}:{number}: unparsed line: {line.strip()}")
                 float(reference)
                 rows += 1
-                if pin_side != side:
-                    continue
+                side = pin_side
                 port = port_name(pin)
                 key = (mode, instance, port, direction, side)
                 if arrival == "untimed":
@@ -197,7 +198,7 @@ def write_table(table, path, source):
         target.write("# Times in ps from each instance's mean register clock arrival: outside is the\n")
         target.write("# top's share of the port's worst bit, inside the slice's (see the script).\n")
         writer = csv.writer(target)
-        writer.writerow(["mode", "instance", "port", "direction", "side", "outside_ps", "inside_ps", "timed_bits"])
+        writer.writerow(["mode", "instance", "port", "direction", "side", "outside_ps", "inside_ps", "timed_rows"])
         for key in sorted(table):
             outside, inside, bits = table[key]
             writer.writerow(list(key) + ["untimed" if outside is None else f"{outside:.2f}",
@@ -214,7 +215,7 @@ def read_table(path):
             key = (row["mode"], row["instance"], row["port"], row["direction"], row["side"])
             outside = None if row["outside_ps"] == "untimed" else float(row["outside_ps"])
             inside = None if row["inside_ps"] == "untimed" else float(row["inside_ps"])
-            table[key] = (outside, inside, int(row["timed_bits"]))
+            table[key] = (outside, inside, int(row["timed_rows"]))
         except (KeyError, ValueError, TypeError):
             fail(f"{path}: unparsed row {row}")
     if not table:
