@@ -86,6 +86,13 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS)) $(addprefix slice-port-s
 budget-table:
 	$(BUDGET_TABLE)
 
+# The slice's budgets against the rule
+# scripts/budget_derive.py applies the rule to the committed port times and
+# fails when the slice constraints, its sign-off port entries or the
+# Design specification's budget table differ from what it gives.
+budgets-check:
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/budget_derive.py --from runs/budget_port_times.csv --check
+
 # Hold at the slices' inputs, read through the views and flat
 # A measurement beside the checks, not one of them: scripts/view_gap.tcl
 # times both sides from the same port reference pins, and view_gap.py
@@ -193,7 +200,11 @@ checks-cases:
 	  FLAT_LIBERTY="$(call CHECKS_LIBERTY,WC)" FLAT_MACRO_LIBERTY="$(CHECKS_MACRO_LIBERTY)" \
 	  timeout 600 sta -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl,flat_timing,FAIL SS func: setup -)
 	@$(call expect_failure,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/budget_table.py \
-	  --ports $(CASES)/budget_table --output $(CHECKS_WORK)/cases/budget_table.rst --source "a bad input",budget_table,miss: func setup u_slice_sw/wb_in)
+	  --ports $(CASES)/budget_table --slice-ports $(CASES)/budget_table/slice \
+	  --budgets $(CHECKS_ROOT)/runs/budget_port_times.csv \
+	  --output $(CHECKS_WORK)/cases/budget_table.rst --source "a bad input",budget_table,miss: func setup u_slice_sw/wb_in)
+	@$(call expect_failure,cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/budget_derive.py --from runs/budget_port_times.csv \
+	  --check --func-sdc $(CASES)/budget_stale_func.sdc,budget_derive,not what the rule gives: $(CASES)/budget_stale_func.sdc)
 	@$(call expect_failure,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py \
 	  --netlist $(CASES)/scan_shift_slice.v --top fsr_slice $(SLICE_CHAINS) \
 	  --liberty "$(call CHECKS_LIBERTY,WC)" --threads $(CHECKS_THREADS) --work $(CHECKS_WORK)/cases/scan,scan_shift,chain  5: FAIL pattern seen after 2 shifts with inversion)

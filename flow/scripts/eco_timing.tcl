@@ -119,6 +119,22 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $moved cells new or resized"
+
+# Cell area and hold buffers after the round
+# A report only: it changes nothing in the database. The area counts the
+# standard cells as sign-off's cell area does: no macros, taps or fillers.
+set area 0.0
+set holds 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+  set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  if {[string match hold* [$inst getName]]} {
+    incr holds
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+puts [format "eco: cell area %.1f um2, %d hold buffers" [expr {$area / $dbu / $dbu}] $holds]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
