@@ -136,26 +136,36 @@ lane b carries only pixels of node bank b (Interface document, section Wave
 beat).
 
 One slice constraint set holds in all four placements. Its budgets were
-revised once, after the first top placement, to leave the top room for the
-``scan_en`` tree and for port buffers on the wave and writeback outputs
-(Design specification, section Revised budgets). The inside share is the
-cycle less 33 ps and the outside delay. Slice ports are driven by a
-``BUFx4_ASAP7_75t_R`` and loaded with 5 fF, or 10 fF on the writeback bus.
+revised twice: once after the first top placement, to leave the top room for
+the ``scan_en`` tree and for port buffers on the wave and writeback outputs,
+and once from flat timing with extracted parasitics across both levels, by a
+stated rule (Design specification, section Revised budgets). The table gives
+the set after the second revision, as scripts/budget_derive.py writes it
+into the slice constraints. Each budget counts from the mean clock arrival
+at the slice's registers; the inside share is the cycle less 33 ps and the
+maximum outside delay. Slice ports are driven by a ``BUFx4_ASAP7_75t_R`` and
+loaded with 5 fF, or 10 fF on the writeback bus.
 
-========================================================  ======  ======  ==============
-slice ports                                               before  after   inside (after)
-========================================================  ======  ======  ==============
-``quad_valid``, ``quad_data``, ``quad_last`` in           700 ps  700 ps  378 ps
-``cfg_wave_beats``, ``rst_n`` in, ``quad_ready`` out      700 ps  700 ps  378 ps
-``event_*`` out                                           600 ps  800 ps  278 ps
-``wave_*`` out, ``wave_ready`` in                         470 ps  550 ps  528 ps
-``wb_in``, ``wb_out``                                     600 ps  650 ps  428 ps
-``scan_en``, ``scan_in``, ``scan_out`` (functional mode)  500 ps  700 ps  378 ps
-every port in the shift mode                              3.0 ns  3.0 ns  6.967 ns
-========================================================  ======  ======  ==============
+==============================================================================  ==============  ===============  =============
+slice ports                                                                     func max / min  shift max / min  inside (func)
+==============================================================================  ==============  ===============  =============
+``rst_n``, ``cfg_wave_beats``, ``quad_valid``, ``quad_data``, ``quad_last`` in  453 / -19 ps    453 / -19 ps     625 ps
+``quad_ready`` out                                                              741 / 52 ps     741 / 52 ps      337 ps
+``event_*`` out                                                                 692 / 1 ps      692 / 1 ps       386 ps
+``wave_ready`` in                                                               547 / -45 ps    3,098 / -45 ps   531 ps
+``wave_*`` out                                                                  528 / 20 ps     3,078 / 20 ps    550 ps
+``wb_in``                                                                       721 / -47 ps    3,161 / -47 ps   357 ps
+``wb_out``                                                                      667 / -8 ps     3,107 / -8 ps    411 ps
+``scan_en`` in                                                                  700 / 0 ps      3,269 / 43 ps    378 ps
+``scan_in`` in                                                                  801 / -17 ps    3,301 / -17 ps   277 ps
+``scan_out`` out                                                                700 / 0 ps      3,361 / 88 ps    378 ps
+==============================================================================  ==============  ===============  =============
 
-The budget table in the hand-off gives the worst flat slack of each slice
-port in each of the four instances.
+Sign-off's functional mode holds ``scan_en`` at 0, so ``scan_en`` and
+``scan_out`` have no timed path there and keep their earlier budgets; the
+flows time ``scan_en`` free at 700 ps. The budget table in the hand-off gives
+the worst flat slack of each slice port in each of the four instances, and
+how the budget splits it between the slice and the top.
 
 Writeback bus
 ~~~~~~~~~~~~~
@@ -164,10 +174,11 @@ Each column's bus enters at the north die edge, is registered once in the
 band across the middle of the north slice, crosses the 5.4 um channel on M5,
 is registered in the south slice and leaves at the south die edge. The bus
 has no reset and no ready, and its latency is two edges (Interface document,
-section Writeback bus). With 650 ps outside on each side of the boundary,
-each slice keeps 428 ps, which leaves 1,111 - 33 - 2 x 428 = 222 ps for the
-wire across the channel. At the die edges the top has 650 - 560 = 90 ps
-between its port and the slice pin.
+section Writeback bus). The north slice keeps 411 ps for ``wb_out`` and the
+south slice 357 ps for ``wb_in``, which leaves 1,111 - 33 - 411 - 357 = 310 ps
+for the wire across the channel and its buffers. At the north die edge the
+top has 721 - 560 = 161 ps between its port and the slice pin, and at the
+south edge 667 - 560 = 107 ps between the slice pin and its port.
 
 Power grid
 ----------
