@@ -100,7 +100,11 @@ foreach repair $repairs {
   } elseif {$repair eq "hold"} {
     repair_timing -hold -hold_margin $::env(FSR_ECO_HOLD_MARGIN) -verbose
   } else {
-    repair_timing -setup -setup_margin $::env(FSR_ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+    set extra {}
+    if {[info exists ::env(FSR_ECO_SETUP_ARGS)]} {
+      set extra $::env(FSR_ECO_SETUP_ARGS)
+    }
+    repair_timing -setup -setup_margin $::env(FSR_ECO_SETUP_MARGIN) -skip_pin_swap {*}$extra -verbose
   }
 }
 
@@ -177,47 +181,6 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
 set markers [drt::detailed_route_num_drvs]
 
-# Route again where the router left markers
-# A new wire beside a macro's pins can keep a marker through the router's
-# iterations: a slice setup round left two Lef58EolKeepOut markers on M4
-# at a node bank's read data pins. The wires of every net that a marker
-# names are taken up and routed again from their guides, up to three times;
-# markers that stay still stop the round.
-proc marker_nets {block report} {
-  set nets {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {![string match "*srcs:*" $line]} continue
-    foreach source [regexp -all -inline {net:\S+} $line] {
-      set name [string range $source 4 end]
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      if {[lsearch -exact $nets $net] < 0} {
-        lappend nets $net
-      }
-    }
-  }
-  close $file
-  return $nets
-}
-for {set attempt 1} {$markers > 0 && $attempt <= 3} {incr attempt} {
-  set nets [marker_nets $block $::env(REPORTS_DIR)/eco_${stem}_drc.rpt]
-  if {![llength $nets]} break
-  puts "eco: $markers router markers, attempt $attempt: [llength $nets] nets routed again: [lmap net $nets {$net getName}]"
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  detailed_route {*}$route_args
-  set markers [drt::detailed_route_num_drvs]
-}
 puts "eco: $markers router markers left"
 if {$markers > 0} {
   utl::error FLW 952 "eco: $markers router markers are left"
