@@ -13,8 +13,17 @@ of commit 2c564e9 from a clean checkout and an empty build, 221 minutes at the f
 `fsr_slice` and `fsr_top` have SIGNOFF PASS (30 checks each), and every own check passed: flat
 timing across both levels met both modes at SS and FF, the budget table has no negative slack, and
 scan shift through every chain, the reset check, the Vt share and the top floorplan check passed.
-No sign-off item is open (`signoff/pending` is empty); the weaknesses that stay are listed under
-[Open items](#open-items).
+The weaknesses that stay are listed under [Open items](#open-items).
+
+**Release 1.2: in progress, not signed off.** The slice port budgets have been rebudgeted once from
+flat timing with extracted parasitics across both levels, as the requirements ask (Design
+specification, section Revised budgets; runs/rebudget_1_2.rst): scripts/budget_derive.py derives
+them from the release 1.1 run's flat sessions by a stated rule and writes them into the slice
+constraints, and `make budgets-check` holds the constraints to it. No build on the new set has
+closed yet. The committed slice views and runs/signoff.csv are still release 1.1's, so a
+`make signoff` of the current commit fails the slice's `rebuilt` and `record` checks and the top's
+`record` check, which `signoff/pending` lists. The figures below are release 1.1's, built from
+2c564e9.
 
 ![Routed top: four slices around the spine](runs/fsr_top_routed.png)
 
@@ -93,6 +102,7 @@ you want results to outlive the checkout.
 | `make top-ir` | the early static drop of the placed top from the bump pads, with each slice at its sign-off power |
 | `make signoff` | every level from a clean build to GDS with its repair rounds, both sign-off runs, the own checks and the hand-off views; 235 minutes on a 15-core machine in the release 1.0 run (the current flow's top took 78 minutes to its repaired database in the release 1.1 run, against 140); lists every step that did not pass and then fails (not in CI) |
 | `make own-checks` | flat timing and the budget table, scan shift, reset check, Vt share, top floorplan |
+| `make budgets-check` | applies the budget rule of scripts/budget_derive.py to runs/budget_port_times.csv and fails when the slice constraints, the slice sign-off port entries or the Design specification's budget table differ from it (part of CI) |
 | `make view-gap` | a measurement, not a check: hold at every slice input through the views and flat, both timed from the same port reference pins (runs/view_gap_ff_func.rst) |
 | `make insertion-probe` | a measurement, not a check: flat timing with the delay ahead of the top's register tree set to zero |
 | `make handoff` | copies the slice LEF, Liberty, GDS, netlist and SPEF, the top GDS, netlist and SPEF, the SDC by mode, the budget table and the flat timing reports into `build/handoff`, and fails, naming each missing file, when any is absent |
@@ -100,9 +110,18 @@ you want results to outlive the checkout.
 
 ## Open items
 
-None of these fails a sign-off check, so `signoff/pending` holds no row. Each is a known weakness
-with its figure and cause.
+Each is a known weakness with its figure and cause. Only the first fails a sign-off check (the
+rows of `signoff/pending`); the rest were true of release 1.1 without failing one.
 
+- The rebudget is derived and committed but not closed. On the new set the slice needs about 790
+  more hold buffers than in release 1.1 (1,444 after the tree, against 657), mostly at `wb_in`,
+  whose earliest data from the top leads the slice's clock, and its setup is tight on `wb_in[256]`
+  into the writeback data clock gate (+2.8 ps after the tree). The first development build's
+  first setup round on the routed slice left two router markers at a node bank's read data pins
+  and stopped; the slice's setup rounds now remove no buffer, and that build was resumed by hand.
+  The slice's sign-off on the new set, its views, the top on them, the view gap and flat timing
+  on the new netlists have not been run (runs/rebudget_1_2.rst). Release 1.1 was built and signed
+  off on the budgets revised after the first top placement, not after flat timing.
 - At the slices' inputs the views read hold up to 9.4 ps better than flat timing at FF (median
   1.7 ps on `wb_in`; runs/view_gap_ff_func.rst, from the release 1.1 run). The gap sits at the boundary:
   through the view, the top's driver sees the net's inside wire as one pin capacitance (the BUFx2
@@ -121,5 +140,3 @@ with its figure and cause.
 - The top's DRC runs on 198 of its 990 windows of 10 um, as the sign-off command samples a large
   die. A second draw of 198 (`--seed 2`) on the release 1.1 run's GDS passed too; the two draws
   overlap, and the rest of the die is not checked.
-- The slice budgets were revised once, after the first top placement, not after flat timing with
-  extracted parasitics as the plan intended (Design specification, section Revised budgets).
