@@ -73,11 +73,7 @@ slice-final:
 # slower than its global route, where the flow's last repair ran, and
 # each round loses about as much again when its new wires are routed.
 SLICE_ECO_MARKERS ?= $(SLICE_WORK)/reports/asap7/fsr_slice/base/5_route_drc.rpt
-# The setup rounds remove no buffer: on the rebudgeted slice a removed
-# buffer joined a net across a node bank's read data pins, whose new wire
-# left two M4 end-of-line markers there that the router did not clear,
-# also when the nets were taken up and routed again.
-SLICE_ECO_TIMING = FSR_ECO_REPAIR=setup FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SETUP_ARGS=-skip_buffer_removal $(SLICE_FLOW) run \
+SLICE_ECO_TIMING = FSR_ECO_REPAIR=setup FSR_ECO_SDC=6_1_fill.sdc $(SLICE_FLOW) run \
   RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/eco_timing.tcl
 slice-eco: slice-final
 	[ $(SLICE_RESULTS)/6_1_fill_routed.odb -nt $(SLICE_RESULTS)/5_route.odb ] || \

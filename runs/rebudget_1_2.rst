@@ -74,19 +74,24 @@ resized seven cells and cloned one, which took its estimated slack to
 about +9 ps; routing its changed nets then left two Lef58EolKeepOut markers on
 M4 at the read data pins of node bank 1 (nets ``_01455_`` and
 ``table_read_data[22]``, ``[23]``), and the round stopped, as it must with
-markers left. The removed buffer had joined ``_01455_``, a scan flop's
-output, across those pins. Taking up the marked nets and routing them again
-made it worse (2, 4, 6, then 8 markers over three tries; commit 08efdfe,
-taken out again in the next commit). The slice's setup rounds now remove no
-buffer (``-skip_buffer_removal``, flow/common.mk), and the build was resumed
-from the failed round at 14:23 by hand, with the steps that ``make signoff``
-runs from there.
+markers left. ``_01455_`` is the output of the scan flop
+``u_buffer_control.sort_map[117]``, which already ran past those pins to a
+NAND2 at x = 85.2 um before the round; the round's moves on its cells had it
+routed again. Taking up the marked nets and routing them again made it
+worse (2, 4, 6, then 8 markers over three tries; commit 08efdfe). A round
+that removes no buffer (``-skip_buffer_removal``; commit 511b330), resumed
+by hand from the failed round at 14:23, resized 24 cells, inserted one
+buffer and cloned one gate (estimated slack +16.8 ps) and left the same two
+markers: the removed buffer was not the cause, and both changes were taken
+out again. Which move makes the router route ``_01455_`` into the node
+bank's pins was not traced; the fix has to keep that net off the pins or
+let the router clear them, and it is not made yet.
 
 Where it stands
 ---------------
 
-When this record was written the resumed slice rounds were running; the
-slice views, its sign-off on the new set, the top on the new views, the
+The development build stops at the slice's first setup round on the
+routed database; the slice views, its sign-off on the new set, the top on the new views, the
 view gap (``make view-gap``), the top's repair rounds against release 1.1
 (scripts/top_rounds.py) and flat timing on the new netlists had not been
 run. The committed slice views and runs/signoff.csv are still release 1.1's,

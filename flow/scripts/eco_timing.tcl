@@ -100,11 +100,7 @@ foreach repair $repairs {
   } elseif {$repair eq "hold"} {
     repair_timing -hold -hold_margin $::env(FSR_ECO_HOLD_MARGIN) -verbose
   } else {
-    set extra {}
-    if {[info exists ::env(FSR_ECO_SETUP_ARGS)]} {
-      set extra $::env(FSR_ECO_SETUP_ARGS)
-    }
-    repair_timing -setup -setup_margin $::env(FSR_ECO_SETUP_MARGIN) -skip_pin_swap {*}$extra -verbose
+    repair_timing -setup -setup_margin $::env(FSR_ECO_SETUP_MARGIN) -skip_pin_swap -verbose
   }
 }
 
@@ -180,7 +176,6 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
 set markers [drt::detailed_route_num_drvs]
-
 puts "eco: $markers router markers left"
 if {$markers > 0} {
   utl::error FLW 952 "eco: $markers router markers are left"

@@ -118,8 +118,8 @@ rows of `signoff/pending`); the rest were true of release 1.1 without failing on
   whose earliest data from the top leads the slice's clock, and its setup is tight on `wb_in[256]`
   into the writeback data clock gate (+2.8 ps after the tree). The first development build's
   first setup round on the routed slice left two router markers at a node bank's read data pins
-  and stopped; the slice's setup rounds now remove no buffer, and that build was resumed by hand.
-  The slice's sign-off on the new set, its views, the top on them, the view gap and flat timing
+  and stopped, also when the marked nets were routed again and when the round removed no buffer;
+  the cause is not traced yet and the slice is not closed. The slice's sign-off on the new set, its views, the top on them, the view gap and flat timing
   on the new netlists have not been run (runs/rebudget_1_2.rst). Release 1.1 was built and signed
   off on the budgets revised after the first top placement, not after flat timing.
 - At the slices' inputs the views read hold up to 9.4 ps better than flat timing at FF (median
