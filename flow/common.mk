@@ -69,11 +69,15 @@ slice-final:
 # Routing repair on the filled database
 # The flow's filled database is kept as 6_1_fill_routed.odb. The repair
 # writes 6_1_fill.odb again, and the final report and GDS follow from it.
-# Two setup rounds follow. The routed scan_en net came out about 14 ps
+# The routing repair keeps the gaps beside the macros' unused pins free
+# (flow/scripts/eco_route.tcl) and fails with markers left. Two setup
+# rounds follow, each routed again where the router finds a pin without an
+# access point (flow/scripts/eco_round.sh). The routed scan_en net came out about 14 ps
 # slower than its global route, where the flow's last repair ran, and
 # each round loses about as much again when its new wires are routed.
 SLICE_ECO_MARKERS ?= $(SLICE_WORK)/reports/asap7/fsr_slice/base/5_route_drc.rpt
-SLICE_ECO_TIMING = FSR_ECO_REPAIR=setup FSR_ECO_SDC=6_1_fill.sdc $(SLICE_FLOW) run \
+SLICE_ECO_TIMING = $(FSR_ROOT)/flow/scripts/eco_round.sh $(SLICE_WORK)/logs/asap7/fsr_slice/base \
+  FSR_ECO_REPAIR=setup FSR_ECO_SDC=6_1_fill.sdc $(SLICE_FLOW) run \
   RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/eco_timing.tcl
 slice-eco: slice-final
 	[ $(SLICE_RESULTS)/6_1_fill_routed.odb -nt $(SLICE_RESULTS)/5_route.odb ] || \

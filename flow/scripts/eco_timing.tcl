@@ -154,6 +154,27 @@ dict for {name terms} $after {
 }
 puts "eco: $changed nets to route again"
 
+# Take up the nets of pins that the router found no access point for
+# A try of this round that stopped with DRT-1231 named them
+# (flow/scripts/eco_round.sh); the help of the sign-off command describes
+# the stop and this cure.
+if {[info exists ::env(FSR_ECO_ACCESS)] && [file exists $::env(FSR_ECO_ACCESS)]} {
+  set access [open $::env(FSR_ECO_ACCESS)]
+  foreach name [split [string trim [read $access]] \n] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 955 "eco: no net on the pin $name"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+    puts "eco: the net of $name is routed again (no access point in an earlier try)"
+  }
+  close $access
+}
+
 # Route them globally
 # The incremental global route reported congestion on the routed slice,
 # which the full global route had not, and the detailed router then ended

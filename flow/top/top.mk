@@ -83,7 +83,8 @@ top-final: top-route
 #      setup repair of round 5 can speed up a shift-mode hold path. A trial
 #      build missed one AXI input by 0.25 ps after it, where this round's
 #      extraction read +5.2 ps.
-TOP_ECO = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl
+TOP_ECO = $(TOP_ROOT)/flow/scripts/eco_round.sh $(TOP_WORK)/logs/asap7/fsr_top/base \
+  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl
 TOP_EXTRACT = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/extract_spef.tcl
 top-eco: top-final
 	[ $(TOP_RESULTS)/6_1_fill_routed.odb -nt $(TOP_RESULTS)/5_route.odb ] || \
