@@ -75,17 +75,25 @@ slice-final:
 # access point (flow/scripts/eco_round.sh). The routed scan_en net came out about 14 ps
 # slower than its global route, where the flow's last repair ran, and
 # each round loses about as much again when its new wires are routed.
+# A last round on the extracted wires, with both corners loaded, mends
+# slew and hold: on the rebudgeted slice the second setup round had sped up
+# the hold buffers behind scan_in (to SLVT), which then missed FF hold by
+# 14.7 ps at sign-off, and one net of 83 loads read 0.333 ns of slew at FF
+# (at most 0.32). Its hold repair keeps setup met at SS.
 SLICE_ECO_MARKERS ?= $(SLICE_WORK)/reports/asap7/fsr_slice/base/5_route_drc.rpt
-SLICE_ECO_TIMING = $(FSR_ROOT)/flow/scripts/eco_round.sh $(SLICE_WORK)/logs/asap7/fsr_slice/base \
-  FSR_ECO_REPAIR=setup FSR_ECO_SDC=6_1_fill.sdc $(SLICE_FLOW) run \
-  RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/eco_timing.tcl
+SLICE_ECO_ROUND = $(FSR_ROOT)/flow/scripts/eco_round.sh $(SLICE_WORK)/logs/asap7/fsr_slice/base \
+  FSR_ECO_SDC=6_1_fill.sdc $(SLICE_FLOW) run RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/eco_timing.tcl
 slice-eco: slice-final
 	[ $(SLICE_RESULTS)/6_1_fill_routed.odb -nt $(SLICE_RESULTS)/5_route.odb ] || \
 	  cp $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_1_fill_routed.odb
 	FSR_ECO_MARKERS=$(SLICE_ECO_MARKERS) $(SLICE_FLOW) run \
 	  RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
-	FSR_ECO_SETUP_MARGIN=20 $(SLICE_ECO_TIMING) RUN_LOG_NAME_STEM=6_eco_setup
-	FSR_ECO_SETUP_MARGIN=40 $(SLICE_ECO_TIMING) RUN_LOG_NAME_STEM=6_eco_setup2
+	FSR_ECO_REPAIR=setup FSR_ECO_SETUP_MARGIN=20 $(SLICE_ECO_ROUND) RUN_LOG_NAME_STEM=6_eco_setup
+	FSR_ECO_REPAIR=setup FSR_ECO_SETUP_MARGIN=40 $(SLICE_ECO_ROUND) RUN_LOG_NAME_STEM=6_eco_setup2
+	FSR_EXTRACT_SPEF=6_eco_hold.spef $(SLICE_FLOW) run RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/extract_spef.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_hold_extract
+	FSR_ECO_REPAIR="design hold" FSR_ECO_SPEF=6_eco_hold.spef FSR_ECO_SLEW_MARGIN=10 FSR_ECO_HOLD_MARGIN=5 \
+	  $(SLICE_ECO_ROUND) RUN_LOG_NAME_STEM=6_eco_hold
 	$(SLICE_FLOW) do-6_report do-gds
 
 # Timing views and abstract for the top
