@@ -69,33 +69,91 @@ cell area before the first setup round          --             2,534.3 um2,
 setup slack before the first setup round        --             +1.5 ps
 ==============================================  =============  ==================
 
-The first setup round on the routed slice (20 ps margin) removed one buffer,
-resized seven cells and cloned one, which took its estimated slack to
-about +9 ps; routing its changed nets then left two Lef58EolKeepOut markers on
-M4 at the read data pins of node bank 1 (nets ``_01455_`` and
-``table_read_data[22]``, ``[23]``), and the round stopped, as it must with
-markers left. ``_01455_`` is the output of the scan flop
-``u_buffer_control.sort_map[117]``, which already ran past those pins to a
-NAND2 at x = 85.2 um before the round; the round's moves on its cells had it
-routed again. Taking up the marked nets and routing them again made it
-worse (2, 4, 6, then 8 markers over three tries; commit 08efdfe). A round
-that removes no buffer (``-skip_buffer_removal``; commit 511b330), resumed
-by hand from the failed round at 14:23, resized 24 cells, inserted one
-buffer and cloned one gate (estimated slack +16.8 ps) and left the same two
-markers: the removed buffer was not the cause, and both changes were taken
-out again. Which move makes the router route ``_01455_`` into the node
-bank's pins was not traced; the fix has to keep that net off the pins or
-let the router clear them, and it is not made yet.
+The first setup round on the routed slice (20 ps margin) stopped with two
+Lef58EolKeepOut markers on M4 at the read data pins of node bank 1's
+register file (net ``_01455_`` against ``table_read_data[22]`` and
+``[23]``). Routing the marked nets again made it worse (2, 4, 6, then 8
+markers over three tries; commit 08efdfe), and a round that removes no
+buffer (commit 511b330) left the same two; both were taken out again.
+
+Cause and fix
+-------------
+
+The setup round did not make the markers. The flow's detailed route left
+them (its ``5_route_drc.rpt``), and the routing repair
+(flow/scripts/eco_route.tcl), which routes the marked nets again, routed the
+same patch once more, reported the two markers and went on.
+``drt::check_drc`` on the repair's output found them; the setup round's
+router found them again when it worked nearby, and could not clear them.
+``_01455_`` (the output of the scan flop ``u_buffer_control.sort_map[117]``)
+crosses the register file on M6 and drops beside its pin edge: its M4 patch
+sat in the 72 nm gap between the two unused read data pins, 24 nm from each,
+as spacing allows, but inside the end-of-line keep-out of their corners
+(24.25 nm sideways, 48 nm ahead). None of the setup round's 30 changed nets
+was ``_01455_`` (a dry run of the round's repair listed them). In release
+1.1 the same kind of markers, at unused read data pins of node bank 3,
+were cleared by the repair.
+
+Fixes, both in commit 4d66a66:
+
+- The routing repair puts a blockage one wire wide in the middle of each
+  gap beside a macro's unused pin, from the edge outward (512 in the slice),
+  routes again the nets that lie in one or within a spacing of it (seven
+  here), and now fails when markers are left. A first try with blockages as
+  wide as the keep-out counted as wide metal and left eight spacing markers
+  at the next pins' wires (72 nm asked, 48 nm there); one wire wide, the
+  repair ended with no marker, and ``drt::check_drc`` on its output finds
+  none at a macro pin.
+- The second setup round then stopped with DRT-1231 (a pin without an
+  access point) on the scan input of ``u_wave_queue.data_entry[2][185]``,
+  which it had not touched. flow/scripts/eco_round.sh runs such a round
+  again with that pin's net routed again too; the second try routed with
+  no marker.
+
+``drt::check_drc`` finds about 160 markers in a routed slice that the
+router's own count left out: 161 in release 1.1's signed-off slice and 158
+after this repair (end-of-line keep-out and spacing, metal spacing, corner
+spacing and minimum width; about 60% on M2, the rest on M3 to M5), most of
+them within one net's own shapes, and none now at a macro pin (release
+1.1's had one, at a node bank's read data pin). Sign-off's
+DRC of the GDS passed on release 1.1; they were not traced further.
+
+Slice on the rebudgeted set
+---------------------------
+
+A last repair round was added to the slice (commit 13a0043): the second
+setup round (40 ps margin) had swapped the hold buffers behind
+``scan_in[3]`` to ``[5]`` to SLVT, and the slice's sign-off then missed FF
+hold by 14.7 ps (``scan_in[4]`` into ``u_dispatch.gen_lane[0].u_lane.in_wave[50]``)
+and FF slew on one net of 83 loads (0.333 ns against 0.32). The round
+extracts the routed wires, mends slew (10% margin) and hold (5 ps margin)
+with both corners loaded, and inserted one buffer for slew and 42 for
+hold.
+
+The development build (the committed flow from the route on, resumed by
+hand stage by stage at 8 threads) then gave, in the slice's sign-off run:
+
+==============================  ===============  ==================
+figure                          release 1.1      rebudgeted slice
+==============================  ===============  ==================
+verdict                         SIGNOFF PASS     SIGNOFF PASS (recorded run)
+setup slack, SS                 +39.6 ps         +17.4 ps (``wb_in[256]``)
+hold slack, FF                  +4.9 ps          +6.6 ps
+cell area                       2,464.0 um2      2,543.9 um2 (+3.2%)
+hold buffers in the netlist     782              1,734
+power                           77.6 mW          78.1 mW
+==============================  ===============  ==================
+
+Its views are committed (views/) and its figures recorded in
+runs/signoff.csv.
 
 Where it stands
 ---------------
 
-The development build stops at the slice's first setup round on the
-routed database; the slice views, its sign-off on the new set, the top on the new views, the
-view gap (``make view-gap``), the top's repair rounds against release 1.1
-(scripts/top_rounds.py) and flat timing on the new netlists had not been
-run. The committed slice views and runs/signoff.csv are still release 1.1's,
-so a ``make signoff`` of this commit fails the slice's ``rebuilt`` and
-``record`` checks (listed in signoff/pending) until a build on the new set
-has closed and its views and figures are committed. The release 1.2 run
-itself, one clean ``make signoff`` on that commit, has not been run.
+The slice is closed on the new set and its views and figures are
+committed. The top on those views, the view gap (``make view-gap``), the
+top's repair rounds against release 1.1 (scripts/top_rounds.py) and flat
+timing on the new netlists are in progress; runs/signoff.csv still holds
+release 1.1's top figures, so a ``make signoff`` of this commit fails the
+top's ``record`` check (listed in signoff/pending). The release 1.2 run
+itself, one clean ``make signoff``, has not been run.

@@ -19,11 +19,12 @@ The weaknesses that stay are listed under [Open items](#open-items).
 flat timing with extracted parasitics across both levels, as the requirements ask (Design
 specification, section Revised budgets; runs/rebudget_1_2.rst): scripts/budget_derive.py derives
 them from the release 1.1 run's flat sessions by a stated rule and writes them into the slice
-constraints, and `make budgets-check` holds the constraints to it. No build on the new set has
-closed yet. The committed slice views and runs/signoff.csv are still release 1.1's, so a
-`make signoff` of the current commit fails the slice's `rebuilt` and `record` checks and the top's
-`record` check, which `signoff/pending` lists. The figures below are release 1.1's, built from
-2c564e9.
+constraints, and `make budgets-check` holds the constraints to it. The slice is closed on the new
+set in a development build (its sign-off run: SIGNOFF PASS, setup +17.4 ps, hold +6.6 ps, 1,734
+hold buffers); its views and figures are committed. The top has not been built on those views yet,
+so runs/signoff.csv still holds release 1.1's top figures and a `make signoff` of the current commit
+fails the top's `record` check, which `signoff/pending` lists. The top figures below are release
+1.1's, built from 2c564e9.
 
 ![Routed top: four slices around the spine](runs/fsr_top_routed.png)
 
@@ -113,15 +114,13 @@ you want results to outlive the checkout.
 Each is a known weakness with its figure and cause. Only the first fails a sign-off check (the
 rows of `signoff/pending`); the rest were true of release 1.1 without failing one.
 
-- The rebudget is derived and committed but not closed. On the new set the slice needs about 790
-  more hold buffers than in release 1.1 (1,444 after the tree, against 657), mostly at `wb_in`,
-  whose earliest data from the top leads the slice's clock, and its setup is tight on `wb_in[256]`
-  into the writeback data clock gate (+2.8 ps after the tree). The first development build's
-  first setup round on the routed slice left two router markers at a node bank's read data pins
-  and stopped, also when the marked nets were routed again and when the round removed no buffer;
-  the cause is not traced yet and the slice is not closed. The slice's sign-off on the new set, its views, the top on them, the view gap and flat timing
-  on the new netlists have not been run (runs/rebudget_1_2.rst). Release 1.1 was built and signed
-  off on the budgets revised after the first top placement, not after flat timing.
+- The rebudget is derived and committed, and the slice is closed on it, but the top is not yet.
+  On the new set the slice needs about 950 more hold buffers than in release 1.1 (1,734 against
+  782 in the final netlist), mostly at `wb_in`, whose earliest data from the top leads the slice's
+  clock, and its setup slack is +17.4 ps on `wb_in[256]` into the writeback data clock gate
+  (+39.6 ps in release 1.1). The top on the new views, the view gap, flat timing on the new
+  netlists and the release run have not been run (runs/rebudget_1_2.rst). Release 1.1 was built
+  and signed off on the budgets revised after the first top placement, not after flat timing.
 - At the slices' inputs the views read hold up to 9.4 ps better than flat timing at FF (median
   1.7 ps on `wb_in`; runs/view_gap_ff_func.rst, from the release 1.1 run). The gap sits at the boundary:
   through the view, the top's driver sees the net's inside wire as one pin capacitance (the BUFx2
