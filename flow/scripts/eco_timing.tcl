@@ -100,7 +100,15 @@ foreach repair $repairs {
   } elseif {$repair eq "hold"} {
     repair_timing -hold -hold_margin $::env(FSR_ECO_HOLD_MARGIN) -verbose
   } else {
-    repair_timing -setup -setup_margin $::env(FSR_ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+    # FSR_ECO_SETUP_ARGS adds options to a round's setup repair: the top's
+    # fifth round crashed (a segmentation fault in the resizer's slew
+    # estimate after a buffer removal) on the rebudgeted slices' views, and
+    # removes no buffer there.
+    set extra {}
+    if {[info exists ::env(FSR_ECO_SETUP_ARGS)]} {
+      set extra $::env(FSR_ECO_SETUP_ARGS)
+    }
+    repair_timing -setup -setup_margin $::env(FSR_ECO_SETUP_MARGIN) -skip_pin_swap {*}$extra -verbose
   }
 }
 

@@ -107,7 +107,7 @@ top-eco: top-final
 	FSR_EXTRACT_SPEF=6_eco_5.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_5_extract CORNERS=slow
 	FSR_ECO_REPAIR="hold design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_5.spef FSR_ECO_HOLD_MARGIN=5 \
 	  FSR_ECO_SLEW_MARGIN=20 FSR_ECO_SETUP_MARGIN=20 FSR_ECO_FREE_PORTS=test_mode \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_5 CORNERS=slow
+	  FSR_ECO_SETUP_ARGS=-skip_buffer_removal $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_5 CORNERS=slow
 	$(MAKE) --no-print-directory top-eco-last
 
 # The last round, then the final report and GDS
