@@ -147,13 +147,42 @@ power                           77.6 mW          78.1 mW
 Its views are committed (views/) and its figures recorded in
 runs/signoff.csv.
 
+Top on the new views
+--------------------
+
+The top was built on those views in the same development build (the
+committed top flow, resumed by hand once). Its fifth repair round crashed
+the resizer in a buffer removal (segmentation fault); the round now removes
+no buffer (commit 7801ba1) and the build went on from it. The top's sign-off
+run (with ``--record``) gave SIGNOFF PASS: setup +30.2 ps, hold +1.4 ps,
+cell area 2,659.8 um2 (release 1.1: +26.5 ps, +8.1 ps, 2,730.6 um2).
+
+The top's repair steps against release 1.1 are in runs/top_rounds_1_2.rst
+(scripts/top_rounds.py): with the minimum budgets carrying the top's early
+arrival into the slice, the FF hold round on the routed top inserted 7
+buffers where release 1.1's inserted 756, and the top ends with 1,618 hold
+buffers (release 1.1: 1,843 after the tree and 791 more in the rounds).
+
+``make view-gap`` on the new build (runs/view_gap_ff_func.rst): through the
+views, slice-input hold reads at most 6.3 ps better than flat (``quad_data``;
+``wb_in`` +0.9 to +4.8 ps), against 9.4 ps in release 1.1. The top's FF
+hold margin of 10 ps covers it and was left as it is: fitting it down needs
+another top build, which was not run.
+
+Flat timing on the new netlists (``make flat-timing``, build's own checks):
+SS func setup +51.0 ps, hold +22.9 ps; SS shift hold +15.3 ps; FF func and
+shift hold +6.6 ps; all four sessions pass, and the budget table
+(runs/flat_budget_table.rst) has no negative flat slack at any of 22 port
+groups in four instances. Scan shift, the reset check, the Vt share and the
+top floorplan check passed on the same netlists. The first flat SS func
+session ran before the top's sign-off had written its SPEF and failed on the
+missing file; it passed when run again.
+
 Where it stands
 ---------------
 
-The slice is closed on the new set and its views and figures are
-committed. The top on those views, the view gap (``make view-gap``), the
-top's repair rounds against release 1.1 (scripts/top_rounds.py) and flat
-timing on the new netlists are in progress; runs/signoff.csv still holds
-release 1.1's top figures, so a ``make signoff`` of this commit fails the
-top's ``record`` check (listed in signoff/pending). The release 1.2 run
-itself, one clean ``make signoff``, has not been run.
+Both levels have SIGNOFF PASS on the rebudgeted set in the development
+build, and their views and figures are committed. The release 1.2 run
+itself, one clean ``make signoff`` from an empty build, has not been run,
+so release 1.2 is not signed off and release 1.1 stays the signed-off
+release. The layout picture of the new top was not made.

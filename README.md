@@ -19,12 +19,12 @@ The weaknesses that stay are listed under [Open items](#open-items).
 flat timing with extracted parasitics across both levels, as the requirements ask (Design
 specification, section Revised budgets; runs/rebudget_1_2.rst): scripts/budget_derive.py derives
 them from the release 1.1 run's flat sessions by a stated rule and writes them into the slice
-constraints, and `make budgets-check` holds the constraints to it. The slice is closed on the new
-set in a development build (its sign-off run: SIGNOFF PASS, setup +17.4 ps, hold +6.6 ps, 1,734
-hold buffers); its views and figures are committed. The top has not been built on those views yet,
-so runs/signoff.csv still holds release 1.1's top figures and a `make signoff` of the current commit
-fails the top's `record` check, which `signoff/pending` lists. The top figures below are release
-1.1's, built from 2c564e9.
+constraints, and `make budgets-check` holds the constraints to it. A development build closed both
+levels on the new set: the slice's sign-off run gave SIGNOFF PASS (setup +17.4 ps, hold +6.6 ps)
+and the top's SIGNOFF PASS (setup +30.2 ps, hold +1.4 ps), flat timing met both modes at SS and FF,
+and their views and figures are committed (runs/signoff.csv). The release run, one clean
+`make signoff` of the current commit, has not been run yet. The figures in the table below are
+release 1.1's, built from 2c564e9.
 
 ![Routed top: four slices around the spine](runs/fsr_top_routed.png)
 
@@ -111,18 +111,19 @@ you want results to outlive the checkout.
 
 ## Open items
 
-Each is a known weakness with its figure and cause. Only the first fails a sign-off check (the
-rows of `signoff/pending`); the rest were true of release 1.1 without failing one.
+Each is a known weakness with its figure and cause. None fails a sign-off check in the development
+build of the rebudgeted set (`signoff/pending` is empty); the first is the requirement not yet met
+by a clean run.
 
-- The rebudget is derived and committed, and the slice is closed on it, but the top is not yet.
-  On the new set the slice needs about 950 more hold buffers than in release 1.1 (1,734 against
-  782 in the final netlist), mostly at `wb_in`, whose earliest data from the top leads the slice's
-  clock, and its setup slack is +17.4 ps on `wb_in[256]` into the writeback data clock gate
-  (+39.6 ps in release 1.1). The top on the new views, the view gap, flat timing on the new
-  netlists and the release run have not been run (runs/rebudget_1_2.rst). Release 1.1 was built
-  and signed off on the budgets revised after the first top placement, not after flat timing.
-- At the slices' inputs the views read hold up to 9.4 ps better than flat timing at FF (median
-  1.7 ps on `wb_in`; runs/view_gap_ff_func.rst, from the release 1.1 run). The gap sits at the boundary:
+- The rebudget is closed in a development build but not yet in a clean `make signoff`, so the
+  requirement (Budgets) is not met as written until that run passes. On the new set the slice has
+  1,734 hold buffers (782 in release 1.1), mostly at `wb_in`, and setup +17.4 ps on `wb_in[256]`
+  into the writeback data clock gate; the top's FF hold round inserts 7 buffers where release
+  1.1's inserted 756 (runs/top_rounds_1_2.rst). Release 1.1 was built and signed off on the budgets
+  revised after the first top placement, not after flat timing (runs/rebudget_1_2.rst).
+- At the slices' inputs the views read hold up to 9.4 ps better than flat timing at FF in the
+  release 1.1 run (median 1.7 ps on `wb_in`), and up to 6.3 ps in the rebudgeted development build
+  (runs/view_gap_ff_func.rst, from that build). The gap sits at the boundary:
   through the view, the top's driver sees the net's inside wire as one pin capacitance (the BUFx2
   into `u_slice_nw/wb_in[60]` reads 21.3 ps there and 14.9 ps flat), and the view's own arcs carry
   the inside wire from the pin; how the view's writer splits that wire was not traced further. The top's FF hold round pads with a 10 ps margin,
