@@ -282,12 +282,13 @@ core period later (launch-off-shift) is outside these constraints.
 Known limits
 ------------
 
-* Release 1.1 is signed off: in one clean ``make signoff`` both levels have SIGNOFF PASS and flat
-  timing across both levels meets both modes at SS and FF. The README gives the figures.
-* At the slices' inputs the views read hold up to 9.4 ps better than flat timing at FF, timed from
-  the same port reference pins (runs/view_gap_ff_func.rst). The top was repaired with a 10 ps
-  margin there, and flat timing met FF hold with +4.9 ps. When you time the top through the views,
-  keep that margin; the hand-off's flat timing reports give the real figures.
+* Release 1.2 is signed off: in one clean ``make signoff`` both levels have SIGNOFF PASS and flat
+  timing across both levels meets both modes at SS and FF, on the slice budgets rebudgeted from
+  extracted flat timing. The README gives the figures.
+* At the slices' inputs the views read hold up to 6.3 ps better than flat timing at FF, timed from
+  the same port reference pins (runs/view_gap_ff_func.rst, release 1.2 run). The top was repaired
+  with a 10 ps margin there, and flat timing met FF hold with +6.6 ps. When you time the top
+  through the views, keep that margin; the hand-off's flat timing reports give the real figures.
 * The sign-off SDC library counts every port budget from the register clock pin nearest the mean
   clock arrival. Flat timing counts the slices' flops into that mean, so its port budgets sit 14.8 ps
   later at FF than those of the top timed through the views (release 1.1 run).
@@ -298,10 +299,8 @@ Known limits
   are therefore the same.
 * Four mutants of the top survive, which no test at the ports can tell apart
   from the design. The README lists them.
-* The slice budgets were revised after the first top placement and not after
-  flat timing with extracted parasitics.
-* The top's DRC covers two draws of 198 of its 990 windows of 10 um each,
-  which overlap; the rest of the die is not checked.
+* The top's DRC in the release 1.2 run covers 198 of its 990 windows of
+  10 um each, and the slice's 42 of its 208; the rest is not checked.
 * Equal bins of N quads take at most N + 3 cycles each on a slice. The
   workload of equal bins of 192 quads gave 15.852 fragments per cycle
   (``make bench``, ``+test=workload``) against the 15.2 required. Bins of unequal size cost

@@ -181,8 +181,12 @@ missing file; it passed when run again.
 Where it stands
 ---------------
 
-Both levels have SIGNOFF PASS on the rebudgeted set in the development
-build, and their views and figures are committed. The release 1.2 run
-itself, one clean ``make signoff`` from an empty build, has not been run,
-so release 1.2 is not signed off and release 1.1 stays the signed-off
-release. The layout picture of the new top was not made.
+Both levels had SIGNOFF PASS on the rebudgeted set in the development
+build, and their views and figures were committed. The release 1.2 run,
+one clean ``make signoff`` of 908b742 from an empty build
+(release_1_2.rst), gave SIGNOFF PASS at both levels with the same figures,
+slice views byte for byte equal to the committed ones, and every own check
+passed; the budget table and the view gap it gave are the committed files,
+and top_rounds_1_2.rst now tabulates its logs against release 1.1's. The
+layout pictures runs/fsr_top_routed.png and runs/fsr_slice_routed.png are
+drawn from its databases.

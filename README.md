@@ -8,56 +8,54 @@ macros (eight `fakeram_256x64` node banks and eight `fakeregfile_64x64` pixel ta
 buffers). It is built in ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-**Release 1.1: signed off.** The Release 1.1 run record (runs/release_1_1.rst) is one `make signoff`
-of commit 2c564e9 from a clean checkout and an empty build, 221 minutes at the fixed thread counts.
+**Release 1.2: signed off.** The Release 1.2 run record (runs/release_1_2.rst) is one `make signoff`
+of commit 908b742 from a clean checkout and an empty build, 226 minutes at the fixed thread counts.
 `fsr_slice` and `fsr_top` have SIGNOFF PASS (30 checks each), and every own check passed: flat
-timing across both levels met both modes at SS and FF, the budget table has no negative slack, and
-scan shift through every chain, the reset check, the Vt share and the top floorplan check passed.
-The weaknesses that stay are listed under [Open items](#open-items).
+timing across both levels met both modes at SS and FF, the budget table has no negative flat slack,
+and scan shift through every chain, the reset check, the Vt share and the top floorplan check
+passed. The slice port budgets of this release were rebudgeted once from flat timing with extracted
+parasitics across both levels, as the requirements ask (Design specification, section Revised
+budgets; runs/rebudget_1_2.rst): scripts/budget_derive.py derives them from the release 1.1 run's
+flat sessions by a stated rule and writes them into the slice constraints, and
+`make budgets-check` holds the constraints to it. The weaknesses that stay are listed under
+[Open items](#open-items).
 
-**Release 1.2: in progress, not signed off.** The slice port budgets have been rebudgeted once from
-flat timing with extracted parasitics across both levels, as the requirements ask (Design
-specification, section Revised budgets; runs/rebudget_1_2.rst): scripts/budget_derive.py derives
-them from the release 1.1 run's flat sessions by a stated rule and writes them into the slice
-constraints, and `make budgets-check` holds the constraints to it. A development build closed both
-levels on the new set: the slice's sign-off run gave SIGNOFF PASS (setup +17.4 ps, hold +6.6 ps)
-and the top's SIGNOFF PASS (setup +30.2 ps, hold +1.4 ps), flat timing met both modes at SS and FF,
-and their views and figures are committed (runs/signoff.csv). The release run, one clean
-`make signoff` of the current commit, has not been run yet. The figures in the table below are
-release 1.1's, built from 2c564e9.
+**Release 1.1** (runs/release_1_1.rst: one clean `make signoff` of commit 2c564e9, SIGNOFF PASS at
+both levels) is the previous signed-off release, built on the budgets revised after the first top
+placement.
 
 ![Routed top: four slices around the spine](runs/fsr_top_routed.png)
 
 ## Targets and results
 
 Figures name the run that made them; the records are in `runs/`. The RTL is frozen at 19ccdd7.
-The placed WNS row comes from earlier runs. "Release 1.1 run" is the clean `make signoff` of
-2c564e9 (runs/release_1_1.rst).
+The placed WNS row comes from earlier runs. "Release 1.2 run" is the clean `make signoff` of
+908b742 (runs/release_1_2.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.1 run, slice sign-off |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.1 run, top sign-off |
-| slice setup at 1.111 ns, SS / TT / FF | slack at least 0 | +39.6 / +133.2 / +158.0 ps | release 1.1 run, slice sign-off |
-| slice hold, SS / TT / FF | slack at least 0 | +21.4 / +12.1 / +4.9 ps | release 1.1 run, slice sign-off |
-| top setup, func SS / TT / FF | slack at least 0 | +26.5 / +139.5 / +195.7 ps | release 1.1 run, top sign-off |
-| top hold, func SS / TT / FF; shift SS / TT / FF | slack at least 0 | +8.7 / +9.2 / +8.4 ps; +8.8 / +8.8 / +8.1 ps | release 1.1 run, top sign-off |
-| flat timing across both levels, SS and FF | slack at least 0 | func: SS setup +39.6 ps, hold +19.5 ps, FF hold +4.9 ps; shift: SS hold +19.3 ps, FF hold +4.9 ps | release 1.1 run, `make flat-timing`; runs/flat_budget_table.rst |
-| throughput, equal bins of 192 quads | at least 15.2 fragments/cycle | 15.852 | release 1.1 run, `+test=workload` |
-| bench runs | all pass | every bench item passes (15 of 15) at both levels | release 1.1 run, both sign-off runs |
-| coverage, lines and branches | at least 90% | slice 100%, 100%; top 100%, 99.1% | release 1.1 run, both sign-off runs |
-| mutants | 85% of 30, 70% of 20 in control | slice 100% and 100%; top 90.0% and 95.0% | release 1.1 run, both sign-off runs |
-| slice cells | about 23,000 (limit 46,000) | 15,799 at synthesis, 17,879 placed | release 1.1 run, slice sign-off |
-| top cells | about 16,000 (limit 32,000) | 15,906 at synthesis, 20,883 placed (23,529 in release 1.0) | release 1.1 run, top sign-off |
-| slice outline | aspect 0.8 to 1.2, 50% start; at most 20,200 um2 | 128.736 x 156.6 um (20,160 um2), aspect 0.822 | release 1.1 run, slice sign-off |
-| top die | at most 99,500 um2 | 298.512 x 329.4 um (98,330 um2) | release 1.1 run, top sign-off |
-| channels between slices | at most 12 um | 5.4 um (spine 30.264 um) | release 1.1 run, `make check-top-floorplan` |
+| slice sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.2 run, slice sign-off |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.2 run, top sign-off |
+| slice setup at 1.111 ns, SS / TT / FF | slack at least 0 | +17.4 / +105.3 / +148.2 ps | release 1.2 run, slice sign-off |
+| slice hold, SS / TT / FF | slack at least 0 | +31.7 / +16.2 / +6.6 ps | release 1.2 run, slice sign-off |
+| top setup, func SS / TT / FF | slack at least 0 | +30.2 / +141.7 / +207.4 ps | release 1.2 run, top sign-off |
+| top hold, func SS / TT / FF; shift SS / TT / FF | slack at least 0 | +9.1 / +8.9 / +9.3 ps; +1.4 / +6.5 / +5.4 ps | release 1.2 run, top sign-off |
+| flat timing across both levels, SS and FF | slack at least 0 | func: SS setup +51.0 ps, hold +22.9 ps, FF hold +6.6 ps; shift: SS hold +15.3 ps, FF hold +6.6 ps | release 1.2 run, `make flat-timing`; runs/flat_budget_table.rst |
+| throughput, equal bins of 192 quads | at least 15.2 fragments/cycle | 15.852 | release 1.2 run, `+test=workload` |
+| bench runs | all pass | every bench item passes (15 of 15) at both levels | release 1.2 run, both sign-off runs |
+| coverage, lines and branches | at least 90% | slice 100%, 100%; top 100%, 99.1% | release 1.2 run, both sign-off runs |
+| mutants | 85% of 30, 70% of 20 in control | slice 100% and 100%; top 90.0% and 95.0% | release 1.2 run, both sign-off runs |
+| slice cells | about 23,000 (limit 46,000) | 15,799 at synthesis, 18,901 placed (17,879 in release 1.1) | release 1.2 run, slice sign-off |
+| top cells | about 16,000 (limit 32,000) | 15,906 at synthesis, 19,897 placed (20,883 in release 1.1) | release 1.2 run, top sign-off |
+| slice outline | aspect 0.8 to 1.2, 50% start; at most 20,200 um2 | 128.736 x 156.6 um (20,160 um2), aspect 0.822 | release 1.2 run, slice sign-off |
+| top die | at most 99,500 um2 | 298.512 x 329.4 um (98,330 um2) | release 1.2 run, top sign-off |
+| channels between slices | at most 12 um | 5.4 um (spine 30.264 um) | release 1.2 run, `make check-top-floorplan` |
 | placed WNS at SS | no worse than -55 ps | slice -3.7 ps, top +6.7 ps | runs/slice_freeze.rst, runs/top_closure.rst |
-| SLVT share | at most 32% | slice 11.2%, top 9.8%, flat 10.9% | release 1.1 run, `make vt-share` |
-| static IR drop | slice 0.8%, top 2.2% | slice VDD 0.50%, VSS 0.47%; top VDD 0.87%, VSS 1.44% | release 1.1 run, both sign-off runs |
-| DRC, LVS | no marker beyond a stock block's | both levels 0 beyond stock, LVS passes | release 1.1 run, both sign-off runs (top DRC on sampled windows; a second draw passed) |
-| scan shift, every chain | pass | 8 slice chains, 40 top chains | release 1.1 run, `make scan-shift` |
-| no control output unknown after reset | pass | RTL and final netlists pass | release 1.1 run, `make reset-xcheck` |
+| SLVT share | at most 32% | slice 10.8%, top 10.4%, flat 10.7% | release 1.2 run, `make vt-share` |
+| static IR drop | slice 0.8%, top 2.2% | slice VDD 0.50%, VSS 0.46%; top VDD 0.88%, VSS 1.37% | release 1.2 run, both sign-off runs |
+| DRC, LVS | no marker beyond a stock block's | both levels 0 beyond stock, LVS passes | release 1.2 run, both sign-off runs (DRC on sampled windows: slice 42 of 208, top 198 of 990) |
+| scan shift, every chain | pass | 8 slice chains, 40 top chains | release 1.2 run, `make scan-shift` |
+| no control output unknown after reset | pass | RTL and final netlists pass | release 1.2 run, `make reset-xcheck` |
 | writeback latency | two edges | two edges, also through a core reset | `+test=writeback` |
 
 Figures that rest on the kit's typical-only SRAM views are estimates.
@@ -97,11 +95,11 @@ you want results to outlive the checkout.
 |---|---|
 | `make ci` | the test command (about 16 minutes on a 15-core machine): bench, coverage and mutants at both levels, slice placement and its floorplan check, early constraint checks of both levels, the RTL reset check, and each own check on its bad input |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
-| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice flow by stage; `slice-eco` repairs router markers and then setup on the routed database |
+| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice flow by stage; `slice-eco` repairs router markers, then setup on the routed database, then slew and hold on its extracted wires |
 | `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | the top flow by stage, on the slice views; after the tree, `top-cts` moves far registers to their nearest leaf, reorders the top's scan chains leaf by leaf and repairs hold with the fast corner alone; `top-eco` measures the slice trunks on extracted wires and runs six repair rounds on the routed top, each on one corner's extracted wires and routed once: SS trunks, slew and setup; FF functional hold; FF shift-mode hold; SS shift-mode hold; SS functional hold, slew and setup; and (`top-eco-last`) SS shift-mode hold again |
 | `make slice-images`, `slice-routed-image` | pictures of the placed slice and of the routed slice with its memories, cells, writeback band and upper wires |
 | `make top-ir` | the early static drop of the placed top from the bump pads, with each slice at its sign-off power |
-| `make signoff` | every level from a clean build to GDS with its repair rounds, both sign-off runs, the own checks and the hand-off views; 235 minutes on a 15-core machine in the release 1.0 run (the current flow's top took 78 minutes to its repaired database in the release 1.1 run, against 140); lists every step that did not pass and then fails (not in CI) |
+| `make signoff` | every level from a clean build to GDS with its repair rounds, both sign-off runs, the own checks and the hand-off views; 226 minutes on a 15-core machine in the release 1.2 run (slice 80, top 116, sign-off and own checks 29); lists every step that did not pass and then fails (not in CI) |
 | `make own-checks` | flat timing and the budget table, scan shift, reset check, Vt share, top floorplan |
 | `make budgets-check` | applies the budget rule of scripts/budget_derive.py to runs/budget_port_times.csv and fails when the slice constraints, the slice sign-off port entries or the Design specification's budget table differ from it (part of CI) |
 | `make view-gap` | a measurement, not a check: hold at every slice input through the views and flat, both timed from the same port reference pins (runs/view_gap_ff_func.rst) |
@@ -111,32 +109,35 @@ you want results to outlive the checkout.
 
 ## Open items
 
-Each is a known weakness with its figure and cause. None fails a sign-off check in the development
-build of the rebudgeted set (`signoff/pending` is empty); the first is the requirement not yet met
-by a clean run.
+Each is a known weakness with its figure and cause. None fails a sign-off check in the release 1.2
+run (`signoff/pending` is empty).
 
-- The rebudget is closed in a development build but not yet in a clean `make signoff`, so the
-  requirement (Budgets) is not met as written until that run passes. On the new set the slice has
-  1,734 hold buffers (782 in release 1.1), mostly at `wb_in`, and setup +17.4 ps on `wb_in[256]`
-  into the writeback data clock gate; the top's FF hold round inserts 7 buffers where release
-  1.1's inserted 756 (runs/top_rounds_1_2.rst). Release 1.1 was built and signed off on the budgets
-  revised after the first top placement, not after flat timing (runs/rebudget_1_2.rst).
-- At the slices' inputs the views read hold up to 9.4 ps better than flat timing at FF in the
-  release 1.1 run (median 1.7 ps on `wb_in`), and up to 6.3 ps in the rebudgeted development build
-  (runs/view_gap_ff_func.rst, from that build). The gap sits at the boundary:
-  through the view, the top's driver sees the net's inside wire as one pin capacitance (the BUFx2
-  into `u_slice_nw/wb_in[60]` reads 21.3 ps there and 14.9 ps flat), and the view's own arcs carry
-  the inside wire from the pin; how the view's writer splits that wire was not traced further. The top's FF hold round pads with a 10 ps margin,
-  which covers it in this run, and flat timing met FF hold with +4.9 ps; the gap is not closed in
-  the views themselves. Earlier records called the views 9 to 11 ps pessimistic there: that
-  comparison took the ports' budgets from two different reference pins (runs/top_causes.rst,
-  correction).
+- At the slices' inputs the views read hold up to 6.3 ps better than flat timing at FF in the
+  release 1.2 run (`quad_data`; `wb_in` +0.9 to +4.8 ps), against 9.4 ps in release 1.1
+  (runs/view_gap_ff_func.rst, equal in the release 1.2 run and the development build that the
+  file was first drawn from). The gap sits at the boundary: through the view, the top's driver sees
+  the net's inside wire as one pin capacitance (the BUFx2 into `u_slice_nw/wb_in[60]` read 21.3 ps
+  there and 14.9 ps flat in release 1.1), and the view's own arcs carry the inside wire from the
+  pin; how the view's writer splits that wire was not traced further. The top's FF hold round pads
+  the slice inputs with a 10 ps margin, which covers it, and flat timing met FF hold with +6.6 ps;
+  the gap is not closed in the views themselves, and a top built with a margin fitted down to it
+  was not run. Earlier records called the views 9 to 11 ps pessimistic there: that comparison took
+  the ports' budgets from two different reference pins (runs/top_causes.rst, correction).
+- On the rebudgeted set the slice has 1,734 hold buffers (782 in release 1.1), mostly at `wb_in`,
+  whose minimum budget now carries the top's early arrival, and its worst setup path is `wb_in[256]`
+  into the writeback data clock gate at +17.4 ps (runs/release_1_2.rst). The loosened budgets took
+  no area out in this release.
+- `drt::check_drc` finds about 160 markers in a routed slice that the router's own count leaves out
+  (161 in release 1.1's slice, 158 in the rebudgeted one; runs/rebudget_1_2.rst), most within one
+  net's own shapes. Sign-off's DRC of the GDS passes on its sampled windows; the markers were not
+  traced further.
 - The top's registers need the insertion delay that balances them to the slices: without it the
-  release 1.1 top misses flat SS setup by 104.2 ps and hold by up to 142.0 ps (`make
+  release 1.1 top missed flat SS setup by 104.2 ps and hold by up to 142.0 ps (`make
   insertion-probe`). A top built for clocks without that delay was not built.
 - Four mutants survive at the top (the slice catches all of its own). Two only add table reads whose
   data nothing uses, one repeats a node bank's last write after dispatch has read that node, and one forces a term of the
   short-wave decision that is already implied where it matters, so no test can tell it apart.
 - The top's DRC runs on 198 of its 990 windows of 10 um, as the sign-off command samples a large
-  die. A second draw of 198 (`--seed 2`) on the release 1.1 run's GDS passed too; the two draws
-  overlap, and the rest of the die is not checked.
+  die, and the slice's on 42 of its 208. A second draw of 198 (`--seed 2`) on the release 1.1
+  run's GDS passed too; the two draws overlap, the rest of the die is not checked, and no second
+  draw was run on release 1.2's GDS.
