@@ -299,8 +299,9 @@ Known limits
   are therefore the same.
 * Four mutants of the top survive, which no test at the ports can tell apart
   from the design. The README lists them.
-* The top's DRC in the release 1.2 run covers 198 of its 990 windows of
-  10 um each, and the slice's 42 of its 208; the rest is not checked.
+* The top's DRC in the release 1.2 run covers two draws of 198 of its 990
+  windows of 10 um each, which overlap, and the slice's 42 of its 208; the
+  rest is not checked.
 * Equal bins of N quads take at most N + 3 cycles each on a slice. The
   workload of equal bins of 192 quads gave 15.852 fragments per cycle
   (``make bench``, ``+test=workload``) against the 15.2 required. Bins of unequal size cost

@@ -178,14 +178,18 @@ Run on this run's netlists and SPEF after it ended; neither is a sign-off check.
   round padded the slice inputs with a 10 ps margin, and flat timing met FF hold with +6.6 ps.
 * The budget table that the own checks wrote (``make flat-timing``) is byte for byte the committed
   flat_budget_table.rst.
+* ``signoff run signoff/fsr_top.toml -j 6 --only drc --seed 2`` on this run's GDS drew another 198
+  of the top's 990 windows: PASS (``drc``: 3 of 3 items), 0 markers beyond the 18 rules that stock
+  blocks break too. The two draws overlap in part; how many distinct windows they cover together
+  was not counted.
 * ``make top-routed-report`` and ``make slice-routed-image`` drew runs/fsr_top_routed.png and
   runs/fsr_slice_routed.png from this run's databases.
 
 Not done
 --------
 
-* The top's DRC ran on one draw of 198 of its 990 windows, and the slice's on 42 of its 208; no
-  second draw was run on this build.
+* The top's DRC ran on two draws of 198 of its 990 windows, which overlap, and the slice's on one
+  draw of 42 of its 208; the rest of either die is not checked.
 * Four mutants survive at the top, those that the README lists: three of the 30 drawn in all
   (table and node bank enables held at 1, a short-wave term of dispatch) and one of the 20 in
   control (a term of the append stage's table read enable).

@@ -128,7 +128,7 @@ run (`signoff/pending` is empty).
   into the writeback data clock gate at +17.4 ps (runs/release_1_2.rst). The loosened budgets took
   no area out in this release.
 - `drt::check_drc` finds about 160 markers in a routed slice that the router's own count leaves out
-  (161 in release 1.1's slice, 158 in the rebudgeted one; runs/rebudget_1_2.rst), most within one
+  (161 in release 1.1's slice, 158 in the rebudgeted development build; runs/rebudget_1_2.rst), most within one
   net's own shapes. Sign-off's DRC of the GDS passes on its sampled windows; the markers were not
   traced further.
 - The top's registers need the insertion delay that balances them to the slices: without it the
@@ -138,6 +138,6 @@ run (`signoff/pending` is empty).
   data nothing uses, one repeats a node bank's last write after dispatch has read that node, and one forces a term of the
   short-wave decision that is already implied where it matters, so no test can tell it apart.
 - The top's DRC runs on 198 of its 990 windows of 10 um, as the sign-off command samples a large
-  die, and the slice's on 42 of its 208. A second draw of 198 (`--seed 2`) on the release 1.1
-  run's GDS passed too; the two draws overlap, the rest of the die is not checked, and no second
-  draw was run on release 1.2's GDS.
+  die, and the slice's on 42 of its 208. A second draw of 198 (`--seed 2`) on the release 1.2
+  run's GDS passed too (runs/release_1_2.rst); the two draws overlap, and the rest of the die is
+  not checked.
