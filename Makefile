@@ -36,7 +36,7 @@ early-top: top-synth
 	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/fsr_top.early
 
 # The test command of CI
-ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl budgets-check checks-cases
+ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl budgets-check checks-cases spare-check-cases
 	$(MAKE) early-top
 
 # Every level from a clean checkout to GDS, then sign-off and the own checks
@@ -87,6 +87,7 @@ HANDOFF_FILES = \
   $(foreach corner,$(HANDOFF_CORNERS),fsr_top/fsr_top_$(corner).spef=$(call TOP_SPEF,$(corner))) \
   $(foreach sdc,fsr_slice_func fsr_slice_shift fsr_top_func fsr_top_shift scan_en_idle,constraints/$(sdc).sdc=constraints/$(sdc).sdc) \
   constraints/budget_table.rst=$(CHECKS_WORK)/flat/budget_table.rst \
+  $(foreach level,fsr_slice fsr_top,$(level)/$(level)_spares.csv=$(CHECKS_WORK)/spares/$(level)_spares.csv) \
   $(foreach session,$(HANDOFF_SESSIONS),flat_timing/$(session).rpt=$(CHECKS_WORK)/flat/$(session).rpt \
     flat_timing/$(session).ports=$(CHECKS_WORK)/flat/$(session).ports \
     flat_timing/$(session).log=$(CHECKS_WORK)/flat/$(subst _,-,$(session)).log)

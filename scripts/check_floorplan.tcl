@@ -277,11 +277,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   incr chained $length
 }
+# Spare flops stay off the chains while their inputs are tied
 set scan_flops 0
+set spare_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  set enable NULL
   if {[string match SDFH* $master]} {
+    set enable [[$inst findITerm SE] getNet]
+  }
+  if {[string match spare_g* [$inst getName]] && $enable ne "NULL" && [string match spare_g*_low [$enable getName]]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     incr scan_flops
   } elseif {[regexp {^(DFF|DHL|DLL)} $master] && ![string match DFFASRHQN* $master]} {
     lappend plain_flops [$inst getName]
@@ -293,7 +301,7 @@ if {[llength $plain_flops]} {
 if {$chained != $scan_flops} {
   fail "$chained flops in chains, $scan_flops scan flops in the slice"
 } else {
-  pass "$scan_flops scan flops in $chain_count chains of at most $chain_limit"
+  pass "$scan_flops scan flops in $chain_count chains of at most $chain_limit, $spare_flops spare flops off them"
 }
 set extra [$block findBTerm "scan_in\[$chain_count\]"]
 if {$extra ne "NULL"} {

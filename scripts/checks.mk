@@ -32,9 +32,9 @@ TOP_CHAINS = --chains 40 --group fsr_slice:0:8 --group fsr_slice:8:8 --group fsr
 
 .PHONY: own-checks flat-timing budget-table budgets-check scan-shift scan-shift-slice scan-shift-top \
   reset-xcheck reset-xcheck-rtl reset-xcheck-netlist vt-share check-top-floorplan \
-  checks-placed-views checks-cases view-gap insertion-probe
+  checks-placed-views checks-cases view-gap insertion-probe spare-check spare-check-cases
 
-own-checks: flat-timing scan-shift reset-xcheck vt-share check-top-floorplan
+own-checks: flat-timing scan-shift reset-xcheck vt-share check-top-floorplan spare-check
 
 # Flat timing, one corner and mode a session
 # A session always ends with its status in a file, so that the budget
@@ -158,6 +158,26 @@ vt-share:
 check-top-floorplan:
 	CHECK_ODB=$(TOP_PLACED_ODB) timeout 600 openroad -exit -no_init -threads 1 \
 	  $(CHECKS_ROOT)/scripts/check_top_floorplan.tcl
+
+# Spare cells of each level, on the final databases
+# Each run also writes the level's spare list for the hand-off.
+SLICE_FINAL_ODB ?= $(CHECKS_ROOT)/build/fsr_slice/results/asap7/fsr_slice/base/6_final.odb
+TOP_FINAL_ODB ?= $(CHECKS_ROOT)/build/fsr_top/results/asap7/fsr_top/base/6_final.odb
+SPARE_RUN = SPARE_MIX=$(CHECKS_ROOT)/flow/scripts/spare_mix.tcl timeout 900 openroad -exit -no_init -threads 1 \
+  $(CHECKS_ROOT)/scripts/spare_check.tcl
+
+spare-check:
+	@mkdir -p $(CHECKS_WORK)/spares
+	SPARE_LEVEL=fsr_slice SPARE_ODB=$(SLICE_FINAL_ODB) SPARE_LIST=$(CHECKS_WORK)/spares/fsr_slice_spares.csv $(SPARE_RUN)
+	SPARE_LEVEL=fsr_top SPARE_ODB=$(TOP_FINAL_ODB) SPARE_LIST=$(CHECKS_WORK)/spares/fsr_top_spares.csv $(SPARE_RUN)
+
+# The spare check on the placed slice, and on a copy with half its groups gone
+spare-check-cases:
+	@mkdir -p $(CHECKS_WORK)/cases
+	SPARE_LEVEL=fsr_slice SPARE_ODB=$(PLACED_SLICE_ODB) $(SPARE_RUN)
+	CASE_ODB=$(PLACED_SLICE_ODB) CASE_OUT=$(CHECKS_WORK)/cases/spare_case.odb \
+	  timeout 600 openroad -exit -no_init -threads 1 $(CHECKS_ROOT)/scripts/spare_case.tcl
+	@$(call expect_failure,SPARE_LEVEL=fsr_slice SPARE_ODB=$(CHECKS_WORK)/cases/spare_case.odb $(SPARE_RUN),spare_check,FAIL fsr_slice: share)
 
 # Netlists and estimated parasitics from placed databases
 # These let the checks run before the final views exist. Use them with

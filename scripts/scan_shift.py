@@ -12,6 +12,7 @@ import time
 NAME = "scan_shift"
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)$")
+SPARE_ENABLE = re.compile(r"\.SE\(spare_g\d+_low\)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 PORT = re.compile(r"^\s*(input|output)\s+(?:wire\s+)?(\[(\d+):(\d+)\]\s+)?([A-Za-z_]\w*)\s*;")
 
@@ -28,6 +29,7 @@ def fail(message):
 def read_modules(paths):
     """Instances and ports of every module in the netlists."""
     modules = {}
+    spare = None
     for path in paths:
         if not os.path.isfile(path):
             fail(f"netlist {path} not found")
@@ -36,7 +38,8 @@ def read_modules(paths):
             for line in netlist:
                 if line.startswith("module "):
                     current = line.split()[1].split("(")[0]
-                    modules[current] = {"instances": {}, "ports": [], "empty": {}}
+                    modules[current] = {"instances": {}, "ports": [], "empty": {}, "spares": 0}
+                    spare = None
                     continue
                 if current is None:
                     continue
@@ -48,11 +51,28 @@ def read_modules(paths):
                     width = None if port.group(2) is None else (int(port.group(3)), int(port.group(4)))
                     modules[current]["ports"].append((port.group(1), port.group(5), width))
                     continue
+                # A spare flop whose scan enable is on its group's tie net is
+                # off the chains, and is counted apart from the scan flops
+                if spare is not None:
+                    enable = SPARE_ENABLE.search(line)
+                    if enable:
+                        module = modules[current]
+                        module["instances"][spare] -= 1
+                        module["spares"] += 1
+                    if enable or ");" in line:
+                        spare = None
                 found = INSTANCE.match(line)
                 if found and found.group(1) not in KEYWORDS:
                     master = found.group(1)
                     module = modules[current]
                     module["instances"][master] = module["instances"].get(master, 0) + 1
+                    if master.startswith("SDF") and found.group(2).startswith("spare_g"):
+                        spare = master
+                        enable = SPARE_ENABLE.search(found.group(3))
+                        if enable:
+                            module["instances"][spare] -= 1
+                            module["spares"] += 1
+                            spare = None
                     empty = found.group(3).strip() == ");"
                     module["empty"][master] = module["empty"].get(master, True) and empty
     if not modules:
@@ -149,6 +169,8 @@ def main():
     for name in sorted(scan_flops):
         if scan_flops[name]:
             say(f"{name} holds {scan_flops[name]} scan flops")
+        if modules[name]["spares"]:
+            say(f"{name} holds {modules[name]['spares']} spare flops, off the chains with their inputs tied")
 
     # Write the pattern
     ports = modules[args.top]["ports"]

@@ -113,7 +113,8 @@ set ::clock_tree_built 1
 source $::env(FSR_SDC_FILE)
 estimate_parasitics -placement
 
-# Repair against the tree and legalize
+# Hold the spare flops, then repair against the tree and legalize
+source [file join [file dirname [info script]] spare_hold.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -59,7 +59,7 @@ export PDN_TCL = $(FSR_SCRIPTS)/slice_pdn.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FSR_SCRIPTS)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(FSR_SCRIPTS)/connect_supplies.tcl
+export PRE_DETAIL_PLACE_TCL = $(FSR_SCRIPTS)/spare_cells.tcl
 export FSR_SCAN_CHAINS = 8
 export FSR_SCAN_CHAIN_LIMIT = 500
 export PRE_IO_PLACEMENT_TCL = $(FSR_SCRIPTS)/slice_pins.tcl
@@ -67,6 +67,17 @@ export PRE_GLOBAL_PLACE_TCL = $(FSR_SCRIPTS)/slice_writeback.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
+
+# Spare cells
+# Groups go in before legalization, within FSR_SPARE_RADIUS um of every
+# placed cell, which leaves 2 um of the 30 um spread limit for cells that
+# later steps add. The final count is about a tenth above the placed one,
+# so the shares here are of the placed cells.
+export FSR_SPARE_RADIUS = 28
+export FSR_SPARE_MIN_SHARE = 0.013
+export FSR_SPARE_MAX_SHARE = 0.022
+export FSR_SPARE_CLOCK = clk
+export FSR_SPARE_MACRO_GAP = 3.0
 
 # Clock tree
 export PRE_CTS_TCL = $(FSR_SCRIPTS)/pre_cts.tcl

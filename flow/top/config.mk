@@ -71,6 +71,19 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.55
 export POST_RESIZE_TCL = $(FSR_TOP)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(FSR_SCRIPTS)/spare_cells.tcl
+
+# Spare cells
+# As at the slice, and points along the spine's centre line are served
+# too, where the south slices' inputs run. The port buffers along the die's
+# edges sit in a strip a few microns wide beside the slices, so the gap
+# kept around each slice is 1 um.
+export FSR_SPARE_RADIUS = 28
+export FSR_SPARE_MIN_SHARE = 0.013
+export FSR_SPARE_MAX_SHARE = 0.022
+export FSR_SPARE_CLOCK = clk
+export FSR_SPARE_MACRO_GAP = 1.0
+export FSR_SPARE_SPINE = 1
 
 # Repair slew to 20% inside the limit
 # Estimated wires at the top ran short of the routed ones, and the first

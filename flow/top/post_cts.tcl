@@ -134,6 +134,9 @@ report_clock_skew -include_internal_latency
 source [file join [file dirname [info script]] .. scripts worst_pins.tcl]
 report_worst_clock_slews
 
+# Hold the spare flops
+source [file join [file dirname [info script]] .. scripts spare_hold.tcl]
+
 # Repair setup against the tree and legalize
 # Hold is repaired in a session of its own with the fast corner alone.
 # With both corners loaded, the generated axi_clk takes the slow corner's
