@@ -142,3 +142,66 @@ on the RTL, flow figures from the run records.
                                                            all runs pass with the decision in D2
 ==  =====================================================  ==========================================
 
+
+Spare cells and metal-only changes
+----------------------------------
+
+The spare groups and the metal-only change stage (Design specification,
+Spare cells and metal-only changes) bring risks of their own. Each has a
+guard in the flow or the stage and a check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 32 32
+
+   * - #
+     - Risk
+     - Guard
+     - Covered by
+   * - S1
+     - A dont_touch spare flop on the clock net stops the tree builder
+       (ODB-0370).
+     - The flops are set dont_touch only after the tree is built
+       (flow/scripts/spare_hold.tcl).
+     - the clock tree stage of both levels in every flow run
+   * - S2
+     - A repair sizes, buffers, removes or swaps a spare, or legalization
+       moves one or puts another cell on its sites.
+     - Groups are ``FIRM`` and dont_touch, their tie nets dont_touch.
+     - spare_check on each final database: every group holds the mix by
+       master, every input on its tie net, every output open
+   * - S3
+     - Spare flops break the scan counts, or a used spare flop stays off
+       the chains.
+     - Flops are counted apart only while ``SE`` is on the tie net.
+     - floorplan check (CI) and scan shift simulation (own checks)
+   * - S4
+     - Too few groups, too many, or logic out of their reach.
+     - Groups placed until every placed cell is within 28 um.
+     - spare_check limits (1 to 2%, 30 um) on the final databases; its bad
+       input in CI (half the groups removed)
+   * - S5
+     - The groups' sites and tie wires cost timing or routing at either
+       level, or the tie cell's load breaks an electrical limit.
+     - Each group has its own tie cell, 25 inputs on a short net.
+     - sign-off of both levels (slack, electrical, routing) and flat timing
+   * - S6
+     - The spares add leakage or drop.
+     - Gates in RVT.
+     - sign-off power and IR at both levels, against release 1.2
+   * - S7
+     - A change list adds, removes, moves, resizes or swaps an instance.
+     - The stage refuses the list before it reads a database, and compares
+       every instance with the base after the edits.
+     - its bad input in CI (a list that resizes a cell)
+   * - S8
+     - A metal-only change alters a base layer, or the router moves a cell.
+     - The base check compares every instance's master, location and
+       orientation, and XORs every layer below Metal1 with the base's.
+     - its bad input in CI (a small GDS with one cell moved); both trials
+   * - S9
+     - Rerouting the changed nets moves neighbouring wires and the clock
+       trunks, and timing moves with them.
+     - Only the changed nets are taken up. The stage times both modes at
+       every corner before and after, and runs no repair.
+     - both trials (timing before and after)

@@ -773,6 +773,140 @@ The top uses M8 and M9 although the top's signals route on M1 to M7. M8 and
 M9 carry only the grid from the chip's bumps, which land on M9, so they
 form the power interface to the chip and hold no signal.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Each level holds groups of spare cells, so that a late change (a wrong term
+in a control decision, a missed enable, a counter or status bit, a
+register's reset value, a hold or slew fix) can be made in the metal layers
+alone once the base layers are made. Every group holds the whole mix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 8 44
+
+   * - Kind
+     - Cell
+     - Count
+     - Serves
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a status or counter bit, a pipeline register, a register with a new
+       reset value
+   * - nand2, nor2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 1 each
+     - a missing or wrong term in a decision, the synchronous reset term in
+       front of a spare flop
+   * - aoi21, oai21
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - an enable or a qualifier added to an existing term
+   * - xor2
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - a counter bit, an inverted polarity under control
+   * - mux
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - a 2-input multiplexer, with the group's inverter on the select
+   * - inv
+     - ``INVx2_ASAP7_75t_R``
+     - 1
+     - an inversion, a select, or a constant 1 from the tie net
+   * - buf
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - a hold delay
+   * - strongbuf
+     - ``BUFx6f_ASAP7_75t_L``
+     - 1
+     - a slew or long-wire repair
+   * - tielo
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - the constant 0 that holds the group's inputs
+
+The flops are the design's own scan flop, since the design resets
+synchronously and the kit has no scan flop with a reset pin. A spare flop
+that needs a reset takes it through the group's NOR2 or AOI21. The gates
+are RVT, which leaks least while they stand idle, and the flops and the
+strong buffer are LVT, like the registers and the repair buffers that they
+would join. A metal-only change cannot swap a cell's Vt, so a setup fix that
+needs speed takes the strong buffer or a second group's cells.
+
+Every input of a group, the flops' ``D``, ``SI`` and ``SE`` included, is
+tied to the group's own tie cell through its net ``spare_gNN_low``, and every
+output is left open. A spare gate therefore has a constant output that
+drives nothing. A spare flop's ``CLK`` is on the level's ``clk`` net, so
+the tree builder hangs it on a leaf like every other register. A later
+change that uses it rewires only ``D`` and ``QN`` and leaves the clock tree
+as it was signed off. An unclocked spare flop would be a register without a
+clock for the timer, and a clock routed to it in metal would be an unbalanced
+branch. Its ``D`` comes from a tie cell, so it starts and ends no timed
+path. The spare flops are off the scan chains, because their ``SE`` and
+``SI`` are tied. The chains, their lengths and their shift timing stay as
+signed off, and an unused spare holds nothing that a test could observe. A
+change that brings a spare flop into use must put it on a chain in the same
+change (``SI`` from a neighbour's ``QN``, ``SE`` on the scan enable net).
+The floorplan check and the scan shift simulation count a flop apart from
+the chains only while its ``SE`` is on its group's tie net, so once its
+``SE`` is moved they hold it to a chain like every other scan flop.
+
+The flow places the groups in the step before legalization
+(flow/scripts/spare_cells.tcl), when every logic cell has its place. The
+first group goes to the cells farthest from the core's centre, and each next
+one to the uncovered cell nearest to a group so far, at the spot within
+reach of that cell that covers the most cells not yet covered. Groups are
+added until every placed cell is within 28 um of one, which leaves 2 um of
+the 30 um limit below for cells that later steps add. At the slice the groups
+fall into the logic columns between the memories, along the writeback band,
+by the wave port and along the edges where the port buffers sit. At the top
+they run along the spine, its south half included, where the south slices'
+inputs run, since points along the spine's centre line count as cells. The
+top's port buffers stand in strips a few microns wide along all four die
+edges, beside the slices, so the top also needs groups along its edges.
+Each group is laid out on one to six rows of free sites, at least 3 um from
+a memory at the slice and 1 um from a slice at the top.
+
+A group is ``FIRM`` from its placement, so detailed placement and every
+repair leave its sites to it. The gates and the tie nets are dont_touch
+from the start, and the flops once the tree is built, because the tree
+builder stops on a dont_touch sink. No repair then sizes, buffers, removes
+or swaps a spare. The spares are standard cells like any other, so sign-off
+counts them in the cell area and power.
+
+The limits are 1 to 2% of each level's placed standard cells in spares
+(fill and taps left out) and no logic cell farther than 30 um from a
+complete, unused group. scripts/spare_check.tcl measures both on each
+level's final database, with the spare area, and writes each level's list of
+groups for the hand-off. The top's edge groups bring its share close to the
+upper limit.
+
+A metal-only change may alter Metal1 and every via and metal layer above it,
+with their pin and label purposes. It may not alter any layer below Metal1.
+By the ASAP7 technology library's layer map those are:
+
+==========  ======  ==========  ======
+layer       number  layer       number
+==========  ======  ==========  ======
+Well        1       LIG         16
+fin         2       LISD        17
+Gate        7       V0          18
+Dummy       8       SDT         88
+GCut        10      SLVT        97
+Active      11      LVT         98
+Nselect     12      SRAMDRC     99
+Pselect     13      BOUNDARY    100
+SRAMVT      110
+==========  ======  ==========  ======
+
+The metal-only change procedure, and the check that holds those layers and
+every instance's master, location and orientation to the base, are given in
+the Metal-only changes document.
+
+
 Protocol models
 ---------------
 

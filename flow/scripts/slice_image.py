@@ -12,6 +12,7 @@ STYLE = {
     "cell": (0x60a060, True),
     "flop": (0xd08030, True),
     "pin": (0xe03030, True),
+    "spare": (0x000000, True),
 }
 
 
@@ -24,9 +25,11 @@ def main(boxes_path, image_path, width):
         for line in boxes:
             kind, *corners = line.split()
             box = db.DBox(*map(float, corners))
-            # Pins are 24 nm wide, so draw them larger
+            # Pins are 24 nm wide and spare groups a few microns, so draw them larger
             if kind == "pin":
                 box = box.enlarged(0.6, 0.6)
+            elif kind == "spare":
+                box = box.enlarged(0.8, 0.8)
             top.shapes(layers[kind]).insert(box)
 
     view = lay.LayoutView()

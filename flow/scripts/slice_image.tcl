@@ -17,6 +17,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set kind memory
+  } elseif {[string match spare_g* [$inst getName]]} {
+    set kind spare
   } elseif {[$master getType] ne "CORE"} {
     continue
   } elseif {[string match SDFH* [$master getName]]} {

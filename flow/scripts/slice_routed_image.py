@@ -16,6 +16,7 @@ STYLE = {
     "flop": (0xf0a040, "scan flop"),
     "writeback": (0xd00080, "writeback flop"),
     "pin": (0xa02020, "pin"),
+    "spare": (0x000000, "spare cells"),
 }
 
 
@@ -28,9 +29,11 @@ def main(boxes_path, image_path, width):
         for line in boxes:
             kind, *corners = line.split()
             box = db.DBox(*map(float, corners))
-            # Pins are 24 nm wide, so draw them larger
+            # Pins are 24 nm wide and spare groups a few microns, so draw them larger
             if kind == "pin":
                 box = box.enlarged(0.6, 0.6)
+            elif kind == "spare":
+                box = box.enlarged(0.8, 0.8)
             top.shapes(layers[kind]).insert(box)
 
     # Add a legend of swatches under the outline

@@ -19,6 +19,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set kind memory
+  } elseif {[string match spare_g* [$inst getName]]} {
+    set kind spare
   } elseif {[$master getType] ne "CORE"} {
     continue
   } elseif {[string match u_writeback.* [$inst getName]]} {

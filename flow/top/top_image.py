@@ -14,6 +14,7 @@ STYLE = {
     "clock": (0xc020c0, True),
     "clock_wire": (0xc020c0, True),
     "pin": (0xe03030, True),
+    "spare": (0x000000, True),
 }
 
 
@@ -27,9 +28,11 @@ def main(boxes_path, image_path, width):
         for line in boxes:
             kind, *corners = line.split()
             box = db.DBox(*map(float, corners))
-            # Pins are 24 nm wide and clock wires 72 nm, so draw them larger
+            # Pins are 24 nm wide, clock wires 72 nm and spare groups a few microns, so draw them larger
             if kind == "pin":
                 box = box.enlarged(0.8, 0.8)
+            elif kind == "spare":
+                box = box.enlarged(1.5, 1.5)
             elif kind == "clock_wire":
                 box = box.enlarged(0.25, 0.25)
             elif kind == "die":

@@ -13,11 +13,13 @@ proc write_box {channel kind box} {
     [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
 }
 write_box $boxes die [$block getDieArea]
-set counts [dict create slice 0 cell 0 flop 0 clock 0]
+set counts [dict create slice 0 cell 0 flop 0 clock 0 spare 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set kind slice
+  } elseif {[string match spare_g* [$inst getName]]} {
+    set kind spare
   } elseif {[$master getType] ne "CORE"} {
     continue
   } elseif {[string match SDFH* [$master getName]]} {
