@@ -24,7 +24,23 @@ say "$level: [$block getName] from $::env(SPARE_ODB)"
 # Fill, taps and memories are left out. A spare is unused while each input
 # is on its group's tie net (a flop's clock on the clock) and each output
 # is open, the tie cell's aside.
+# Port buffers are the buffers on the level's ports. They count in the
+# share, and their distance to a group is reported, but the spread limit
+# holds for the logic cells only.
+proc port_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set logic {}
+set ports {}
 set spare_count 0
 set spare_area 0.0
 array set group_cells {}
@@ -36,7 +52,11 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set box [$inst getBBox]
   if {![regexp {^spare_g(\d+)_([a-z0-9]+?)(_\d+)?$} $name -> group kind copy]} {
-    lappend logic $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[port_buffer $inst]} {
+      lappend ports $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lappend logic $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
     continue
   }
   incr spare_count
@@ -111,7 +131,7 @@ if {[llength $complete] == 0} {
 }
 
 # Count the share
-set logic_count [expr {[llength $logic] / 3}]
+set logic_count [expr {([llength $logic] + [llength $ports]) / 3}]
 set share [expr {$logic_count + $spare_count > 0 ? 100.0 * $spare_count / ($logic_count + $spare_count) : 0.0}]
 say [format "%s: %d spare cells in %d standard cells, %.2f%%, %.1f um2" $level $spare_count \
   [expr {$logic_count + $spare_count}] $share $spare_area]
@@ -119,26 +139,34 @@ if {$share < $share_low || $share > $share_high} {
   lappend failures [format "share %.2f%% outside %.0f to %.0f%%" $share $share_low $share_high]
 }
 
-# Find the logic cell farthest from a complete group
-set farthest 0.0
-set farthest_cell ""
-foreach {name x y} $logic {
-  set nearest ""
-  foreach group $complete {
-    lassign $group_box($group) x0 y0 x1 y1
-    set dx [expr {max($x0 - $x, 0, $x - $x1)}]
-    set dy [expr {max($y0 - $y, 0, $y - $y1)}]
-    set distance [expr {hypot($dx, $dy) / $micron}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
+# Find the cells farthest from a complete group
+proc farthest_from {cells complete} {
+  upvar group_box group_box micron micron
+  set farthest 0.0
+  set farthest_cell ""
+  foreach {name x y} $cells {
+    set nearest ""
+    foreach group $complete {
+      lassign $group_box($group) x0 y0 x1 y1
+      set dx [expr {max($x0 - $x, 0, $x - $x1)}]
+      set dy [expr {max($y0 - $y, 0, $y - $y1)}]
+      set distance [expr {hypot($dx, $dy) / $micron}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne "" && $nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [format "%s at (%.1f, %.1f) um" $name [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
     }
   }
-  if {$nearest ne "" && $nearest > $farthest} {
-    set farthest $nearest
-    set farthest_cell [format "%s at (%.1f, %.1f) um" $name [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
-  }
+  return [list $farthest $farthest_cell]
 }
+lassign [farthest_from $logic $complete] farthest farthest_cell
 say [format "%s: farthest logic cell %.1f um from a complete group, %s" $level $farthest $farthest_cell]
+lassign [farthest_from $ports $complete] port_farthest port_cell
+say [format "%s: %d port buffers, the farthest %.1f um from a complete group, %s" $level \
+  [expr {[llength $ports] / 3}] $port_farthest $port_cell]
 if {$farthest > $reach_limit} {
   lappend failures [format "a logic cell %.1f um from a complete group, more than %.0f" $farthest $reach_limit]
 }

@@ -21,17 +21,41 @@ foreach {kind name count} $spare_mix {
 }
 
 # Collect the logic cells
+# With FSR_SPARE_SKIP_PORT_BUFFERS set, the buffers on the level's ports
+# count towards the share but are not served by a group.
+proc port_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set skip_ports [expr {[info exists ::env(FSR_SPARE_SKIP_PORT_BUFFERS)] && $::env(FSR_SPARE_SKIP_PORT_BUFFERS)}]
 set logic {}
+set cell_count 0
+set port_buffers 0
 foreach inst [$block getInsts] {
   set type [[$inst getMaster] getType]
   if {$type ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
   if {[string match spare_* [$inst getName]]} {
     utl::error FLW 951 "spare_cells: the block already holds [$inst getName]"
   }
+  incr cell_count
+  if {$skip_ports && [port_buffer $inst]} {
+    incr port_buffers
+    continue
+  }
   set box [$inst getBBox]
   lappend logic [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set cell_count [expr {[llength $logic] / 2}]
+if {$skip_ports} {
+  puts "spare_cells: $port_buffers port buffers left out"
+}
 set group_floor [expr {int(ceil($::env(FSR_SPARE_MIN_SHARE) * $cell_count / $group_size))}]
 set group_ceiling [expr {int(floor($::env(FSR_SPARE_MAX_SHARE) * $cell_count / $group_size))}]
 puts "spare_cells: $cell_count logic cells, groups of $group_size, $group_floor to $group_ceiling groups"

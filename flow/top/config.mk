@@ -76,14 +76,17 @@ export PRE_DETAIL_PLACE_TCL = $(FSR_SCRIPTS)/spare_cells.tcl
 # Spare cells
 # As at the slice, and points along the spine's centre line are served
 # too, where the south slices' inputs run. The port buffers along the die's
-# edges sit in a strip a few microns wide beside the slices, so the gap
-# kept around each slice is 1 um.
+# edges are left out: groups beside them took the register tree around the
+# die (average sink wire 234 um against 84), and global routing overflowed.
+# A gap of 4 um beside each slice keeps the lanes of the slice clock trunks
+# free.
 export FSR_SPARE_RADIUS = 28
 export FSR_SPARE_MIN_SHARE = 0.013
 export FSR_SPARE_MAX_SHARE = 0.022
 export FSR_SPARE_CLOCK = clk
-export FSR_SPARE_MACRO_GAP = 1.0
+export FSR_SPARE_MACRO_GAP = 4.0
 export FSR_SPARE_SPINE = 1
+export FSR_SPARE_SKIP_PORT_BUFFERS = 1
 
 # Repair slew to 20% inside the limit
 # Estimated wires at the top ran short of the routed ones, and the first
