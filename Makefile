@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 8
 include flow/common.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include scripts/eco.mk
 
 .PHONY: all model bench mutants early-slice ci-slice-views early-top ci signoff handoff clean
 
@@ -36,7 +37,7 @@ early-top: top-synth
 	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/fsr_top.early
 
 # The test command of CI
-ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl budgets-check checks-cases spare-check-cases
+ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl budgets-check checks-cases spare-check-cases eco-cases
 	$(MAKE) early-top
 
 # Every level from a clean checkout to GDS, then sign-off and the own checks

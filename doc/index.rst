@@ -12,3 +12,4 @@ hardened slices in ASAP7 at 900 MHz.
    models
    design_review
    integration
+   metal_eco

@@ -32,7 +32,7 @@ TOP_CHAINS = --chains 40 --group fsr_slice:0:8 --group fsr_slice:8:8 --group fsr
 
 .PHONY: own-checks flat-timing budget-table budgets-check scan-shift scan-shift-slice scan-shift-top \
   reset-xcheck reset-xcheck-rtl reset-xcheck-netlist vt-share check-top-floorplan \
-  checks-placed-views checks-cases view-gap insertion-probe spare-check spare-check-cases
+  checks-placed-views checks-cases view-gap insertion-probe spare-check spare-check-cases spare-list
 
 own-checks: flat-timing scan-shift reset-xcheck vt-share check-top-floorplan spare-check
 
@@ -170,6 +170,13 @@ spare-check:
 	@mkdir -p $(CHECKS_WORK)/spares
 	SPARE_LEVEL=fsr_slice SPARE_ODB=$(SLICE_FINAL_ODB) SPARE_LIST=$(CHECKS_WORK)/spares/fsr_slice_spares.csv $(SPARE_RUN)
 	SPARE_LEVEL=fsr_top SPARE_ODB=$(TOP_FINAL_ODB) SPARE_LIST=$(CHECKS_WORK)/spares/fsr_top_spares.csv $(SPARE_RUN)
+
+# The spare list of the integration notes, from the last spare check
+SPARE_SOURCE ?= the last build
+spare-list:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/spare_list.py --mix $(CHECKS_ROOT)/flow/scripts/spare_mix.tcl \
+	  --level fsr_slice=$(CHECKS_WORK)/spares/fsr_slice_spares.csv --level fsr_top=$(CHECKS_WORK)/spares/fsr_top_spares.csv \
+	  --source "$(SPARE_SOURCE)" --output $(CHECKS_ROOT)/doc/spare_cells.rst
 
 # The spare check on the placed slice, and on a copy with half its groups gone
 spare-check-cases:

@@ -1,0 +1,250 @@
+# Metal-only ECO on a routed level
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] changes.tcl]
+source [file join [file dirname [info script]] guard.tcl]
+set out $::env(FSR_ECO_OUT)
+
+# Read the change list before any database
+lassign [metal_eco::read_changes $::env(FSR_ECO_CHANGES)] changes refusals
+foreach refusal $refusals {
+  puts "metal_eco: $refusal"
+}
+if {[llength $refusals] > 0} {
+  utl::error FLW 970 "metal_eco: the change list is refused, and nothing was applied"
+}
+
+# Read the routed base
+read_db $::env(FSR_ECO_BASE_ODB)
+set block [ord::get_db_block]
+set base [metal_eco::instance_table $block]
+metal_eco::write_instances $base $out/base_instances.txt [$block getDbUnitsPerMicron]
+puts "metal_eco: base $::env(FSR_ECO_BASE_ODB), [dict size $base] instances, [llength [$block getNets]] nets"
+
+# Check every change against the base, in the order of the list
+# A pin must be disconnected before it is connected again, so that the
+# list states each connection that it breaks.
+set pin_nets [dict create]
+set new_nets [dict create]
+foreach change $changes {
+  lassign $change number verb name terminal net_name
+  if {$verb eq "net"} {
+    if {[$block findNet $name] ne "NULL"} {
+      lappend refusals "line $number refused: net $name exists already"
+    }
+    dict set new_nets $name $number
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend refusals "line $number refused: $verb names instance $name, which does not exist"
+    continue
+  }
+  set iterm [$inst findITerm $terminal]
+  if {$iterm eq "NULL"} {
+    lappend refusals "line $number refused: instance $name ([[$inst getMaster] getName]) has no pin $terminal"
+    continue
+  }
+  if {[$iterm getSigType] in {POWER GROUND}} {
+    lappend refusals "line $number refused: $name/$terminal is a supply pin"
+    continue
+  }
+  set pin "$name/$terminal"
+  if {![dict exists $pin_nets $pin]} {
+    set net [$iterm getNet]
+    dict set pin_nets $pin [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  set current [dict get $pin_nets $pin]
+  if {$verb eq "disconnect"} {
+    if {$current eq ""} {
+      lappend refusals "line $number refused: $pin is not connected"
+    }
+    dict set pin_nets $pin ""
+    continue
+  }
+  if {$current ne ""} {
+    lappend refusals "line $number refused: $pin is on net $current, so it must be disconnected first"
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" && ![dict exists $new_nets $net_name]} {
+    lappend refusals "line $number refused: net $net_name does not exist and is not declared by a net line"
+  } elseif {$net ne "NULL" && ([$net isSpecial] || [$net getSigType] in {POWER GROUND})} {
+    lappend refusals "line $number refused: net $net_name is a supply net"
+  }
+  dict set pin_nets $pin $net_name
+}
+foreach refusal $refusals {
+  puts "metal_eco: $refusal"
+}
+if {[llength $refusals] > 0} {
+  utl::error FLW 972 "metal_eco: [llength $refusals] changes are refused, and nothing was applied"
+}
+
+# Record each net's wire
+# The router can take up the wires of untouched neighbours, so the nets
+# routed again are found by comparing every wire's encoding with the base
+# afterwards. Lengths and entry counts alone miss a rerouted net that
+# happens to keep them.
+proc wire_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    set code {}
+    if {$wire ne "NULL"} {
+      for {set index 0} {$index < [$wire length]} {incr index} {
+        lappend code [$wire getOpcode $index] [$wire getData $index]
+      }
+    }
+    dict set signatures [$net getName] $code
+  }
+  return $signatures
+}
+set before [wire_signatures $block]
+
+# Start an incremental global route with the level's settings
+source $::env(FASTROUTE_TCL)
+source_step_tcl PRE GLOBAL_ROUTE
+global_route -start_incremental
+
+# Apply the changes
+set touched [dict create]
+set pins {}
+foreach change $changes {
+  lassign $change number verb name terminal net_name
+  if {$verb eq "net"} {
+    odb::dbNet_create $block $name
+    dict set touched $name 1
+    puts "metal_eco: line $number: net $name created"
+    continue
+  }
+  set iterm [[$block findInst $name] findITerm $terminal]
+  if {$verb eq "disconnect"} {
+    set net [$iterm getNet]
+    dict set touched [$net getName] 1
+    $iterm disconnect
+    puts "metal_eco: line $number: $name/$terminal disconnected from [$net getName]"
+  } else {
+    set net [$block findNet $net_name]
+    $iterm connect $net
+    dict set touched $net_name 1
+    lappend pins "$name/$terminal"
+    puts "metal_eco: line $number: $name/$terminal connected to $net_name"
+  }
+}
+set channel [open $out/connected_pins.txt w]
+puts $channel [join $pins \n]
+close $channel
+
+# Check the drivers of each changed net
+set faults 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers > 1} {
+    puts "metal_eco: net $name has $drivers drivers"
+    incr faults
+  } elseif {$drivers == 0 && $loads > 0} {
+    puts "metal_eco: net $name has $loads loads and no driver"
+    incr faults
+  } elseif {$loads == 0} {
+    puts "metal_eco: note: net $name is left without loads"
+  }
+}
+if {$faults > 0} {
+  utl::error FLW 973 "metal_eco: $faults changed nets are driven wrongly, and nothing is routed"
+}
+metal_eco::check_instances $base $block "after the changes"
+
+# Take up the wires of the changed nets
+# A net whose pin had no access point in an earlier try is taken up too
+# (flow/scripts/eco_round.sh names them).
+set reroute [dict keys $touched]
+if {[info exists ::env(FSR_ECO_ACCESS)] && [file exists $::env(FSR_ECO_ACCESS)]} {
+  set access [open $::env(FSR_ECO_ACCESS)]
+  foreach name [split [string trim [read $access]] \n] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 974 "metal_eco: no net on the pin $name"
+    }
+    lappend reroute [[$iterm getNet] getName]
+    puts "metal_eco: the net of $name is routed again (no access point in an earlier try)"
+  }
+  close $access
+}
+foreach name [lsort -unique $reroute] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Route them globally
+# Congestion is allowed, as in the repair rounds: the incremental global
+# route reports congestion on a routed level that the full one did not,
+# and the detailed router's markers decide.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/metal_eco_congestion.rpt
+
+# Route them in detail
+source_step_tcl PRE DETAIL_ROUTE
+set route_args [list -output_drc $::env(REPORTS_DIR)/metal_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+set markers [drt::detailed_route_num_drvs]
+puts "metal_eco: $markers router markers left"
+if {$markers > 0} {
+  utl::error FLW 976 "metal_eco: $markers router markers are left"
+}
+if {![design_is_routed]} {
+  utl::error FLW 977 "metal_eco: unrouted nets are left"
+}
+metal_eco::check_instances $base $block "after routing"
+
+# List the nets routed again
+set after [wire_signatures $block]
+set by_change [lsort [dict keys $touched]]
+set by_router {}
+dict for {name signature} $after {
+  if {[dict exists $touched $name]} continue
+  if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+    lappend by_router $name
+  }
+}
+set channel [open $out/routed_nets.txt w]
+foreach name $by_change {
+  puts $channel "change $name"
+}
+foreach name [lsort $by_router] {
+  puts $channel "router $name"
+}
+close $channel
+puts "metal_eco: [llength $by_change] nets routed again for the changes: $by_change"
+puts "metal_eco: [llength $by_router] other nets rerouted by the router: [lrange [lsort $by_router] 0 19]"
+
+# Save the result
+set result [metal_eco::instance_table $block]
+metal_eco::write_instances $result $out/eco_instances.txt [$block getDbUnitsPerMicron]
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "metal_eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
