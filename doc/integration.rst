@@ -279,6 +279,54 @@ next shift edge. The constraints time it so:
 A tester that lowers ``scan_en`` after the last shift edge and captures one
 core period later (launch-off-shift) is outside these constraints.
 
+Spare cells
+-----------
+
+Both levels hold groups of spare cells, so that a fix after the base layers
+are made needs new metal masks only (Design specification, Spare cells and
+metal-only changes). Each group holds two scan flops, a NAND2, a NOR2, an
+AOI21, an OAI21, an XOR2, an AO22 as a 2-input multiplexer, an inverter, two
+buffers and the tie cell that holds every input of the group low. The
+document Spare cells lists every group by level with its place, and
+``make handoff`` copies the same lists as ``fsr_slice/fsr_slice_spares.csv``
+and ``fsr_top/fsr_top_spares.csv``. Both are written from the final
+databases by scripts/spare_check.tcl, which also holds each level to 1 to 2%
+of its standard cells in spares and every logic cell within 30 um of a
+complete, unused group.
+
+A spare flop's clock pin is on a leaf of the level's register tree, so a
+fix that uses one rewires only its ``D`` and ``QN``. The spare flops are off
+the scan chains while their ``SE`` sits on the tie net. A fix that uses one
+must also put it on a chain in the same change list (``SI`` from a
+neighbour's ``QN``, ``SE`` on the scan enable net), since the scan checks
+hold every flop with a free ``SE`` to a chain. At the top, the groups serve
+the spine. The port buffers along the die's edges are up to about 150 um
+from a group, so a fix at a top port is made at the spine end of its net.
+
+Metal-only changes
+------------------
+
+A metal-only change rewires instances that are already placed, the spares
+among them, and leaves every layer below Metal1 as it was. The stage that
+makes one is described in the document Metal-only ECO. The procedure is:
+
+#. Write a change list of ``net``, ``disconnect`` and ``connect`` lines
+   (tests/cases/eco_trial_slice.changes is one). Take the cells from the
+   group nearest to the logic that you change, and wire a slow path's fix
+   through a spare buffer or inverter, since the stage creates no cell.
+#. Run ``make slice-metal-eco ECO_CHANGES=FILE`` or ``make top-metal-eco
+   ECO_CHANGES=FILE`` on the routed build. The stage refuses a list that
+   would add, remove, move, resize or swap an instance, before it reads a
+   database.
+#. Read ``build/metal_eco/LEVEL``: the nets routed again, the worst slack
+   before and after in both modes at both corners, and the base-layer
+   check, which must pass.
+#. For a slice change, merge the new slice GDS into the top with
+   ``ECO_SLICE_GDS`` and write the slice views again before timing the top.
+#. Sign off the result with its own sign-off configuration, the same limits
+   and a ``[frozen]`` table, as the requirements ask of an ECO. The
+   repository does not hold such a configuration yet.
+
 Known limits
 ------------
 

@@ -107,6 +107,30 @@ source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
 
+# Lift dont_touch from what the list names
+# The spare groups and their tie nets are dont_touch, so that no repair
+# uses them. The change lifts it for its own edits and sets it again after.
+set held_insts {}
+set held_nets {}
+foreach change $changes {
+  lassign $change number verb name terminal net_name
+  if {$verb eq "net"} continue
+  set inst [$block findInst $name]
+  if {[$inst isDoNotTouch] && $inst ni $held_insts} {
+    lappend held_insts $inst
+    $inst setDoNotTouch 0
+  }
+  foreach net [list [[$inst findITerm $terminal] getNet] [expr {$verb eq "connect" ? [$block findNet $net_name] : "NULL"}]] {
+    if {$net ne "NULL" && [$net isDoNotTouch] && $net ni $held_nets} {
+      lappend held_nets $net
+      $net setDoNotTouch 0
+    }
+  }
+}
+if {[llength $held_insts] || [llength $held_nets]} {
+  puts "metal_eco: dont_touch lifted for the change on [llength $held_insts] instances and [llength $held_nets] nets"
+}
+
 # Apply the changes
 set touched [dict create]
 set pins {}
@@ -135,6 +159,12 @@ foreach change $changes {
 set channel [open $out/connected_pins.txt w]
 puts $channel [join $pins \n]
 close $channel
+foreach inst $held_insts {
+  $inst setDoNotTouch 1
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
 
 # Check the drivers of each changed net
 set faults 0
