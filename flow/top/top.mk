@@ -79,6 +79,10 @@ top-final: top-route
 #      AXI ports against clk, which the functional mode does not.
 #   5. SS, functional: hold with a 5 ps margin, then slew, capacitance and
 #      fanout once more, and setup, so that the slow limits are judged last.
+#   The setup repairs of rounds 1 and 5 remove no buffer. Removing one on
+#   the routed top stopped the resizer: in round 5 with a segmentation
+#   fault, and in round 1 of the top with spare cells with GRT-0013 (a net
+#   missing from the global router's structures when two were merged).
 #   6. SS, shift: hold and removal again with a 10 ps margin, since the
 #      setup repair of round 5 can speed up a shift-mode hold path. A trial
 #      build missed one AXI input by 0.25 ps after it, where this round's
@@ -94,7 +98,7 @@ top-eco: top-final
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/trunk_measure.tcl RUN_LOG_NAME_STEM=6_trunks CORNERS=slow
 	FSR_ECO_REPAIR="trunks design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_trunks.spef FSR_ECO_SLEW_MARGIN=20 \
 	  FSR_ECO_SETUP_MARGIN=20 FSR_ECO_TRUNKS_TCL=$(TOP_ROOT)/flow/top/trunk_balance.tcl \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_1 CORNERS=slow
+	  FSR_ECO_SETUP_ARGS=-skip_buffer_removal $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_1 CORNERS=slow
 	FSR_EXTRACT_SPEF=6_eco_2.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_2_extract CORNERS=fast
 	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_2.spef FSR_ECO_HOLD_MARGIN=10 \
 	  FSR_ECO_FREE_PORTS=test_mode $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_2 CORNERS=fast
