@@ -58,6 +58,7 @@ slice netlist and SPEF      ``fsr_slice/fsr_slice.v``, ``fsr_slice/fsr_slice_SS.
 top GDS, netlist and SPEF   ``fsr_top/fsr_top.gds``, ``fsr_top.v``, ``fsr_top_SS.spef``, ``_TT``, ``_FF``
 constraints                 ``constraints/fsr_{slice,top}_{func,shift}.sdc`` and ``budget_table.rst``
 flat timing reports         ``flat_timing/``, a report, log and port table for SS and FF in each mode
+spare lists                 ``fsr_slice/fsr_slice_spares.csv``, ``fsr_top/fsr_top_spares.csv``
 ==========================  ====================================================
 
 The top has no abstract or Liberty view of its own. You time it from its

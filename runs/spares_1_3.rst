@@ -1,0 +1,170 @@
+Spare cells and the metal-only ECO stage: the development build
+===============================================================
+
+This record covers the first build with spare groups at both levels
+(Design specification, Spare cells and metal-only changes), the trials of
+the metal-only ECO stage on it, and a reading of the bare router check's
+markers in the routed slice. Release 1.2 (runs/release_1_2.rst) stays the
+signed-off release. The clean ``make signoff`` of release 1.3 has not been
+run.
+
+The build ran in a clone of the repository with an empty ``build/``, at
+the pinned thread counts: ``make signoff`` of commit 8546215 for the slice
+and the first top, then the top again from its legalization with the
+commits named below.
+
+Slice
+-----
+
+The flow placed 20 groups of 12 cells before legalization (240 cells,
+1.40% of the 17,153 placed cells then) and set the 40 spare flops
+dont_touch once the tree builder had hung them on its leaves:
+
+.. code-block:: text
+
+   spare_cells: 16913 logic cells, groups of 12, 19 to 31 groups
+   spare_cells: 20 groups cover every cell
+   spare_cells: 20 groups, 240 cells, 1.40% of 17153, 6.5 um wide
+   spare_hold: 40 spare flops set dont_touch
+
+The slice's sign-off run on the build failed only ``rebuilt``, since its
+views had changed. With the views committed (commit ac457b0) the run with
+``--record`` gave SIGNOFF PASS (29 checks; ``record`` is not judged in a
+recording run). The spare check on the final database:
+
+.. code-block:: text
+
+   spare_check: fsr_slice: 20 groups, 20 complete, 0 spare cells in use
+   spare_check: fsr_slice: 240 spare cells in 18952 standard cells, 1.27%, 35.3 um2
+   spare_check: fsr_slice: farthest logic cell 27.4 um from a complete group, input1131 at (43.0, 154.3) um
+   spare_check: fsr_slice: 841 port buffers, the farthest 30.0 um from a complete group, hold7636 at (11.3, 147.3) um
+   spare_check: PASS fsr_slice
+
+The farthest port buffer is a hold buffer that the repair rounds put on
+the ``wb_in[17]`` input near the north-west corner, 30.0 um from the
+nearest group. The groups were placed to reach every placed cell within
+28 um, and that buffer came later. At the slice the port buffers are served
+like the logic, so that figure meets the limit with no margin left, and the
+logic cells have 2.6 um.
+
+=========================  ===============  ===============
+slice sign-off             release 1.2      with spares
+=========================  ===============  ===============
+setup, SS func             +17.4 ps         +38.8 ps
+hold, FF                   +6.6 ps          +4.6 ps
+cell area                  2,543.9 um2      2,567.4 um2
+power                      78.08 mW         78.27 mW
+leakage                    2.100 mW         2.098 mW
+clock power                3.55 mW          3.74 mW
+static drop VDD / VSS      0.50 / 0.46%     0.50 / 0.59%
+wire length                203,952 um       204,874 um
+=========================  ===============  ===============
+
+The spares add 35.3 um2 and no leakage that the power check resolves. The
+40 spare flops add 0.19 mW of clock power as sinks of the tree. The worst
+VSS drop moved to the clock load cell ``clkload7`` at (85.6, 117.7) um and
+rose to 0.59% (limit 0.8%); why it rose there was not traced.
+
+Top, first attempt
+------------------
+
+At the top the groups were placed like the slice's, to reach every placed
+cell, and the port buffers along all four die edges, in strips a few
+microns wide beside the slices, took 22 of the 31 groups. Global routing
+then failed:
+
+.. code-block:: text
+
+   M2              471935         78166           16.56%             3 /  0 / 7091
+   M3              575374        157397           27.36%             0 /  2 / 1874
+   Total          2482027        349948           14.10%            11 /  5 / 9573
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Release 1.2's top had no overflow at a demand of 267,996. The 62 spare
+flops along the die edges had drawn the register tree around the die:
+
+=============================  ===========  ==============  ===============
+register tree                  release 1.2  edge groups     spine groups
+=============================  ===========  ==============  ===============
+sink clusters                  124          185             125
+clock buffers                  143          218             156
+average sink wire              84.5 um      233.7 um        185.3 um
+global route wire length       191,482 um   242,992 um      196,520 um
+overflow                       0            9,573           0
+=============================  ===========  ==============  ===============
+
+The top's logic is in its spine. Every standard cell of release 1.2's top
+outside the spine's x range (2,405 cells) is a port buffer. The groups
+therefore serve the spine and the points along its centre line, and the
+port buffers count in the share but not in the spread (commit 19c05b6). A
+spare flop needs a clock, since the timer's setup check reports an
+unclocked register pin (tried on the slice: "There is 1 unclocked
+register/latch pin"), so groups at the edges with flops off the tree were
+not an option. The second placement gave 20 groups, 8 of them needed to
+reach every logic cell and 12 more to reach the share's floor, in the spine
+and at its two ends.
+
+The first repair round of the second top then stopped in setup repair:
+
+.. code-block:: text
+
+   [ERROR GRT-0013] Net net3844 is not present in FastRouteCore structures when trying to merge with net net5107
+
+after two buffer removals, the same kind of failure that made round 5
+remove no buffer in release 1.2. Round 1 now removes no buffer either
+(commit d6005ba).
+
+Reading of the slice's router markers
+-------------------------------------
+
+A bare ``drt::check_drc`` on the routed slice of this build finds 150
+markers (158 on release 1.2's signed-off slice). scripts/drc_marker_tiles.tcl
+runs it, and scripts/drc_marker_tiles.py places each marker against the
+checker's tiles of 7 gcells (3.99 um with the slice's 0.57 um gcells):
+
+.. code-block:: text
+
+   drc_marker_tiles: 150 of 150 within 0.1 um of an edge of the checker's tiles (3.990 um)
+   drc_marker_tiles: control: 23 at edges of 5-gcell tiles
+   drc_marker_tiles: control: 8 at edges of 6-gcell tiles
+   drc_marker_tiles: control: 21 at edges of 8-gcell tiles
+   drc_marker_tiles: control: 5 at edges of the same tiles shifted by 0.5 gcells
+   drc_marker_tiles: every marker lies at an edge of the checker's tiles
+
+Release 1.2's slice gave the same, 158 of 158. Tilings of other sizes or
+shifted by part of a gcell catch 3 to 15% of the markers, so the markers
+belong to the checker's own tile edges. Sign-off's routing check runs the
+checker on two tilings of other sizes and keeps only what both find; it
+found none. The markers are the false ones that a bare check reports at
+its tiles' edges, and the open item is closed.
+
+Metal-only ECO trials
+---------------------
+
+Slice: tests/cases/eco_trial_slice.changes wires the input of
+``spare_g05_buf`` from its tie net onto ``_05557_``, the output of the NOR2
+beside the group, and leaves its output open. ``make slice-metal-eco`` on
+this build's routed slice, on 4 threads:
+
+.. code-block:: text
+
+   metal_eco: 2 nets routed again for the changes: _05557_ spare_g05_low
+   metal_eco: 3 other nets rerouted by the router: clknet_0_clk clknet_0_clk_regs clknet_0_u_writeback.data_clk
+   metal_eco: 0 router markers left
+   base_check: instance lists: 64185 in the base, 64185 in the result, 0 differ
+   base_check: XOR of 17 fixed layers took 9.4 s (deep mode, 2 threads)
+   base_check: PASS
+   metal_eco: fsr_slice PASS, wall time 17 min 33 s
+
+=======  ======  ===============  ===============
+mode     corner  setup ps         hold ps
+=======  ======  ===============  ===============
+func     slow    42.2 to 42.2     30.3 to 30.3
+func     fast    162.6 to 162.5   0.9 to 0.5
+shift    slow    2889.4 to 2889.4 30.3 to 30.3
+shift    fast    3032.1 to 3032.1 0.9 to 0.5
+=======  ======  ===============  ===============
+
+The stage times with the flow's own extraction, which reads the base's FF
+hold at 0.9 ps where sign-off reads 4.6 ps. The router also rerouted short
+pieces of three clock roots, and FF hold moved by 0.4 ps.

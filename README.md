@@ -24,6 +24,14 @@ flat sessions by a stated rule and writes them into the slice constraints, and
 both levels) is the previous signed-off release, built on the budgets revised after the first top
 placement.
 
+**Release 1.3, in development: spare cells and metal-only changes.** Both levels now hold groups of
+tied-off spare cells, placed by the flow and held fixed through every repair, and a scripted
+metal-only ECO stage applies a change list to a routed level and holds every layer below Metal1 to
+the base (Design specification, section Spare cells and metal-only changes; doc/metal_eco.rst). The
+development build and the trials are recorded in runs/spares_1_3.rst. The clean `make signoff` of
+release 1.3 has not been run, so release 1.2 stays the signed-off release and the targets table
+below gives its figures, with the spare rows from the development build.
+
 ![Routed top: four slices around the spine](runs/fsr_top_routed.png)
 
 ## Targets and results
@@ -69,7 +77,7 @@ Figures that rest on the kit's typical-only SRAM views are estimates.
 | `tb/` | the self-checking testbench `fsr_tb` and its reference model |
 | `model/` | Murphi models of the append and dispatch pipelines (`make model`, outside CI) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | ORFS settings and hooks: `flow/slice`, `flow/top`, shared scripts in `flow/scripts` |
+| `flow/` | ORFS settings and hooks: `flow/slice`, `flow/top`, shared scripts in `flow/scripts`, the metal-only ECO stage in `flow/eco` |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `designs/` | design descriptions for sign-off |
 | `scripts/` | the project's own checks (floorplan, flat timing, scan shift, reset, Vt share) |
@@ -93,18 +101,21 @@ you want results to outlive the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 16 minutes on a 15-core machine): bench, coverage and mutants at both levels, slice placement and its floorplan check, early constraint checks of both levels, the RTL reset check, and each own check on its bad input |
+| `make ci` | the test command (about 10 minutes on a 15-core machine): bench, coverage and mutants at both levels, slice placement and its floorplan check, early constraint checks of both levels, the RTL reset check, each own check on its bad input, the spare check on the placed slice and on a copy with half its groups removed, and the ECO cases |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice flow by stage; `slice-eco` repairs router markers, then setup on the routed database, then slew and hold on its extracted wires |
 | `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | the top flow by stage, on the slice views; after the tree, `top-cts` moves far registers to their nearest leaf, reorders the top's scan chains leaf by leaf and repairs hold with the fast corner alone; `top-eco` measures the slice trunks on extracted wires and runs six repair rounds on the routed top, each on one corner's extracted wires and routed once: SS trunks, slew and setup; FF functional hold; FF shift-mode hold; SS shift-mode hold; SS functional hold, slew and setup; and (`top-eco-last`) SS shift-mode hold again |
 | `make slice-images`, `slice-routed-image` | pictures of the placed slice and of the routed slice with its memories, cells, writeback band and upper wires |
 | `make top-ir` | the early static drop of the placed top from the bump pads, with each slice at its sign-off power |
 | `make signoff` | every level from a clean build to GDS with its repair rounds, both sign-off runs, the own checks and the hand-off views; 226 minutes on a 15-core machine in the release 1.2 run (slice 80, top 116, sign-off and own checks 29); lists every step that did not pass and then fails (not in CI) |
-| `make own-checks` | flat timing and the budget table, scan shift, reset check, Vt share, top floorplan |
+| `make own-checks` | flat timing and the budget table, scan shift, reset check, Vt share, top floorplan, spare cells (`make spare-check`: count, share and spread of the spare groups on each final database, and the lists for the hand-off) |
+| `make spare-list` | writes doc/spare_cells.rst from the lists of the last spare check |
+| `make slice-metal-eco ECO_CHANGES=FILE`, `top-metal-eco` | applies a change list of `net`, `connect` and `disconnect` lines to the routed level, routes the changed nets again, times both modes at both corners before and after, writes the GDS and runs the base-layer check (doc/metal_eco.rst) |
+| `make eco-cases` | the ECO stage and the base-layer check on their bad inputs (part of CI) |
 | `make budgets-check` | applies the budget rule of scripts/budget_derive.py to runs/budget_port_times.csv and fails when the slice constraints, the slice sign-off port entries or the Design specification's budget table differ from it (part of CI) |
 | `make view-gap` | a measurement, not a check: hold at every slice input through the views and flat, both timed from the same port reference pins (runs/view_gap_ff_func.rst) |
 | `make insertion-probe` | a measurement, not a check: flat timing with the delay ahead of the top's register tree set to zero |
-| `make handoff` | copies the slice LEF, Liberty, GDS, netlist and SPEF, the top GDS, netlist and SPEF, the SDC by mode, the budget table and the flat timing reports into `build/handoff`, and fails, naming each missing file, when any is absent |
+| `make handoff` | copies the slice LEF, Liberty, GDS, netlist and SPEF, the top GDS, netlist and SPEF, the SDC by mode, the budget table, the flat timing reports and the spare lists of both levels into `build/handoff`, and fails, naming each missing file, when any is absent |
 | `make model` | the Murphi models |
 
 ## Open items
@@ -127,10 +138,6 @@ run (`signoff/pending` is empty).
   whose minimum budget now carries the top's early arrival, and its worst setup path is `wb_in[256]`
   into the writeback data clock gate at +17.4 ps (runs/release_1_2.rst). The loosened budgets took
   no area out in this release.
-- `drt::check_drc` finds about 160 markers in a routed slice that the router's own count leaves out
-  (161 in release 1.1's slice, 158 in the rebudgeted development build; runs/rebudget_1_2.rst), most within one
-  net's own shapes. Sign-off's DRC of the GDS passes on its sampled windows; the markers were not
-  traced further.
 - The top's registers need the insertion delay that balances them to the slices: without it the
   release 1.1 top missed flat SS setup by 104.2 ps and hold by up to 142.0 ps (`make
   insertion-probe`). A top built for clocks without that delay was not built.
