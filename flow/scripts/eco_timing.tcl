@@ -48,7 +48,14 @@ proc net_pins {block} {
 }
 
 # Take out the fillers and time on the global routes
+# With FSR_ECO_FRESH_ROUTES set, every net is routed globally again first.
+# A gate that an earlier round cloned can keep a global route that misses
+# one of its net's pins, and the top's fifth round then stopped in slew
+# repair (RSZ-0074, 3 of 4 pins reached).
 remove_fillers
+if {[info exists ::env(FSR_ECO_FRESH_ROUTES)]} {
+  global_route -allow_congestion
+}
 global_route -start_incremental
 estimate_parasitics -global_routing
 
