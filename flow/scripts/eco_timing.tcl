@@ -48,18 +48,9 @@ proc net_pins {block} {
 }
 
 # Take out the fillers and time on the global routes
-# With FSR_ECO_STEINER_ESTIMATES set, the nets that the SPEF does not cover
-# are estimated from Steiner trees instead. The top's fifth round stopped in
-# slew repair on a net whose global route reached 3 of its 4 loads
-# (RSZ-0074), one of them a gate that round 1 had cloned, and a fresh global
-# route of every net left it so.
 remove_fillers
 global_route -start_incremental
-if {[info exists ::env(FSR_ECO_STEINER_ESTIMATES)]} {
-  estimate_parasitics -placement
-} else {
-  estimate_parasitics -global_routing
-}
+estimate_parasitics -global_routing
 
 # Time the routed wires as extracted
 # The repairs then see the loads that sign-off sees: on the global routes

@@ -79,9 +79,6 @@ top-final: top-route
 #      AXI ports against clk, which the functional mode does not.
 #   5. SS, functional: hold with a 5 ps margin, then slew, capacitance and
 #      fanout once more, and setup, so that the slow limits are judged last.
-#   Rounds 5 and 6 estimate the nets that their SPEF leaves out from
-#   Steiner trees, since a net of a gate cloned in round 1 had a global
-#   route that missed a load, and slew repair stopped on it.
 #   The setup repairs of rounds 1 and 5 remove no buffer. Removing one on
 #   the routed top stopped the resizer: in round 5 with a segmentation
 #   fault, and in round 1 of the top with spare cells with GRT-0013 (a net
@@ -114,7 +111,7 @@ top-eco: top-final
 	FSR_EXTRACT_SPEF=6_eco_5.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_5_extract CORNERS=slow
 	FSR_ECO_REPAIR="hold design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_5.spef FSR_ECO_HOLD_MARGIN=5 \
 	  FSR_ECO_SLEW_MARGIN=20 FSR_ECO_SETUP_MARGIN=20 FSR_ECO_FREE_PORTS=test_mode \
-	  FSR_ECO_SETUP_ARGS=-skip_buffer_removal FSR_ECO_STEINER_ESTIMATES=1 $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_5 CORNERS=slow
+	  FSR_ECO_SETUP_ARGS=-skip_buffer_removal $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_5 CORNERS=slow
 	$(MAKE) --no-print-directory top-eco-last
 
 # The last round, then the final report and GDS
@@ -122,7 +119,7 @@ top-eco-last:
 	cp $(TOP_ROOT)/constraints/fsr_top_shift.sdc $(TOP_RESULTS)/6_eco_shift.sdc
 	FSR_EXTRACT_SPEF=6_eco_6.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_6_extract CORNERS=slow
 	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_SPEF=6_eco_6.spef FSR_ECO_HOLD_MARGIN=10 \
-	  FSR_ECO_STEINER_ESTIMATES=1 $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_6 CORNERS=slow
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_6 CORNERS=slow
 	$(TOP_FLOW) do-6_report do-gds
 
 # Time the routed top and save a picture of it
