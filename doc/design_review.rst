@@ -205,3 +205,33 @@ guard in the flow or the stage and a check or run that covers it.
      - Only the changed nets are taken up. The stage times both modes at
        every corner before and after, and runs no repair.
      - both trials (timing before and after)
+
+The covering runs of these stand as follows, from the development build of
+the spare groups (runs/spares_1_3.rst) and CI.
+
+==  =====================================================  ==========================================
+#   covering run                                           result
+==  =====================================================  ==========================================
+S1  clock tree stage, both levels                          passes; 40 spare flops a level on leaves
+S2  spare check, final databases                           slice passes (20 complete groups); no
+                                                           final top with spares yet
+S3  floorplan check (CI), scan shift simulation            CI: 2,826 flops in 8 chains, 40 spare flops
+                                                           off them; scan shift not run on a top
+                                                           with spares
+S4  spare check limits; its bad input in CI                slice 1.27%, logic 27.4 um, port buffers
+                                                           30.0 um; the bad input fails (0.70%,
+                                                           62.5 um)
+S5  sign-off of both levels, flat timing                   slice SIGNOFF PASS; top: groups by its edge
+                                                           port buffers overflowed global routing
+                                                           (9,573), spine groups stop in repair round
+                                                           5 (RSZ-0074); open
+S6  sign-off power and IR against release 1.2              slice +0.19 mW (clock), leakage unchanged,
+                                                           VSS drop 0.46 to 0.59%; top not run
+S7  ECO cases in CI                                        the resize list is refused by line and
+                                                           instance
+S8  ECO cases in CI; trials                                the moved cell fails with its layers named;
+                                                           slice trial passes the base check (17
+                                                           fixed layers, XOR empty); top trial not run
+S9  trials                                                 slice: FF hold 0.9 to 0.5 ps by the stage's
+                                                           timing, three clock roots rerouted
+==  =====================================================  ==========================================

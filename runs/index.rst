@@ -42,6 +42,8 @@ release 1.1, top             sign-off    +26.5     0         +8.1      0        
 slice, rebudgeted set        clock tree  +2.8      0         +10.0     --        --     --         `Rebudget`_
 release 1.2, slice           sign-off    +17.4     0         +6.6      0         0      2,544      `Release 1.2`_
 release 1.2, top             sign-off    +30.2     0         +1.4      0         0      2,660      `Release 1.2`_
+spares, slice                sign-off    +38.8     0         +4.6      0         0      2,567      `Spares`_
+spares first, top            global rt   --        --        --        9,573     --     --         `Spares`_
 ===========================  ==========  ========  ========  ========  ========  =====  =========  ==============================
 
 .. _Slice placement: slice_placement.rst
@@ -57,6 +59,7 @@ release 1.2, top             sign-off    +30.2     0         +1.4      0        
 .. _Release 1.1: release_1_1.rst
 .. _Rebudget: rebudget_1_2.rst
 .. _Release 1.2: release_1_2.rst
+.. _Spares: spares_1_3.rst
 
 Other records: first synthesis and the FIFO depth (first_synthesis.rst), the top grid's early
 static drop (top_grid_early.rst), the top's static drop closed with a new grid (top_ir.rst), and the slice port budgets with their worst flat slack
@@ -73,7 +76,9 @@ release 1.2 run (release_1_2.rst) is one ``make signoff`` from a clean checkout 
 rebudgeted set: ``fsr_slice`` and ``fsr_top`` SIGNOFF PASS, and every own check passed. The top's
 repair steps of release 1.2 against release 1.1 are in top_rounds_1_2.rst (scripts/top_rounds.py,
 from the two release runs' logs); the budget table and the view gap came out of the release 1.2 run
-byte for byte as the development build had given them.
+byte for byte as the development build had given them. The first build with spare groups, the
+metal-only ECO trials on it and the reading of the slice's bare router markers are in
+spares_1_3.rst.
 
 The build of 8af3eb8 (top_causes.rst) is the first of the current flow, from an empty build but not
 one ``make signoff``: the release 1.0 misses fixed at their causes, with the top failing only shift-mode

@@ -112,7 +112,66 @@ The first repair round of the second top then stopped in setup repair:
 
 after two buffer removals, the same kind of failure that made round 5
 remove no buffer in release 1.2. Round 1 now removes no buffer either
-(commit d6005ba).
+(commit d6005ba). Its setup repair cloned gates instead, and the fifth
+round then stopped in slew repair:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_18996_/Y' and net '_05950_'
+   at grid (158745, 312645): found route to 3 pins, expected 4
+
+Net ``_05950_`` has five pins in the database, one of them on
+``clone8902``, which round 1 had made 50 um south of the others. Two
+workarounds were tried on round 5 and taken out again (commit 9d8dfec),
+since neither helped:
+
+- a fresh global route of every net before the repairs (commit 7430073)
+  stopped on the same net the same way;
+- Steiner estimates for the nets that the round's SPEF leaves out (commit
+  d3f6f9d) stopped on another, ``net4784``, whose three pins lie within
+  2 um of each other:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'hold4793/Y' and net 'net4784'
+   at grid (144495, 182685): found route to 1 pins, expected 2
+
+Slew repair builds its trees from the incremental global router's routes
+whatever the parasitics come from, and in this build some of those routes
+reach fewer loads than their nets have. Neither net touches a spare cell.
+Release 1.2's round 5 ran the same repairs without the error. The top with
+spare groups therefore did not get through the committed flow, and the
+release stays open.
+
+Before round 5 the top stood as follows (the rounds' own estimates on
+extracted wires):
+
+=========================================  ==============  ===============
+top after round 4                          release 1.2     spine groups
+=========================================  ==============  ===============
+hold buffers after the tree                1,577           4,292
+hold buffers after round 4                 1,607           4,325
+worst hold after the tree, before repair   -66.5 ps        -191.3 ps
+cell area after round 4                    2,656.0 um2     2,899.3 um2
+setup at SS before round 5                 not reported    +8.1 ps
+hold at SS before round 5                  not reported    +16.4 ps
+=========================================  ==============  ===============
+
+The spare flops along the whole spine stretch the register tree (average
+sink wire 185 um against 84), and the scan paths between the top's chain
+flops then missed hold by up to 191 ps after the tree, against 66.5 ps in
+release 1.2, so the hold repair after the tree put in 4,292 buffers instead
+of 1,577.
+
+Pictures
+--------
+
+The spare groups are black in the pictures, drawn larger than they are:
+the placed slice (fsr_slice_spares_placed.png), the routed slice with its
+upper wires (fsr_slice_spares_routed.png) and the placed top with its groups
+along the spine (fsr_top_spares_placed.png), all from this build's
+databases. There is no routed top picture with spares, since the top has no
+final database.
 
 Reading of the slice's router markers
 -------------------------------------
@@ -156,14 +215,14 @@ this build's routed slice, on 4 threads:
    base_check: PASS
    metal_eco: fsr_slice PASS, wall time 17 min 33 s
 
-=======  ======  ===============  ===============
-mode     corner  setup ps         hold ps
-=======  ======  ===============  ===============
-func     slow    42.2 to 42.2     30.3 to 30.3
-func     fast    162.6 to 162.5   0.9 to 0.5
-shift    slow    2889.4 to 2889.4 30.3 to 30.3
-shift    fast    3032.1 to 3032.1 0.9 to 0.5
-=======  ======  ===============  ===============
+=======  ======  ==================  ===============
+mode     corner  setup ps            hold ps
+=======  ======  ==================  ===============
+func     slow    42.2 to 42.2        30.3 to 30.3
+func     fast    162.6 to 162.5      0.9 to 0.5
+shift    slow    2889.4 to 2889.4    30.3 to 30.3
+shift    fast    3032.1 to 3032.1    0.9 to 0.5
+=======  ======  ==================  ===============
 
 The stage times with the flow's own extraction, which reads the base's FF
 hold at 0.9 ps where sign-off reads 4.6 ps. The router also rerouted short

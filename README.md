@@ -28,9 +28,12 @@ placement.
 tied-off spare cells, placed by the flow and held fixed through every repair, and a scripted
 metal-only ECO stage applies a change list to a routed level and holds every layer below Metal1 to
 the base (Design specification, section Spare cells and metal-only changes; doc/metal_eco.rst). The
-development build and the trials are recorded in runs/spares_1_3.rst. The clean `make signoff` of
-release 1.3 has not been run, so release 1.2 stays the signed-off release and the targets table
-below gives its figures, with the spare rows from the development build.
+development build and the trials are recorded in runs/spares_1_3.rst. The slice with its spares has
+SIGNOFF PASS in the development build and its views and figures are committed. The top with spares
+has not got through its repair rounds: the fifth round's slew repair stops on RSZ-0074 (a net's
+global route reaching fewer loads than it has). The clean `make signoff` of release 1.3 has
+therefore not been run, release 1.2 stays the signed-off release, and the targets table below gives
+its figures, with the spare rows from the development build.
 
 ![Routed top: four slices around the spine](runs/fsr_top_routed.png)
 
@@ -65,6 +68,8 @@ The placed WNS row comes from earlier runs. "Release 1.2 run" is the clean `make
 | scan shift, every chain | pass | 8 slice chains, 40 top chains | release 1.2 run, `make scan-shift` |
 | no control output unknown after reset | pass | RTL and final netlists pass | release 1.2 run, `make reset-xcheck` |
 | writeback latency | two edges | two edges, also through a core reset | `+test=writeback` |
+| spare cells, slice | 1 to 2% of the standard cells; every logic cell within 30 um of a complete group | 20 groups, 240 of 18,952 cells (1.27%), 35.3 um2; logic 27.4 um, port buffers 30.0 um | development build (runs/spares_1_3.rst), `make spare-check` on the final slice |
+| spare cells, top | as for the slice | 20 groups, 240 of 22,788 cells (1.05%) on the routed top before its repair rounds; logic 23.4 um, port buffers 145.5 um | development build, `make spare-check` on the routed top (no final top) |
 
 Figures that rest on the kit's typical-only SRAM views are estimates.
 
@@ -138,6 +143,26 @@ run (`signoff/pending` is empty).
   whose minimum budget now carries the top's early arrival, and its worst setup path is `wb_in[256]`
   into the writeback data clock gate at +17.4 ps (runs/release_1_2.rst). The loosened budgets took
   no area out in this release.
+- Release 1.3 is open. The top with spare groups stops in its fifth repair round (RSZ-0074 in slew
+  repair, on nets that touch no spare cell) with a fresh global route and with Steiner estimates
+  alike, and both workarounds were taken out again (runs/spares_1_3.rst). Two placements of the top's
+  groups have been tried: groups by the port buffers along the die edges hung spare flops on the
+  register tree around the die and global routing overflowed by 9,573; groups along the spine, the
+  build above, stretch the register tree along the spine (average sink wire 185 um against 84), and
+  the hold repair after the tree put in 4,292 buffers against 1,577. A third placement that clocks
+  the spare flops from the slice clock trunks along the spine, off the register tree, has not been
+  built.
+- The top's spread limit is held for its logic, not for its port buffers. Every top cell outside the
+  spine is a buffer on a port, in strips along the die edges, up to about 150 um from a group. A fix
+  at a top port is made at the spine end of its net. At the slice the port buffers are served too,
+  and the farthest of them, a hold buffer on `wb_in[17]`, is 30.0 um from a group, the limit itself.
+- The slice's worst static drop on VSS rose from 0.46% to 0.59% (limit 0.8%) at a clock load cell in
+  the build with spares; why it rose there was not traced.
+- The metal-only ECO stage times the top through the slice views, with the flow's extraction, so its
+  figures can differ from sign-off's by about 10 ps; the router also reroutes pieces of clock roots
+  beside a change. The repository holds no sign-off configuration with a `[frozen]` table for an
+  ECO, which the requirements ask of one, and the stage's trial on a top with spares has not been
+  run.
 - The top's registers need the insertion delay that balances them to the slices: without it the
   release 1.1 top missed flat SS setup by 104.2 ps and hold by up to 142.0 ps (`make
   insertion-probe`). A top built for clocks without that delay was not built.
