@@ -397,7 +397,12 @@ if {[llength $groups] > $group_ceiling} {
 # The tie nets and every cell but the flops are dont_touch from here. The
 # flops are left free until the clock tree is built, because the tree
 # builder stops on a dont_touch sink.
-set clock_net [[$block findBTerm $::env(FSR_SPARE_CLOCK)] getNet]
+# With FSR_SPARE_CLOCK empty the flops' clock pins stay open here, for a
+# later step to connect.
+set clock_net ""
+if {$::env(FSR_SPARE_CLOCK) ne ""} {
+  set clock_net [[$block findBTerm $::env(FSR_SPARE_CLOCK)] getNet]
+}
 set spare_nets {}
 set spare_cells_made {}
 set index 0
@@ -443,7 +448,9 @@ foreach group $groups {
         continue
       }
       if {[$mterm getName] eq "CLK"} {
-        $iterm connect $clock_net
+        if {$clock_net ne ""} {
+          $iterm connect $clock_net
+        }
       } else {
         $iterm connect $low
       }

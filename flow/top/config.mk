@@ -79,11 +79,14 @@ export PRE_DETAIL_PLACE_TCL = $(FSR_SCRIPTS)/spare_cells.tcl
 # edges are left out: groups beside them took the register tree around the
 # die (average sink wire 234 um against 84), and global routing overflowed.
 # A gap of 4 um beside each slice keeps the lanes of the slice clock trunks
-# free.
+# free. The spare flops are left unclocked here and hung on those trunks
+# after the tree (flow/top/spare_clocks.tcl): on the register tree, spare
+# flops along the whole spine stretched it (average sink wire 185 um against
+# 84) and the hold repair after it put in 4,292 buffers against 1,577.
 export FSR_SPARE_RADIUS = 28
 export FSR_SPARE_MIN_SHARE = 0.013
 export FSR_SPARE_MAX_SHARE = 0.022
-export FSR_SPARE_CLOCK = clk
+export FSR_SPARE_CLOCK =
 export FSR_SPARE_MACRO_GAP = 4.0
 export FSR_SPARE_SPINE = 1
 export FSR_SPARE_SKIP_PORT_BUFFERS = 1

@@ -124,6 +124,9 @@ foreach net [$block getNets] {
 }
 detailed_placement
 
+# Clock the spare flops from the trunks
+source [file join [file dirname [info script]] spare_clocks.tcl]
+
 # Read the budgets again, now against the built tree
 # The flow drops SDC_FILE by this stage, so the path comes in FSR_SDC_FILE.
 set ::clock_tree_built 1

@@ -32,6 +32,7 @@ proc register_mean {{clock clk}} {
   set count 0
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "fsr_slice"} continue
+    if {[string match spare_g* [get_full_name [get_cells -of_objects $pin]]]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq ""} continue
     set total [expr {$total + $arrival}]
