@@ -295,8 +295,11 @@ databases by scripts/spare_check.tcl, which also holds each level to 1 to 2%
 of its standard cells in spares and every logic cell within 30 um of a
 complete, unused group.
 
-A spare flop's clock pin is on a leaf of the level's register tree, so a
-fix that uses one rewires only its ``D`` and ``QN``. The spare flops are off
+A spare flop's clock pin is already on a clock, so a fix that uses one
+rewires only its ``D`` and ``QN``. At the slice it is on a leaf of the
+register tree. At the top it is on the slice clock trunk nearest to it, so
+it is clocked about as the slice that the trunk serves, ahead of the top's
+registers, and the fix is timed with that arrival. The spare flops are off
 the scan chains while their ``SE`` sits on the tie net. A fix that uses one
 must also put it on a chain in the same change list (``SI`` from a
 neighbour's ``QN``, ``SE`` on the scan enable net), since the scan checks

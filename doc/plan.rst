@@ -839,13 +839,20 @@ needs speed takes the strong buffer or a second group's cells.
 Every input of a group, the flops' ``D``, ``SI`` and ``SE`` included, is
 tied to the group's own tie cell through its net ``spare_gNN_low``, and every
 output is left open. A spare gate therefore has a constant output that
-drives nothing. A spare flop's ``CLK`` is on the level's ``clk`` net, so
-the tree builder hangs it on a leaf like every other register. A later
-change that uses it rewires only ``D`` and ``QN`` and leaves the clock tree
-as it was signed off. An unclocked spare flop would be a register without a
-clock for the timer, and a clock routed to it in metal would be an unbalanced
-branch. Its ``D`` comes from a tie cell, so it starts and ends no timed
-path. The spare flops are off the scan chains, because their ``SE`` and
+drives nothing. At the slice a spare flop's ``CLK`` is on the ``clk``
+net, so the tree builder hangs it on a leaf like every other register. At
+the top the spare flops are hung after the tree on the slice clock trunks
+that run down the spine (flow/top/spare_clocks.tcl), on the trunk net with
+the pin nearest to each. On the register tree, spare flops along the whole
+spine stretched that tree to twice its wire, and the top's scan paths then
+needed 4,292 hold buffers after it instead of 1,577. A top spare flop
+therefore sees about the clock of the slice that its trunk serves, ahead of
+the top's registers, and a change that uses one is timed with that arrival.
+Either way a later change rewires only ``D`` and ``QN`` and leaves the
+clock as it was signed off. An unclocked spare flop would be a register
+without a clock for the timer, and a clock routed to it in metal would be
+an unbalanced branch. Its ``D`` comes from a tie cell, so it starts and
+ends no timed path. The spare flops are off the scan chains, because their ``SE`` and
 ``SI`` are tied. The chains, their lengths and their shift timing stay as
 signed off, and an unused spare holds nothing that a test could observe. A
 change that brings a spare flop into use must put it on a chain in the same
@@ -865,10 +872,10 @@ fall into the logic columns between the memories, along the writeback band,
 by the wave port and along the edges where the port buffers sit. At the top
 they run along the spine, its south half included, where the south slices'
 inputs run, since points along the spine's centre line count as cells. The
-top's port buffers stand in strips a few microns wide along all four die
-edges, beside the slices, so the top also needs groups along its edges.
-Each group is laid out on one to six rows of free sites, at least 3 um from
-a memory at the slice and 1 um from a slice at the top.
+top's port buffers are left out there (see below). Each group is laid out
+on one to six rows of free sites, at least 3 um from a memory at the slice
+and 4 um from a slice at the top, which keeps the lanes of the slice clock
+trunks free.
 
 A group is ``FIRM`` from its placement, so detailed placement and every
 repair leave its sites to it. The gates and the tie nets are dont_touch
@@ -879,7 +886,12 @@ counts them in the cell area and power.
 
 The limits are 1 to 2% of each level's placed standard cells in spares
 (fill and taps left out) and no logic cell farther than 30 um from a
-complete, unused group. scripts/spare_check.tcl measures both on each
+complete, unused group. The buffers on a level's ports count in the share,
+but the spread limit holds for the logic. Every cell of the top outside its
+spine is such a buffer, in strips along the die edges beside the slices,
+and groups there hung spare flops on the register tree all round the die,
+which overflowed global routing (runs/spares_1_3.rst). At the slice the
+port buffers are reached as well. scripts/spare_check.tcl measures both on each
 level's final database, with the spare area, and writes each level's list of
 groups for the hand-off. The top's edge groups bring its share close to the
 upper limit.
