@@ -24,21 +24,12 @@ say "$level: [$block getName] from $::env(SPARE_ODB)"
 # Fill, taps and memories are left out. A spare is unused while each input
 # is on its group's tie net (a flop's clock on the clock) and each output
 # is open, the tie cell's aside.
-# Port buffers are the buffers on the level's ports. They count in the
-# share, and their distance to a group is reported, but the spread limit
-# holds for the logic cells only.
-proc port_buffer {inst} {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} {
-      return 1
-    }
-  }
-  return 0
-}
+# Port buffers are the buffers between the level's ports and its logic
+# (flow/scripts/port_buffers.tcl). They count in the share, and their
+# distance to a group is reported, but the spread limit holds for the logic
+# cells only.
+source [file join [file dirname $::env(SPARE_MIX)] port_buffers.tcl]
+set port_set [port_buffers $block]
 set logic {}
 set ports {}
 set spare_count 0
@@ -52,7 +43,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set box [$inst getBBox]
   if {![regexp {^spare_g(\d+)_([a-z0-9]+?)(_\d+)?$} $name -> group kind copy]} {
-    if {[port_buffer $inst]} {
+    if {[dict exists $port_set $name]} {
       lappend ports $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     } else {
       lappend logic $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -21,21 +21,14 @@ foreach {kind name count} $spare_mix {
 }
 
 # Collect the logic cells
-# With FSR_SPARE_SKIP_PORT_BUFFERS set, the buffers on the level's ports
-# count towards the share but are not served by a group.
-proc port_buffer {inst} {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} {
-      return 1
-    }
-  }
-  return 0
-}
+# With FSR_SPARE_SKIP_PORT_BUFFERS set, the buffers between the level's
+# ports and its logic count towards the share but are not served by a group.
+source [file join [file dirname [info script]] port_buffers.tcl]
 set skip_ports [expr {[info exists ::env(FSR_SPARE_SKIP_PORT_BUFFERS)] && $::env(FSR_SPARE_SKIP_PORT_BUFFERS)}]
+set port_set [dict create]
+if {$skip_ports} {
+  set port_set [port_buffers $block]
+}
 set logic {}
 set cell_count 0
 set port_buffers 0
@@ -46,7 +39,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 951 "spare_cells: the block already holds [$inst getName]"
   }
   incr cell_count
-  if {$skip_ports && [port_buffer $inst]} {
+  if {[dict exists $port_set [$inst getName]]} {
     incr port_buffers
     continue
   }
@@ -63,7 +56,10 @@ puts "spare_cells: $cell_count logic cells, groups of $group_size, $group_floor 
 # Bin the cells on a 4 um grid
 # Each bin counts its cells. On the top, points along the spine's centre
 # line count too, since the south slices' inputs run there and the repair
-# rounds add buffers along it after placement.
+# rounds add buffers along it after placement, and groups go between the
+# spine's edges only. Beyond them, along the die's north edge, the port nets
+# enter the spine, and a spare flop's clock wire there overflowed global
+# routing.
 set bin [expr {4 * $micron}]
 array set weight {}
 array set members {}
@@ -91,6 +87,8 @@ if {[info exists ::env(FSR_SPARE_SPINE)] && $::env(FSR_SPARE_SPINE)} {
     }
   }
   set spine_x [expr {($west + $east) / 2}]
+  set gap [expr {round($::env(FSR_SPARE_MACRO_GAP) * $micron)}]
+  set ::spare_span_limits [list [expr {$west + $gap}] [expr {$east - $gap}]]
   puts [format "spare_cells: spine from %.1f to %.1f um" [expr {double($west) / $micron}] [expr {double($east) / $micron}]]
   for {set y [$core yMin]} {$y < [$core yMax]} {incr y $bin} {
     bin_cell $spine_x $y
@@ -222,6 +220,10 @@ proc group_spot {x y} {
       set middle_y [expr {$bottom * $height + $rows * $height / 2}]
       foreach span $common {
         lassign $span a b
+        if {[info exists ::spare_span_limits]} {
+          set a [expr {max($a, [lindex $::spare_span_limits 0])}]
+          set b [expr {min($b, [lindex $::spare_span_limits 1])}]
+        }
         set first [expr {(($a + $site - 1) / $site) * $site}]
         set last [expr {(($b - $width) / $site) * $site}]
         if {$last < $first} continue
