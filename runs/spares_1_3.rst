@@ -163,6 +163,51 @@ flops then missed hold by up to 191 ps after the tree, against 66.5 ps in
 release 1.2, so the hold repair after the tree put in 4,292 buffers instead
 of 1,577.
 
+To see where that top stands, it was finished as a diagnostic outside the
+committed flow: round 5 with hold repair only, then round 6, the final
+report and the top's sign-off run. That gave SIGNOFF FAIL on ``clocks`` and
+``record`` only:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.058861 ns (at most 0.05555), u_splitter.input_quad[172]$_DFFE_PP_/CLK at 0.4814, mean 0.4226; 2 of 303 port registers over
+   fail cell_area_um2: 2899.9, recorded as 2659.8 (within 53.2)
+   SIGNOFF FAIL fsr_top (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+Setup (+8.0 ps) and hold (+10.7 ps) met, and so did the electrical limits.
+Release 1.2 had its port registers within 12.7 ps of the mean; the
+stretched tree put two of them 58.9 ps after it.
+
+Top, third attempt
+------------------
+
+The third attempt keeps the spare flops off the register tree. They are
+left unclocked at placement and hung after the tree (flow/top/spare_clocks.tcl)
+on the clock net with the pin nearest to each, among the slice clock trunks
+that run down the spine and the leaves of the register tree. The first try
+used the trunks alone (commit ac1f012). The register tree came out as in
+release 1.2 (123 sink clusters, 142 buffers, average sink wire 86.1 um),
+and the hold repair after the tree put in 1,721 buffers (worst hold before
+it -76.3 ps), but global routing overflowed by 3 at the north end of the
+spine, where the port nets enter it:
+
+.. code-block:: text
+
+   Total          2482184        271320           10.93%             3 /  0 /  3
+   comment: capacity:21 usage:22 overflow:1
+   bbox = (133.3800, 326.6100) - (133.9500, 327.1800) on Layer -
+
+Two groups stood in the strip along the north edge, beyond the spine's
+edges, where the legalizer had found room for them, and their flops' clock
+wire from the trunk ran through that channel. The groups now stay between
+the spine's edges, the flops take the nearest register leaf or trunk, and
+the buffers on port nets (repeaters included) are left out of the spread
+(commit 2b695a0). With that the tree had 142 buffers and 86.3 um of
+average sink wire, the hold repair after it put in 1,532 buffers (worst
+hold before it -71.6 ps; release 1.2 1,577 and -66.5 ps), and global
+routing had no overflow at a demand of 267,787 (release 1.2 267,996). The
+build went on to detailed routing and the repair rounds.
+
 Pictures
 --------
 

@@ -30,10 +30,12 @@ metal-only ECO stage applies a change list to a routed level and holds every lay
 the base (Design specification, section Spare cells and metal-only changes; doc/metal_eco.rst). The
 development build and the trials are recorded in runs/spares_1_3.rst. The slice with its spares has
 SIGNOFF PASS in the development build and its views and figures are committed. The top with spares
-has not got through its repair rounds: the fifth round's slew repair stops on RSZ-0074 (a net's
-global route reaching fewer loads than it has). The clean `make signoff` of release 1.3 has
-therefore not been run, release 1.2 stays the signed-off release, and the targets table below gives
-its figures, with the spare rows from the development build.
+has not yet passed sign-off. With its spare flops on the register tree it stopped in its fifth
+repair round (RSZ-0074) and, finished outside the flow, failed port skew; with the flops hung on the
+nearest register leaf or slice clock trunk after the tree, its tree, hold buffers and global route
+come out as in release 1.2, and that build is in its repair rounds. The clean `make signoff` of
+release 1.3 has therefore not been run, release 1.2 stays the signed-off release, and the targets
+table below gives its figures, with the spare rows from the development build.
 
 ![Routed top: four slices around the spine](runs/fsr_top_routed.png)
 
@@ -143,15 +145,15 @@ run (`signoff/pending` is empty).
   whose minimum budget now carries the top's early arrival, and its worst setup path is `wb_in[256]`
   into the writeback data clock gate at +17.4 ps (runs/release_1_2.rst). The loosened budgets took
   no area out in this release.
-- Release 1.3 is open. The top with spare groups stops in its fifth repair round (RSZ-0074 in slew
-  repair, on nets that touch no spare cell) with a fresh global route and with Steiner estimates
-  alike, and both workarounds were taken out again (runs/spares_1_3.rst). Two placements of the top's
-  groups have been tried: groups by the port buffers along the die edges hung spare flops on the
-  register tree around the die and global routing overflowed by 9,573; groups along the spine, the
-  build above, stretch the register tree along the spine (average sink wire 185 um against 84), and
-  the hold repair after the tree put in 4,292 buffers against 1,577. A third placement that clocks
-  the spare flops from the slice clock trunks along the spine, off the register tree, has not been
-  built.
+- Release 1.3 is open (runs/spares_1_3.rst). Three arrangements of the top's groups have been
+  built. Groups by the port buffers along the die edges hung spare flops on the register tree around
+  the die, and global routing overflowed by 9,573. Groups along the spine with their flops on the
+  register tree stretched it (average sink wire 185 um against 84), the hold repair after the tree
+  put in 4,292 buffers against 1,577, and the fifth repair round stopped in slew repair (RSZ-0074, on
+  nets that touch no spare cell) with a fresh global route and with Steiner estimates alike; finished
+  outside the flow, that top failed port skew (58.9 ps against 55.6). Groups along the spine with
+  their flops hung after the tree on the nearest register leaf or slice clock trunk give a tree,
+  hold buffers and global route like release 1.2's; that build has not finished.
 - The top's spread limit is held for its logic, not for its port buffers. Every top cell outside the
   spine is a buffer on a port, in strips along the die edges, up to about 150 um from a group. A fix
   at a top port is made at the spine end of its net. At the slice the port buffers are served too,
