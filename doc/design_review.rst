@@ -223,15 +223,18 @@ S4  spare check limits; its bad input in CI                slice 1.27%, logic 27
                                                            62.5 um)
 S5  sign-off of both levels, flat timing                   slice SIGNOFF PASS; top: groups by its edge
                                                            port buffers overflowed global routing
-                                                           (9,573), spine groups stop in repair round
-                                                           5 (RSZ-0074); open
+                                                           (9,573); spine groups on the register tree
+                                                           stop in round 5 (RSZ-0074) and fail port
+                                                           skew; flops on leaves and trunks: open
 S6  sign-off power and IR against release 1.2              slice +0.19 mW (clock), leakage unchanged,
                                                            VSS drop 0.46 to 0.59%; top not run
 S7  ECO cases in CI                                        the resize list is refused by line and
                                                            instance
 S8  ECO cases in CI; trials                                the moved cell fails with its layers named;
-                                                           slice trial passes the base check (17
-                                                           fixed layers, XOR empty); top trial not run
-S9  trials                                                 slice: FF hold 0.9 to 0.5 ps by the stage's
-                                                           timing, three clock roots rerouted
+                                                           both trials pass the base check (17 and 18
+                                                           fixed layers, XOR empty; the top's on a top
+                                                           finished outside the flow)
+S9  trials                                                 slice: FF hold 0.9 to 0.5 ps, three clock
+                                                           roots rerouted; top: at most 0.3 ps, seven
+                                                           nets rerouted
 ==  =====================================================  ==========================================

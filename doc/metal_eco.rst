@@ -64,9 +64,11 @@ from the repository:
    make slice-metal-eco ECO_CHANGES=tests/cases/eco_rewire.changes
    make top-metal-eco ECO_CHANGES=tests/cases/eco_rewire_top.changes
 
-These two lists are buffer bypasses on the release 1.2 databases, which have
-no spare cells yet. Each moves one load of a buffer onto the buffer's input
-net, which changes timing and not function.
+These two lists are buffer bypasses on the release 1.2 databases, which
+have no spare cells. Each moves one load of a buffer onto the buffer's input
+net, which changes timing and not function. On a build with spare groups,
+tests/cases/eco_trial_slice.changes and eco_trial_top.changes wire a spare
+buffer's input onto a net beside its group and leave its output open.
 
 =====================  ======================================================  =================================
 variable               meaning                                                 default

@@ -272,3 +272,35 @@ shift    fast    3032.1 to 3032.1    0.9 to 0.5
 The stage times with the flow's own extraction, which reads the base's FF
 hold at 0.9 ps where sign-off reads 4.6 ps. The router also rerouted short
 pieces of three clock roots, and FF hold moved by 0.4 ps.
+
+Top: tests/cases/eco_trial_top.changes wires the input of
+``spare_g00_buf`` onto ``_10113_``, the output of the NAND2 beside the
+group. No final top of the committed flow exists yet, so the trial ran on
+the second top as finished outside the flow (spare flops on the register
+tree), with ``make top-metal-eco`` on 4 threads:
+
+.. code-block:: text
+
+   metal_eco: 2 nets routed again for the changes: _10113_ spare_g00_low
+   metal_eco: 7 other nets rerouted by the router: clk_regs clknet_0_clk clknet_0_clk_regs clknet_1_0_0_clk_regs net4535 register_clock_delay_net_04537 register_clock_delay_net_14538
+   metal_eco: 0 router markers left
+   base_check: instance lists: 87309 in the base, 87309 in the result, 0 differ
+   base_check: XOR of 18 fixed layers took 23.2 s (deep mode, 2 threads)
+   base_check: PASS
+   metal_eco: fsr_top PASS, wall time 28 min 15 s
+
+=======  ======  ==================  ===============
+mode     corner  setup ps            hold ps
+=======  ======  ==================  ===============
+func     slow    -35.6 to -35.5      25.9 to 25.9
+func     fast    237.0 to 237.3      5.0 to 5.0
+shift    slow    3049.1 to 3049.1    10.5 to 10.4
+shift    fast    3305.5 to 3305.5    10.8 to 10.8
+=======  ======  ==================  ===============
+
+The stage times the top through the slice views with the flow's
+extraction, and reads the base's SS setup at -35.6 ps where that top's
+sign-off run read +8.0 ps, so its figures give the change's effect only.
+The router rerouted pieces of seven nets beside the change, the clock root
+and register-tree nets among them.
+

@@ -163,8 +163,8 @@ run (`signoff/pending` is empty).
 - The metal-only ECO stage times the top through the slice views, with the flow's extraction, so its
   figures can differ from sign-off's by about 10 ps; the router also reroutes pieces of clock roots
   beside a change. The repository holds no sign-off configuration with a `[frozen]` table for an
-  ECO, which the requirements ask of one, and the stage's trial on a top with spares has not been
-  run.
+  ECO, which the requirements ask of one. The top trial ran on the second top with spares, which was
+  finished outside the committed flow, not on a released top.
 - The top's registers need the insertion delay that balances them to the slices: without it the
   release 1.1 top missed flat SS setup by 104.2 ps and hold by up to 142.0 ps (`make
   insertion-probe`). A top built for clocks without that delay was not built.
