@@ -213,8 +213,8 @@ the spare groups (runs/spares_1_3.rst) and CI.
 #   covering run                                           result
 ==  =====================================================  ==========================================
 S1  clock tree stage, both levels                          passes; 40 spare flops a level on leaves
-S2  spare check, final databases                           slice passes (20 complete groups); no
-                                                           final top with spares yet
+S2  spare check, final databases                           slice and top pass (20 complete groups
+                                                           each)
 S3  floorplan check (CI), scan shift simulation            CI: 2,826 flops in 8 chains, 40 spare flops
                                                            off them; scan shift not run on a top
                                                            with spares
@@ -225,7 +225,8 @@ S5  sign-off of both levels, flat timing                   slice SIGNOFF PASS; t
                                                            port buffers overflowed global routing
                                                            (9,573); spine groups on the register tree
                                                            stop in round 5 (RSZ-0074) and fail port
-                                                           skew; flops on leaves and trunks: open
+                                                           skew; flops on leaves and trunks: two spare
+                                                           flop clock pins at 99 ps slew; open
 S6  sign-off power and IR against release 1.2              slice +0.19 mW (clock), leakage unchanged,
                                                            VSS drop 0.46 to 0.59%; top not run
 S7  ECO cases in CI                                        the resize list is refused by line and

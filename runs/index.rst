@@ -44,6 +44,8 @@ release 1.2, slice           sign-off    +17.4     0         +6.6      0        
 release 1.2, top             sign-off    +30.2     0         +1.4      0         0      2,660      `Release 1.2`_
 spares, slice                sign-off    +38.8     0         +4.6      0         0      2,567      `Spares`_
 spares first, top            global rt   --        --        --        9,573     --     --         `Spares`_
+spares on tree, top          sign-off    +8.0      0         +10.7     0         0      2,900      `Spares`_
+spares on trunks, top        sign-off    +30.3     0         +8.9      0         0      2,686      `Spares`_
 ===========================  ==========  ========  ========  ========  ========  =====  =========  ==============================
 
 .. _Slice placement: slice_placement.rst

@@ -205,8 +205,33 @@ the buffers on port nets (repeaters included) are left out of the spread
 (commit 2b695a0). With that the tree had 142 buffers and 86.3 um of
 average sink wire, the hold repair after it put in 1,532 buffers (worst
 hold before it -71.6 ps; release 1.2 1,577 and -66.5 ps), and global
-routing had no overflow at a demand of 267,787 (release 1.2 267,996). The
-build went on to detailed routing and the repair rounds.
+routing had no overflow at a demand of 267,787 (release 1.2 267,996). All
+six repair rounds then passed (1,580 hold buffers, cell area 2,686.2 um2),
+and the spare check of the final top passed:
+
+.. code-block:: text
+
+   spare_check: fsr_top: 240 spare cells in 20063 standard cells, 1.20%, 35.3 um2
+   spare_check: fsr_top: farthest logic cell 17.9 um from a complete group, place4380 at (163.0, 158.4) um
+   spare_check: fsr_top: 3474 port buffers, the farthest 145.8 um from a complete group, output1733 at (296.5, 14.4) um
+   spare_check: PASS fsr_top
+
+The top's sign-off run failed ``clocks`` on two spare flop clock pins:
+
+.. code-block:: text
+
+   fail slew/func/TT: 99.018 ps (at most 60), spare_g19_flop_0/CLK; 2 of 3006 pins over
+   SIGNOFF FAIL fsr_top (not signed off): 27 passed; failed: clocks, levels, record
+
+Setup (+30.3 ps) and hold (+8.9 ps) met. The two flops belong to a group
+in the south half of the spine, about 80 um from the nearest pin of a slice
+trunk (spare_clocks reported 92.5 um for the farthest flop), and the tree
+builder does not buffer a branch added after it. ``levels`` and ``record``
+failed because this build's folder held no sign-off run of the slice (its
+slice results were copied from the first build), which leaves the slices'
+power out of the top's (9.6 mW); neither is a finding on the design. The
+next step is to place the groups of the south half beside the trunk buffers,
+which stand every 50 um, so that no spare flop hangs on a long branch.
 
 Pictures
 --------
@@ -215,8 +240,7 @@ The spare groups are black in the pictures, drawn larger than they are:
 the placed slice (fsr_slice_spares_placed.png), the routed slice with its
 upper wires (fsr_slice_spares_routed.png) and the placed top with its groups
 along the spine (fsr_top_spares_placed.png), all from this build's
-databases. There is no routed top picture with spares, since the top has no
-final database.
+databases, and the routed top of the third attempt (fsr_top_spares_routed.png).
 
 Reading of the slice's router markers
 -------------------------------------
