@@ -83,6 +83,10 @@ export PRE_DETAIL_PLACE_TCL = $(FSR_SCRIPTS)/spare_cells.tcl
 # after the tree (flow/top/spare_clocks.tcl): on the register tree, spare
 # flops along the whole spine stretched it (average sink wire 185 um against
 # 84) and the hold repair after it put in 4,292 buffers against 1,577.
+# A group more than FSR_SPARE_CLOCK_REACH um from every trunk or leaf pin
+# is reached through clock buffers at that pitch: a 92 um branch gave 99 ps
+# of clock slew at the typical corner, and branches up to 69 um stayed
+# inside the limit of 60.
 export FSR_SPARE_RADIUS = 28
 export FSR_SPARE_MIN_SHARE = 0.013
 export FSR_SPARE_MAX_SHARE = 0.022
@@ -90,6 +94,8 @@ export FSR_SPARE_CLOCK =
 export FSR_SPARE_MACRO_GAP = 4.0
 export FSR_SPARE_SPINE = 1
 export FSR_SPARE_SKIP_PORT_BUFFERS = 1
+export FSR_SPARE_CLOCK_REACH = 30
+export FSR_SPARE_CLOCK_SPUR_CELL = BUFx4f_ASAP7_75t_L
 
 # Repair slew to 20% inside the limit
 # Estimated wires at the top ran short of the routed ones, and the first
