@@ -297,8 +297,10 @@ complete, unused group.
 
 A spare flop's clock pin is already on a clock, so a fix that uses one
 rewires only its ``D`` and ``QN``. At the slice it is on a leaf of the
-register tree. At the top it is on the slice clock trunk nearest to it, so
-it is clocked about as the slice that the trunk serves, ahead of the top's
+register tree. At the top it is on the register leaf or slice clock trunk
+nearest to it, or, for a group more than 30 um from both, behind one or
+more spur buffers (``clock_spur_N``) on a trunk. A flop on a trunk or spur
+is clocked about as the slice that the trunk serves, ahead of the top's
 registers, and the fix is timed with that arrival. The spare flops are off
 the scan chains while their ``SE`` sits on the tie net. A fix that uses one
 must also put it on a chain in the same change list (``SI`` from a

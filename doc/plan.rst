@@ -841,13 +841,20 @@ tied to the group's own tie cell through its net ``spare_gNN_low``, and every
 output is left open. A spare gate therefore has a constant output that
 drives nothing. At the slice a spare flop's ``CLK`` is on the ``clk``
 net, so the tree builder hangs it on a leaf like every other register. At
-the top the spare flops are hung after the tree on the slice clock trunks
-that run down the spine (flow/top/spare_clocks.tcl), on the trunk net with
-the pin nearest to each. On the register tree, spare flops along the whole
-spine stretched that tree to twice its wire, and the top's scan paths then
-needed 4,292 hold buffers after it instead of 1,577. A top spare flop
-therefore sees about the clock of the slice that its trunk serves, ahead of
-the top's registers, and a change that uses one is timed with that arrival.
+the top the spare flops are hung after the tree (flow/top/spare_clocks.tcl)
+on the clock net with the pin nearest to each, among the slice clock trunks
+that run down the spine and the leaves of the register tree. On the
+register tree as sinks, spare flops along the whole spine stretched that
+tree to twice its wire, and the top's scan paths then needed 4,292 hold
+buffers after it instead of 1,577. A group more than 30 um from every such
+pin is reached through clock buffers (BUFx4f, LVT, named ``clock_spur_N``)
+placed every 30 um along the spine from the nearest pin, the last one
+beside the group; later groups may start from a spur buffer. Unbuffered, a
+92 um branch to the spine's south end gave its flops 99 ps of clock slew at
+the typical corner, against the limit of 60. A top spare flop on a trunk or
+a spur therefore sees about the clock of the slice that the trunk serves,
+plus a spur buffer's delay for each buffer, ahead of the top's registers,
+and a change that uses one is timed with that arrival.
 Either way a later change rewires only ``D`` and ``QN`` and leaves the
 clock as it was signed off. An unclocked spare flop would be a register
 without a clock for the timer, and a clock routed to it in metal would be

@@ -61,6 +61,8 @@ foreach group [array names group_pins] {
 }
 
 # Hang the groups, nearest first
+# insert_buffer stops on parasitics older than the last legalization
+# (EST-0104), so they are estimated again ahead of each spur buffer.
 set hung 0
 set spurs 0
 set farthest 0
@@ -87,6 +89,7 @@ foreach entry [lsort -integer -index 3 $order] {
       lappend load_pins [get_pins [[$clock_pin getInst] getName]/CLK]
     }
     set net clock_spur_net_$spurs
+    estimate_parasitics -placement
     insert_buffer -buffer_cell $spur_cell -load_pins $load_pins \
       -location [list [expr {$from_x / double($micron)}] [expr {$from_y / double($micron)}]] \
       -buffer_name clock_spur_$spurs -net_name $net
