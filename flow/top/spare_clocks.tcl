@@ -103,8 +103,17 @@ foreach entry [lsort -integer -index 3 $order] {
   }
   set farthest [expr {max($farthest, $distance)}]
 }
+# Tie the spur buffers to the supplies, then hold them
+# global_connect leaves dont_touch cells alone, and sign-off found the spur
+# buffers' supply pins on no net when they were held first.
+global_connect
 foreach inst [$block getInsts] {
   if {[string match clock_spur_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        utl::error FLW 962 "spare_clocks: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+    }
     $inst setDoNotTouch true
   }
 }
