@@ -216,9 +216,9 @@ S1  clock tree stage, both levels                          passes; 40 spare flop
 S2  spare check, final databases                           slice and top pass (20 complete groups
                                                            each)
 S3  floorplan check (CI), scan shift simulation            CI: 2,826 flops in 8 chains, 40 spare flops
-                                                           off them; scan shift not run on a top
-                                                           with spares
-S4  spare check limits; its bad input in CI                slice 1.27%, logic 27.4 um, port buffers
+                                                           off them; scan shift passes on both levels
+                                                           with spares (fourth top arrangement)
+S4  spare check limits; its bad input in CI                slice 1.27%, logic 25.1 um, port buffers
                                                            30.0 um; the bad input fails (0.70%,
                                                            62.5 um)
 S5  sign-off of both levels, flat timing                   slice SIGNOFF PASS; top: groups by its edge
@@ -226,9 +226,13 @@ S5  sign-off of both levels, flat timing                   slice SIGNOFF PASS; t
                                                            (9,573); spine groups on the register tree
                                                            stop in round 5 (RSZ-0074) and fail port
                                                            skew; flops on leaves and trunks: two spare
-                                                           flop clock pins at 99 ps slew; open
+                                                           flop clock pins at 99 ps slew; with spur
+                                                           buffers: slew 28.7 ps, setup and hold met,
+                                                           flat timing met, spur supply pins failed
+                                                           grid and ir (mended); open
 S6  sign-off power and IR against release 1.2              slice +0.19 mW (clock), leakage unchanged,
-                                                           VSS drop 0.46 to 0.59%; top not run
+                                                           VSS drop 0.46 to 0.59%; top 322.7 mW
+                                                           against 321.9, VSS drop 1.37 to 1.46%
 S7  ECO cases in CI                                        the resize list is refused by line and
                                                            instance
 S8  ECO cases in CI; trials                                the moved cell fails with its layers named;

@@ -46,6 +46,7 @@ spares, slice                sign-off    +38.8     0         +4.6      0        
 spares first, top            global rt   --        --        --        9,573     --     --         `Spares`_
 spares on tree, top          sign-off    +8.0      0         +10.7     0         0      2,900      `Spares`_
 spares on trunks, top        sign-off    +30.3     0         +8.9      0         0      2,686      `Spares`_
+spares with spurs, top       sign-off    +46.2     0         +11.2     0         0      2,690      `Spares`_
 ===========================  ==========  ========  ========  ========  ========  =====  =========  ==============================
 
 .. _Slice placement: slice_placement.rst

@@ -45,7 +45,12 @@ the ``wb_in[17]`` input near the north-west corner, 30.0 um from the
 nearest group. The groups were placed to reach every placed cell within
 28 um, and that buffer came later. At the slice the port buffers are served
 like the logic, so that figure meets the limit with no margin left, and the
-logic cells have 2.6 um.
+logic cells have 2.6 um. The lines above were written before the port
+buffers took in the repeaters on port nets (commit 2b695a0). The check as
+committed, run on the same database in the fourth top's build, counts
+1,917 port buffers (farthest again hold7636, 30.0 um) and puts the farthest
+logic cell at 25.1 um (``_27485__6`` at (127.1, 88.7) um), since
+``input1131`` is now a port buffer.
 
 =========================  ===============  ===============
 slice sign-off             release 1.2      with spares
@@ -230,8 +235,88 @@ builder does not buffer a branch added after it. ``levels`` and ``record``
 failed because this build's folder held no sign-off run of the slice (its
 slice results were copied from the first build), which leaves the slices'
 power out of the top's (9.6 mW); neither is a finding on the design. The
-next step is to place the groups of the south half beside the trunk buffers,
-which stand every 50 um, so that no spare flop hangs on a long branch.
+fourth attempt reaches the far groups through spur buffers instead.
+
+Top, fourth attempt
+-------------------
+
+The fourth attempt keeps the third's groups and tree and reaches the far
+groups through spur buffers (commits 4de6559 to e688585). A group more than
+30 um from every trunk or leaf pin gets a BUFx4f every 30 um along the spine
+from the nearest pin, the last one beside the group, and later groups may
+start from a spur buffer. The build ran the top again from the tree on the
+third attempt's placement. Three spur buffers took the three south groups:
+
+.. code-block:: text
+
+   spare_clocks: 40 spare flops hung, 8 on the slice clock trunks, 3 spur buffers, the farthest 25.6 um from its net's nearest pin or spur
+
+Three faults were found and mended on the way, each in its own commit:
+
+* insert_buffer stopped the tree step with EST-0104, since the parasitics
+  predated the legalization before it. The hook now estimates them again
+  ahead of each spur buffer (baeaeaa).
+* The hold repair after the tree put in 1,584 buffers (437 endpoints)
+  against the third attempt's 1,532 (435), and global routing then
+  overflowed by 1 on M4, in the gcell that the north-west slice's top edge
+  halves (capacity 9, usage 10), on the port and AXI nets that enter the
+  spine from the strip above that slice:
+
+  .. code-block:: text
+
+     Total          2482216        269116           10.84%             1 /  0 /  1
+     comment: capacity:9 usage:10 overflow:1
+     bbox = (133.3800, 323.7600) - (133.9500, 324.3300) on Layer -
+
+  M4 carries 3.7% of its resources over the top. Global route on the same
+  database, run apart, gave no overflow with 20% of M4 held back in place
+  of the platform's 25% (demand 268,215), and with 20% on every layer; the
+  flow now holds back 20% on M4 alone (5da9868).
+* The spur buffers were set dont_touch before the flow's global_connect,
+  which leaves such cells alone, so sign-off found their six supply pins
+  on no net (``grid``) and could not count their current (``ir``). The hook
+  now ties them to the supplies before it holds them and stops if one is
+  left unconnected (e688585).
+
+The build itself ran with the first two mended. All six repair rounds
+passed (1,633 hold buffers, cell area 2,690.2 um2), and the spare check of
+the final top passed with the spur buffers counted among the standard cells:
+
+.. code-block:: text
+
+   spare_check: fsr_top: 240 spare cells in 20121 standard cells, 1.19%, 35.3 um2
+   spare_check: fsr_top: farthest logic cell 17.9 um from a complete group, place4380 at (163.0, 158.4) um
+   spare_check: fsr_top: 3515 port buffers, the farthest 145.8 um from a complete group, output1733 at (296.5, 14.4) um
+   spare_check: PASS fsr_top
+
+Its sign-off run passed ``clocks`` (the worst clock slew 28.7 ps, against
+99.0 ps in the third attempt), ``slack`` and ``record``, and failed
+``grid`` and ``ir`` on the spur buffers' supply pins, the third fault above:
+
+.. code-block:: text
+
+   fail pins: 6 supply pins are on no net of their kind (global_connect ties cells that were added late): clock_spur_04565/VDD, clock_spur_04565/VSS, clock_spur_14566/VDD, clock_spur_14566/VSS, clock_spur_24567/VDD and 1 more
+   SIGNOFF FAIL fsr_top (not signed off): 27 passed; failed: grid, ir, levels; not applicable: frozen, antenna, rebuilt, faults
+
+``levels`` failed because the build's folder held a copy of the
+development slice's sign-off run that had failed ``rebuilt`` before its
+views were committed; it is no finding on the design. Setup was met by
++46.2 ps (SS func) and hold by +11.2 ps (FF), and every own check passed,
+flat timing with SS setup +26.6 ps and FF hold +6.9 ps.
+
+With the spur buffers tied to the supplies in a copy of that final
+database (global_connect, nothing else changed), ``signoff run --only
+grid,ir`` passed both:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 70 s
+   PASS  ir           2 of 2 items passed, 227 s
+   drop/VDD: 0.88071 % (at most 2.2), 6.16 mV at u_slice_se (228.768, 83.001)
+   drop/VSS: 1.4609 % (at most 2.2), 10.2 mV at output1933 (242.595, 4.32)
+
+The flow with all three mends is the one that the release run builds
+(runs/release_1_3.rst).
 
 Pictures
 --------

@@ -30,11 +30,12 @@ metal-only ECO stage applies a change list to a routed level and holds every lay
 the base (Design specification, section Spare cells and metal-only changes; doc/metal_eco.rst). The
 development build and the trials are recorded in runs/spares_1_3.rst. The slice with its spares has
 SIGNOFF PASS in the development build and its views and figures are committed. The top with spares
-has not yet passed sign-off. With its spare flops on the register tree it stopped in its fifth
-repair round (RSZ-0074) and, finished outside the flow, failed port skew; with the flops hung on the
-nearest register leaf or slice clock trunk after the tree it met setup and hold and failed only the
-clock slew of two spare flops on a long trunk branch. The clean `make signoff` of
-release 1.3 has therefore not been run, release 1.2 stays the signed-off release, and the targets
+took four arrangements. In the fourth, its spare flops hang after the tree on the nearest register
+leaf or slice clock trunk, and the three groups at the spine's south end through spur buffers every
+30 um; its development build met setup (+46.2 ps), hold (+11.2 ps), clock slew and every own check,
+and failed sign-off only on the spur buffers' supply pins (`grid`, `ir`), which the flow now ties
+(e688585; both checks pass on a copy of that database with the pins tied). The clean `make signoff`
+of release 1.3 is not yet recorded, so release 1.2 stays the signed-off release, and the targets
 table below gives its figures, with the spare rows from the development build.
 
 ![Routed top: four slices around the spine](runs/fsr_top_routed.png)
@@ -70,8 +71,8 @@ The placed WNS row comes from earlier runs. "Release 1.2 run" is the clean `make
 | scan shift, every chain | pass | 8 slice chains, 40 top chains | release 1.2 run, `make scan-shift` |
 | no control output unknown after reset | pass | RTL and final netlists pass | release 1.2 run, `make reset-xcheck` |
 | writeback latency | two edges | two edges, also through a core reset | `+test=writeback` |
-| spare cells, slice | 1 to 2% of the standard cells; every logic cell within 30 um of a complete group | 20 groups, 240 of 18,952 cells (1.27%), 35.3 um2; logic 27.4 um, port buffers 30.0 um | development build (runs/spares_1_3.rst), `make spare-check` on the final slice |
-| spare cells, top | as for the slice | 20 groups, 240 of 20,063 cells (1.20%), 35.3 um2; logic 17.9 um, port buffers 145.8 um | development build, third arrangement, `make spare-check` on the final top (not signed off) |
+| spare cells, slice | 1 to 2% of the standard cells; every logic cell within 30 um of a complete group | 20 groups, 240 of 18,952 cells (1.27%), 35.3 um2; logic 25.1 um, port buffers (repeaters on port nets included) 30.0 um | development build (runs/spares_1_3.rst), `make spare-check` on the final slice |
+| spare cells, top | as for the slice | 20 groups, 240 of 20,121 cells (1.19%), 35.3 um2; logic 17.9 um, port buffers 145.8 um | development build, fourth arrangement, `make spare-check` on the final top (not signed off) |
 
 Figures that rest on the kit's typical-only SRAM views are estimates.
 
@@ -153,10 +154,10 @@ run (`signoff/pending` is empty).
   nets that touch no spare cell) with a fresh global route and with Steiner estimates alike; finished
   outside the flow, that top failed port skew (58.9 ps against 55.6). Groups along the spine with
   their flops hung after the tree on the nearest register leaf or slice clock trunk give a tree,
-  hold buffers and global route like release 1.2's, pass every repair round and the spare check
-  (1.20%, logic 17.9 um), and meet setup (+30.3 ps) and hold (+8.9 ps) at sign-off, but two spare
-  flops of a south group, about 80 um from a trunk pin, have 99 ps of clock slew at TT (limit 60),
-  so `clocks` fails. Placing the south groups beside the trunk buffers has not been built.
+  hold buffers and global route like release 1.2's, but two spare flops of a south group, about
+  80 um from a trunk pin, had 99 ps of clock slew at TT (limit 60). Spur buffers every 30 um to the
+  far groups (fourth arrangement) brought the worst clock slew to 28.7 ps, with setup +46.2 ps and
+  hold +11.2 ps at sign-off, in the development build recorded in runs/spares_1_3.rst.
 - The top's spread limit is held for its logic, not for its port buffers. Every top cell outside the
   spine is a buffer on a port, in strips along the die edges, up to about 150 um from a group. A fix
   at a top port is made at the spine end of its net. At the slice the port buffers are served too,
