@@ -206,13 +206,15 @@ guard in the flow or the stage and a check or run that covers it.
        every corner before and after, and runs no repair.
      - both trials (timing before and after)
 
-The covering runs of these stand as follows, from the development build of
-the spare groups (runs/spares_1_3.rst) and CI.
+The covering runs of these stand as follows, from the release 1.3 run
+(runs/release_1_3.rst), the development builds of the spare groups
+(runs/spares_1_3.rst) and CI.
 
 ==  =====================================================  ==========================================
 #   covering run                                           result
 ==  =====================================================  ==========================================
-S1  clock tree stage, both levels                          passes; 40 spare flops a level on leaves
+S1  clock tree stage, both levels                          passes; slice: 40 spare flops on leaves;
+                                                           top: on leaves, trunks and 3 spur buffers
 S2  spare check, final databases                           slice and top pass (20 complete groups
                                                            each)
 S3  floorplan check (CI), scan shift simulation            CI: 2,826 flops in 8 chains, 40 spare flops
@@ -227,19 +229,19 @@ S5  sign-off of both levels, flat timing                   slice SIGNOFF PASS; t
                                                            stop in round 5 (RSZ-0074) and fail port
                                                            skew; flops on leaves and trunks: two spare
                                                            flop clock pins at 99 ps slew; with spur
-                                                           buffers: slew 28.7 ps, setup and hold met,
-                                                           flat timing met, spur supply pins failed
-                                                           grid and ir (mended); open
+                                                           buffers, release 1.3 run: both levels
+                                                           SIGNOFF PASS, flat timing met in both
+                                                           modes at SS and FF
 S6  sign-off power and IR against release 1.2              slice +0.19 mW (clock), leakage unchanged,
                                                            VSS drop 0.46 to 0.59%; top 322.7 mW
                                                            against 321.9, VSS drop 1.37 to 1.46%
 S7  ECO cases in CI                                        the resize list is refused by line and
                                                            instance
 S8  ECO cases in CI; trials                                the moved cell fails with its layers named;
-                                                           both trials pass the base check (17 and 18
-                                                           fixed layers, XOR empty; the top's on a top
-                                                           finished outside the flow)
+                                                           both trials on the release 1.3 run's
+                                                           databases pass the base check (17 and 18
+                                                           fixed layers, XOR empty)
 S9  trials                                                 slice: FF hold 0.9 to 0.5 ps, three clock
-                                                           roots rerouted; top: at most 0.3 ps, seven
+                                                           roots rerouted; top: at most 1.2 ps, 31
                                                            nets rerouted
 ==  =====================================================  ==========================================

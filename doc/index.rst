@@ -12,4 +12,5 @@ hardened slices in ASAP7 at 900 MHz.
    models
    design_review
    integration
+   spare_cells
    metal_eco

@@ -697,10 +697,12 @@ and the slice's slack against the new budget, as the release 1.1 build stood.
 
 Release 1.2 was built on this set and closed at both levels: one clean
 ``make signoff`` gave SIGNOFF PASS at the slice and the top, with flat
-timing met in both modes at SS and FF (runs/release_1_2.rst). The budget
-table of that run (runs/flat_budget_table.rst) gives, per port, the flat
-slack in each instance beside the slice's slack against its budget and the
-top's against its side.
+timing met in both modes at SS and FF (runs/release_1_2.rst). Release 1.3,
+with spare cells in both levels, kept the set and closed the same way
+(runs/release_1_3.rst). The budget table of that run
+(runs/flat_budget_table.rst) gives, per port, the flat slack in each
+instance beside the slice's slack against its budget and the top's against
+its side.
 
 SLVT cells are at most 32% of the cells at every level.
 

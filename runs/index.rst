@@ -47,6 +47,8 @@ spares first, top            global rt   --        --        --        9,573    
 spares on tree, top          sign-off    +8.0      0         +10.7     0         0      2,900      `Spares`_
 spares on trunks, top        sign-off    +30.3     0         +8.9      0         0      2,686      `Spares`_
 spares with spurs, top       sign-off    +46.2     0         +11.2     0         0      2,690      `Spares`_
+release 1.3, slice           sign-off    +38.8     0         +4.6      0         0      2,567      `Release 1.3`_
+release 1.3, top             sign-off    +46.2     0         +11.2     0         0      2,690      `Release 1.3`_
 ===========================  ==========  ========  ========  ========  ========  =====  =========  ==============================
 
 .. _Slice placement: slice_placement.rst
@@ -63,6 +65,7 @@ spares with spurs, top       sign-off    +46.2     0         +11.2     0        
 .. _Rebudget: rebudget_1_2.rst
 .. _Release 1.2: release_1_2.rst
 .. _Spares: spares_1_3.rst
+.. _Release 1.3: release_1_3.rst
 
 Other records: first synthesis and the FIFO depth (first_synthesis.rst), the top grid's early
 static drop (top_grid_early.rst), the top's static drop closed with a new grid (top_ir.rst), and the slice port budgets with their worst flat slack
@@ -79,9 +82,12 @@ release 1.2 run (release_1_2.rst) is one ``make signoff`` from a clean checkout 
 rebudgeted set: ``fsr_slice`` and ``fsr_top`` SIGNOFF PASS, and every own check passed. The top's
 repair steps of release 1.2 against release 1.1 are in top_rounds_1_2.rst (scripts/top_rounds.py,
 from the two release runs' logs); the budget table and the view gap came out of the release 1.2 run
-byte for byte as the development build had given them. The first build with spare groups, the
-metal-only ECO trials on it and the reading of the slice's bare router markers are in
-spares_1_3.rst.
+byte for byte as the development build had given them. The first builds with spare groups, the
+four arrangements of the top's groups, the first metal-only ECO trials and the reading of the
+slice's bare router markers are in spares_1_3.rst. The release 1.3 run (release_1_3.rst) is one
+``make signoff`` from a clean checkout of e688585, with spare groups in both levels:
+``fsr_slice`` and ``fsr_top`` SIGNOFF PASS, every own check passed, and the metal-only ECO trials
+on its databases passed the base-layer check.
 
 The build of 8af3eb8 (top_causes.rst) is the first of the current flow, from an empty build but not
 one ``make signoff``: the release 1.0 misses fixed at their causes, with the top failing only shift-mode

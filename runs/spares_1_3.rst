@@ -4,9 +4,8 @@ Spare cells and the metal-only ECO stage: the development build
 This record covers the first build with spare groups at both levels
 (Design specification, Spare cells and metal-only changes), the trials of
 the metal-only ECO stage on it, and a reading of the bare router check's
-markers in the routed slice. Release 1.2 (runs/release_1_2.rst) stays the
-signed-off release. The clean ``make signoff`` of release 1.3 has not been
-run.
+markers in the routed slice. The clean ``make signoff`` of release 1.3, on
+the fourth arrangement, is recorded in runs/release_1_3.rst.
 
 The build ran in a clone of the repository with an empty ``build/``, at
 the pinned thread counts: ``make signoff`` of commit 8546215 for the slice

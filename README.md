@@ -8,71 +8,64 @@ macros (eight `fakeram_256x64` node banks and eight `fakeregfile_64x64` pixel ta
 buffers). It is built in ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-**Release 1.2: signed off.** The Release 1.2 run record (runs/release_1_2.rst) is one `make signoff`
-of commit 908b742 from a clean checkout and an empty build, 226 minutes at the fixed thread counts.
-`fsr_slice` and `fsr_top` have SIGNOFF PASS (30 checks each), and every own check passed: flat
-timing across both levels met both modes at SS and FF, the budget table has no negative flat slack,
-and scan shift through every chain, the reset check, the Vt share and the top floorplan check
-passed. The slice port budgets of this release were rebudgeted once from flat timing with extracted
-parasitics across both levels, as the requirements ask (Design specification, section Revised
-budgets; runs/rebudget_1_2.rst): scripts/budget_derive.py derives them from the release 1.1 run's
-flat sessions by a stated rule and writes them into the slice constraints, and
-`make budgets-check` holds the constraints to it. The weaknesses that stay are listed under
-[Open items](#open-items).
+**Release 1.3: signed off.** The Release 1.3 run record (runs/release_1_3.rst) is one
+`make signoff` of commit e688585 from a clean checkout and an empty build, 220 minutes at the fixed
+thread counts. `fsr_slice` and `fsr_top` have SIGNOFF PASS (30 checks each), and every own check
+passed: flat timing across both levels met both modes at SS and FF, the budget table has no
+negative flat slack, and scan shift through every chain, the reset check, the Vt share, the top
+floorplan check and the spare check passed. Release 1.3 adds spare cells to both levels and a
+metal-only ECO stage, and changes no function: the RTL, the testbench, the constraints and the
+locked limits are release 1.2's. Each level holds 20 groups of 12 tied-off spare cells (1.27% of the
+slice's standard cells, 1.19% of the top's), placed by the flow and held fixed through every repair,
+with every logic cell within 30 um of a complete group; the metal-only ECO stage applies a change
+list to a routed level and its base-layer check holds every layer below Metal1 to the base (Design
+specification, section Spare cells and metal-only changes; doc/metal_eco.rst; the spare list by
+level is doc/spare_cells.rst). Both trials of the stage on this run's databases passed the base
+check. The development of the top's spare arrangement, four attempts, is in runs/spares_1_3.rst.
+The weaknesses that stay are listed under [Open items](#open-items).
 
-**Release 1.1** (runs/release_1_1.rst: one clean `make signoff` of commit 2c564e9, SIGNOFF PASS at
-both levels) is the previous signed-off release, built on the budgets revised after the first top
-placement.
-
-**Release 1.3, in development: spare cells and metal-only changes.** Both levels now hold groups of
-tied-off spare cells, placed by the flow and held fixed through every repair, and a scripted
-metal-only ECO stage applies a change list to a routed level and holds every layer below Metal1 to
-the base (Design specification, section Spare cells and metal-only changes; doc/metal_eco.rst). The
-development build and the trials are recorded in runs/spares_1_3.rst. The slice with its spares has
-SIGNOFF PASS in the development build and its views and figures are committed. The top with spares
-took four arrangements. In the fourth, its spare flops hang after the tree on the nearest register
-leaf or slice clock trunk, and the three groups at the spine's south end through spur buffers every
-30 um; its development build met setup (+46.2 ps), hold (+11.2 ps), clock slew and every own check,
-and failed sign-off only on the spur buffers' supply pins (`grid`, `ir`), which the flow now ties
-(e688585; both checks pass on a copy of that database with the pins tied). The clean `make signoff`
-of release 1.3 is not yet recorded, so release 1.2 stays the signed-off release, and the targets
-table below gives its figures, with the spare rows from the development build.
+**Release 1.2** (runs/release_1_2.rst: one clean `make signoff` of commit 908b742, SIGNOFF PASS at
+both levels, 226 minutes) is the previous signed-off release, with the slice port budgets
+rebudgeted once from flat timing with extracted parasitics across both levels (Design
+specification, section Revised budgets; runs/rebudget_1_2.rst). Release 1.1 (runs/release_1_1.rst,
+commit 2c564e9) came before it.
 
 ![Routed top: four slices around the spine](runs/fsr_top_routed.png)
 
 ## Targets and results
 
 Figures name the run that made them; the records are in `runs/`. The RTL is frozen at 19ccdd7.
-The placed WNS row comes from earlier runs. "Release 1.2 run" is the clean `make signoff` of
-908b742 (runs/release_1_2.rst).
+The placed WNS row comes from earlier runs. "Release 1.3 run" is the clean `make signoff` of
+e688585 (runs/release_1_3.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.2 run, slice sign-off |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.2 run, top sign-off |
-| slice setup at 1.111 ns, SS / TT / FF | slack at least 0 | +17.4 / +105.3 / +148.2 ps | release 1.2 run, slice sign-off |
-| slice hold, SS / TT / FF | slack at least 0 | +31.7 / +16.2 / +6.6 ps | release 1.2 run, slice sign-off |
-| top setup, func SS / TT / FF | slack at least 0 | +30.2 / +141.7 / +207.4 ps | release 1.2 run, top sign-off |
-| top hold, func SS / TT / FF; shift SS / TT / FF | slack at least 0 | +9.1 / +8.9 / +9.3 ps; +1.4 / +6.5 / +5.4 ps | release 1.2 run, top sign-off |
-| flat timing across both levels, SS and FF | slack at least 0 | func: SS setup +51.0 ps, hold +22.9 ps, FF hold +6.6 ps; shift: SS hold +15.3 ps, FF hold +6.6 ps | release 1.2 run, `make flat-timing`; runs/flat_budget_table.rst |
-| throughput, equal bins of 192 quads | at least 15.2 fragments/cycle | 15.852 | release 1.2 run, `+test=workload` |
-| bench runs | all pass | every bench item passes (15 of 15) at both levels | release 1.2 run, both sign-off runs |
-| coverage, lines and branches | at least 90% | slice 100%, 100%; top 100%, 99.1% | release 1.2 run, both sign-off runs |
-| mutants | 85% of 30, 70% of 20 in control | slice 100% and 100%; top 90.0% and 95.0% | release 1.2 run, both sign-off runs |
-| slice cells | about 23,000 (limit 46,000) | 15,799 at synthesis, 18,901 placed (17,879 in release 1.1) | release 1.2 run, slice sign-off |
-| top cells | about 16,000 (limit 32,000) | 15,906 at synthesis, 19,897 placed (20,883 in release 1.1) | release 1.2 run, top sign-off |
-| slice outline | aspect 0.8 to 1.2, 50% start; at most 20,200 um2 | 128.736 x 156.6 um (20,160 um2), aspect 0.822 | release 1.2 run, slice sign-off |
-| top die | at most 99,500 um2 | 298.512 x 329.4 um (98,330 um2) | release 1.2 run, top sign-off |
-| channels between slices | at most 12 um | 5.4 um (spine 30.264 um) | release 1.2 run, `make check-top-floorplan` |
+| slice sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.3 run, slice sign-off |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.3 run, top sign-off |
+| slice setup at 1.111 ns, SS / TT / FF | slack at least 0 | +38.8 / +115.5 / +157.8 ps | release 1.3 run, slice sign-off |
+| slice hold, SS / TT / FF | slack at least 0 | +30.3 / +15.4 / +4.6 ps | release 1.3 run, slice sign-off |
+| top setup, func SS / TT / FF | slack at least 0 | +46.2 / +162.8 / +228.3 ps | release 1.3 run, top sign-off |
+| top hold, func SS / TT / FF; shift SS / TT / FF | slack at least 0 | +32.1 / +20.4 / +11.2 ps; +20.2 / +17.2 / +11.2 ps | release 1.3 run, top sign-off |
+| flat timing across both levels, SS and FF | slack at least 0 | func: SS setup +26.6 ps, hold +30.3 ps, FF hold +6.9 ps; shift: SS hold +30.3 ps, FF hold +6.9 ps | release 1.3 run, `make flat-timing`; runs/flat_budget_table.rst |
+| throughput, equal bins of 192 quads | at least 15.2 fragments/cycle | 15.852 | release 1.3 run, `+test=workload` |
+| bench runs | all pass | every bench item passes (15 of 15) at both levels | release 1.3 run, both sign-off runs |
+| coverage, lines and branches | at least 90% | slice 100%, 100%; top 100%, 99.1% | release 1.3 run, both sign-off runs |
+| mutants | 85% of 30, 70% of 20 in control | slice 100% and 100%; top 90.0% and 95.0% | release 1.3 run, both sign-off runs |
+| slice cells | about 23,000 (limit 46,000) | 15,799 at synthesis, 18,952 placed with 240 spare cells (18,901 in release 1.2) | release 1.3 run, slice sign-off |
+| top cells | about 16,000 (limit 32,000) | 15,906 at synthesis, 20,121 placed with 240 spare cells and 3 spur buffers (19,897 in release 1.2) | release 1.3 run, top sign-off |
+| slice outline | aspect 0.8 to 1.2, 50% start; at most 20,200 um2 | 128.736 x 156.6 um (20,160 um2), aspect 0.822 | release 1.3 run, slice sign-off |
+| top die | at most 99,500 um2 | 298.512 x 329.4 um (98,330 um2) | release 1.3 run, top sign-off |
+| channels between slices | at most 12 um | 5.4 um (spine 30.264 um) | release 1.3 run, `make check-top-floorplan` |
 | placed WNS at SS | no worse than -55 ps | slice -3.7 ps, top +6.7 ps | runs/slice_freeze.rst, runs/top_closure.rst |
-| SLVT share | at most 32% | slice 10.8%, top 10.4%, flat 10.7% | release 1.2 run, `make vt-share` |
-| static IR drop | slice 0.8%, top 2.2% | slice VDD 0.50%, VSS 0.46%; top VDD 0.88%, VSS 1.37% | release 1.2 run, both sign-off runs |
-| DRC, LVS | no marker beyond a stock block's | both levels 0 beyond stock, LVS passes | release 1.2 run, both sign-off runs (DRC on sampled windows: slice 42 of 208, top 198 of 990) |
-| scan shift, every chain | pass | 8 slice chains, 40 top chains | release 1.2 run, `make scan-shift` |
-| no control output unknown after reset | pass | RTL and final netlists pass | release 1.2 run, `make reset-xcheck` |
+| SLVT share | at most 32% | slice 10.6%, top 10.2%, flat 10.5% | release 1.3 run, `make vt-share` |
+| static IR drop | slice 0.8%, top 2.2% | slice VDD 0.50%, VSS 0.59%; top VDD 0.88%, VSS 1.46% | release 1.3 run, both sign-off runs |
+| DRC, LVS | no marker beyond a stock block's | both levels 0 beyond stock, LVS passes | release 1.3 run, both sign-off runs (DRC on sampled windows: slice 42 of 208, top 198 of 990) |
+| scan shift, every chain | pass | 8 slice chains, 40 top chains; 40 spare flops a level off them | release 1.3 run, `make scan-shift` |
+| no control output unknown after reset | pass | RTL and final netlists pass | release 1.3 run, `make reset-xcheck` |
 | writeback latency | two edges | two edges, also through a core reset | `+test=writeback` |
-| spare cells, slice | 1 to 2% of the standard cells; every logic cell within 30 um of a complete group | 20 groups, 240 of 18,952 cells (1.27%), 35.3 um2; logic 25.1 um, port buffers (repeaters on port nets included) 30.0 um | development build (runs/spares_1_3.rst), `make spare-check` on the final slice |
-| spare cells, top | as for the slice | 20 groups, 240 of 20,121 cells (1.19%), 35.3 um2; logic 17.9 um, port buffers 145.8 um | development build, fourth arrangement, `make spare-check` on the final top (not signed off) |
+| spare cells, slice | 1 to 2% of the standard cells; every logic cell within 30 um of a complete group | 20 groups, 240 of 18,952 cells (1.27%), 35.3 um2; logic 25.1 um, port buffers 30.0 um | release 1.3 run, `make spare-check` |
+| spare cells, top | as for the slice | 20 groups, 240 of 20,121 cells (1.19%), 35.3 um2; logic 17.9 um, port buffers 145.8 um (not held) | release 1.3 run, `make spare-check` |
+| metal-only ECO stage | change list applied in metal, base layers unchanged | trials on both levels: base check PASS (XOR of 17 and 18 fixed layers empty), 0 router markers; 18 and 29 minutes | release 1.3 run's databases, `make slice-metal-eco`, `make top-metal-eco` |
 
 Figures that rest on the kit's typical-only SRAM views are estimates.
 
@@ -115,7 +108,7 @@ you want results to outlive the checkout.
 | `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | the top flow by stage, on the slice views; after the tree, `top-cts` moves far registers to their nearest leaf, reorders the top's scan chains leaf by leaf and repairs hold with the fast corner alone; `top-eco` measures the slice trunks on extracted wires and runs six repair rounds on the routed top, each on one corner's extracted wires and routed once: SS trunks, slew and setup; FF functional hold; FF shift-mode hold; SS shift-mode hold; SS functional hold, slew and setup; and (`top-eco-last`) SS shift-mode hold again |
 | `make slice-images`, `slice-routed-image` | pictures of the placed slice and of the routed slice with its memories, cells, writeback band and upper wires |
 | `make top-ir` | the early static drop of the placed top from the bump pads, with each slice at its sign-off power |
-| `make signoff` | every level from a clean build to GDS with its repair rounds, both sign-off runs, the own checks and the hand-off views; 226 minutes on a 15-core machine in the release 1.2 run (slice 80, top 116, sign-off and own checks 29); lists every step that did not pass and then fails (not in CI) |
+| `make signoff` | every level from a clean build to GDS with its repair rounds, both sign-off runs, the own checks and the hand-off views; 220 minutes on a 15-core machine in the release 1.3 run (slice 93, top 97, sign-off and own checks 30), with other work beside it; lists every step that did not pass and then fails (not in CI) |
 | `make own-checks` | flat timing and the budget table, scan shift, reset check, Vt share, top floorplan, spare cells (`make spare-check`: count, share and spread of the spare groups on each final database, and the lists for the hand-off) |
 | `make spare-list` | writes doc/spare_cells.rst from the lists of the last spare check |
 | `make slice-metal-eco ECO_CHANGES=FILE`, `top-metal-eco` | applies a change list of `net`, `connect` and `disconnect` lines to the routed level, routes the changed nets again, times both modes at both corners before and after, writes the GDS and runs the base-layer check (doc/metal_eco.rst) |
@@ -128,7 +121,7 @@ you want results to outlive the checkout.
 
 ## Open items
 
-Each is a known weakness with its figure and cause. None fails a sign-off check in the release 1.2
+Each is a known weakness with its figure and cause. None fails a sign-off check in the release 1.3
 run (`signoff/pending` is empty).
 
 - At the slices' inputs the views read hold up to 6.3 ps better than flat timing at FF in the
@@ -140,24 +133,18 @@ run (`signoff/pending` is empty).
   pin; how the view's writer splits that wire was not traced further. The top's FF hold round pads
   the slice inputs with a 10 ps margin, which covers it, and flat timing met FF hold with +6.6 ps;
   the gap is not closed in the views themselves, and a top built with a margin fitted down to it
-  was not run. Earlier records called the views 9 to 11 ps pessimistic there: that comparison took
+  was not run. `make view-gap` was not run on the release 1.3 run, whose flat FF hold is +6.9 ps. Earlier records called the views 9 to 11 ps pessimistic there: that comparison took
   the ports' budgets from two different reference pins (runs/top_causes.rst, correction).
-- On the rebudgeted set the slice has 1,734 hold buffers (782 in release 1.1), mostly at `wb_in`,
-  whose minimum budget now carries the top's early arrival, and its worst setup path is `wb_in[256]`
-  into the writeback data clock gate at +17.4 ps (runs/release_1_2.rst). The loosened budgets took
-  no area out in this release.
-- Release 1.3 is open (runs/spares_1_3.rst). Three arrangements of the top's groups have been
-  built. Groups by the port buffers along the die edges hung spare flops on the register tree around
-  the die, and global routing overflowed by 9,573. Groups along the spine with their flops on the
-  register tree stretched it (average sink wire 185 um against 84), the hold repair after the tree
-  put in 4,292 buffers against 1,577, and the fifth repair round stopped in slew repair (RSZ-0074, on
-  nets that touch no spare cell) with a fresh global route and with Steiner estimates alike; finished
-  outside the flow, that top failed port skew (58.9 ps against 55.6). Groups along the spine with
-  their flops hung after the tree on the nearest register leaf or slice clock trunk give a tree,
-  hold buffers and global route like release 1.2's, but two spare flops of a south group, about
-  80 um from a trunk pin, had 99 ps of clock slew at TT (limit 60). Spur buffers every 30 um to the
-  far groups (fourth arrangement) brought the worst clock slew to 28.7 ps, with setup +46.2 ps and
-  hold +11.2 ps at sign-off, in the development build recorded in runs/spares_1_3.rst.
+- On the rebudgeted set the release 1.2 slice had 1,734 hold buffers (782 in release 1.1), mostly at
+  `wb_in`, whose minimum budget carries the top's early arrival (runs/release_1_2.rst). The
+  loosened budgets took no area out.
+- The top's spare flops hang on the slice clock trunks and register leaves, three groups through spur
+  buffers, so they are clocked up to about 290 ps ahead of the top's registers. Sign-off's top clock
+  skew figure counts them (291.3 ps in the release 1.3 run, 24.7 in release 1.2); they start and end
+  no timed path, and port skew is 19.6 ps. A change that uses one is timed with its arrival. The
+  arrangement took four attempts (runs/spares_1_3.rst): groups by the edge port buffers overflowed
+  global routing, spare flops on the register tree stretched it and failed port skew, and flops on
+  a long trunk branch broke the clock slew limit.
 - The top's spread limit is held for its logic, not for its port buffers. Every top cell outside the
   spine is a buffer on a port, in strips along the die edges, up to about 150 um from a group. A fix
   at a top port is made at the spine end of its net. At the slice the port buffers are served too,
@@ -166,9 +153,9 @@ run (`signoff/pending` is empty).
   the build with spares; why it rose there was not traced.
 - The metal-only ECO stage times the top through the slice views, with the flow's extraction, so its
   figures can differ from sign-off's by about 10 ps; the router also reroutes pieces of clock roots
-  beside a change. The repository holds no sign-off configuration with a `[frozen]` table for an
-  ECO, which the requirements ask of one. The top trial ran on the second top with spares, which was
-  finished outside the committed flow, not on a released top.
+  beside a change (31 nets in the top trial on the release 1.3 run's top). The repository holds no
+  sign-off configuration with a `[frozen]` table for an ECO, which the requirements ask of one, so
+  the trials' results were judged by the project's base-layer check only.
 - The top's registers need the insertion delay that balances them to the slices: without it the
   release 1.1 top missed flat SS setup by 104.2 ps and hold by up to 142.0 ps (`make
   insertion-probe`). A top built for clocks without that delay was not built.
@@ -177,5 +164,5 @@ run (`signoff/pending` is empty).
   short-wave decision that is already implied where it matters, so no test can tell it apart.
 - The top's DRC runs on 198 of its 990 windows of 10 um, as the sign-off command samples a large
   die, and the slice's on 42 of its 208. A second draw of 198 (`--seed 2`) on the release 1.2
-  run's GDS passed too (runs/release_1_2.rst); the two draws overlap, and the rest of the die is
-  not checked.
+  run's GDS passed too (runs/release_1_2.rst); it was not repeated on the release 1.3 run. The
+  draws overlap, and the rest of the die is not checked.
