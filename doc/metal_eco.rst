@@ -220,6 +220,27 @@ each difference by name, for example:
 An input that cannot be read, or an instance list line that cannot be
 parsed, fails the check as well.
 
+Sign-off's frozen check
+-----------------------
+
+signoff/fsr_slice_eco.toml and signoff/fsr_top_eco.toml hold the result of a
+metal-only change to its base with sign-off's ``frozen`` check. They take
+the level's own limits, the result's database and GDS as the design, the
+base's ``6_final.odb`` as the start, and keep the base layers (every cell
+and fill cell in its place), the pins and the outline. With the stage's
+default folders:
+
+.. code-block:: text
+
+   signoff run signoff/fsr_slice_eco.toml --only frozen --out build/signoff/fsr_slice_eco
+   signoff run signoff/fsr_top_eco.toml --only frozen --out build/signoff/fsr_top_eco
+
+For other folders, give ``-D base=``, ``-D eco=`` and, at the top,
+``-D slice=`` (the slice's build folder, whose views and GDS the top
+reads). These configurations carry no modes, ports or goals, so only the
+``frozen`` check is run with them. A full sign-off of a changed level, with
+its modes, ports and goals, is not configured.
+
 Tests
 -----
 

@@ -269,6 +269,19 @@ shift    slow    2889.4 to 2889.4    30.3 to 30.3     3068.4 to 3068.4    15.2 t
 shift    fast    3032.1 to 3032.1    0.9 to 0.5       3315.9 to 3315.9    11.0 to 10.8
 =======  ======  ==================  ===============  ==================  ===============
 
+Sign-off's ``frozen`` check, run afterwards with signoff/fsr_slice_eco.toml and fsr_top_eco.toml
+(``--only frozen``, the base of this run as the start), passed both results: base layers, pins and
+outline unchanged, no cell added, removed, resized or moved. It counted 5 nets rerouted at the
+slice, as the stage did, and 25 at the top, where the stage named 33; how the two counts differ
+was not traced.
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 47 s
+   SIGNOFF PARTIAL fsr_slice_eco (not signed off): 1 passed; not run: lock, design, ...
+   PASS  frozen       3 of 3 items passed, 53 s
+   SIGNOFF PARTIAL fsr_top_eco (not signed off): 1 passed; not run: lock, design, ...
+
 The slice trial gave the development build's figures exactly, as its base is byte for byte that
 build's. At the top the router rerouted pieces of 31 nets beside the change (the trial on the
 second top rerouted 7), clock roots and a register leaf among them, all with no marker left, and
@@ -276,6 +289,16 @@ the worst slacks moved by at most 1.2 ps.
 
 The stage times with the flow's own extraction, so its figures give the change's effect only, not
 sign-off timing. The trials' outputs are not shipped.
+
+Pictures
+--------
+
+flow/top/top_image.tcl, flow/scripts/slice_image.tcl and flow/scripts/slice_routed_image.tcl drew
+the placed and routed pictures of both levels from this run's databases, with the spare groups in
+black (runs/fsr_top_spares_routed.png, fsr_top_spares_placed.png, fsr_slice_spares_routed.png,
+fsr_slice_spares_placed.png; the README's runs/fsr_top_routed.png and the routed slice are the
+same drawings). ``make spare-list`` wrote doc/spare_cells.rst from this run's spare lists, and the
+budget table that the own checks wrote is runs/flat_budget_table.rst.
 
 Not done
 --------
@@ -287,5 +310,5 @@ Not done
 * The top's spread limit is held for its logic, not for its port buffers, which lie up to 145.8 um
   from a group (README, open items).
 * The slice's VSS drop rose from 0.46 to 0.59% at a clock load cell, and the cause was not traced.
-* Neither trial's result was run through sign-off: no sign-off configuration with a [frozen]
-  table exists for a metal-only change, and the stage's own timing is the flow's extraction.
+* The trials' results passed sign-off's ``frozen`` check only. Their timing is the stage's own,
+  on the flow's extraction, and a full sign-off of a changed level is not configured.

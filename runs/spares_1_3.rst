@@ -323,8 +323,10 @@ Pictures
 The spare groups are black in the pictures, drawn larger than they are:
 the placed slice (fsr_slice_spares_placed.png), the routed slice with its
 upper wires (fsr_slice_spares_routed.png) and the placed top with its groups
-along the spine (fsr_top_spares_placed.png), all from this build's
-databases, and the routed top of the third attempt (fsr_top_spares_routed.png).
+along the spine (fsr_top_spares_placed.png), and the routed top with the
+spur wires to the south groups (fsr_top_spares_routed.png). All four were
+drawn from the release 1.3 run's databases; the slice's came out byte for
+byte as from the first build.
 
 Reading of the slice's router markers
 -------------------------------------

@@ -153,9 +153,10 @@ run (`signoff/pending` is empty).
   the build with spares; why it rose there was not traced.
 - The metal-only ECO stage times the top through the slice views, with the flow's extraction, so its
   figures can differ from sign-off's by about 10 ps; the router also reroutes pieces of clock roots
-  beside a change (31 nets in the top trial on the release 1.3 run's top). The repository holds no
-  sign-off configuration with a `[frozen]` table for an ECO, which the requirements ask of one, so
-  the trials' results were judged by the project's base-layer check only.
+  beside a change (31 nets in the top trial on the release 1.3 run's top). signoff/fsr_slice_eco.toml
+  and fsr_top_eco.toml carry the `[frozen]` table for a metal-only change, and sign-off's `frozen`
+  check passed both trials (base layers, pins and outline unchanged; runs/release_1_3.rst), but
+  they carry no modes, ports or own goals, so a full sign-off of a changed level is not configured.
 - The top's registers need the insertion delay that balances them to the slices: without it the
   release 1.1 top missed flat SS setup by 104.2 ps and hold by up to 142.0 ps (`make
   insertion-probe`). A top built for clocks without that delay was not built.
