@@ -331,19 +331,23 @@ makes one is described in the document Metal-only ECO. The procedure is:
    check, which must pass.
 #. For a slice change, merge the new slice GDS into the top with
    ``ECO_SLICE_GDS`` and write the slice views again before timing the top.
-#. Sign off the result with its own sign-off configuration, the same limits
-   and a ``[frozen]`` table, as the requirements ask of an ECO. The
-   repository does not hold such a configuration yet.
+#. Run sign-off's ``frozen`` check on the result with
+   signoff/fsr_slice_eco.toml or fsr_top_eco.toml (``--only frozen``), which
+   hold it to the base's cells, fill, pins and outline (document Metal-only
+   ECO, section Sign-off's frozen check). A full sign-off of the changed
+   level, with its modes, ports and goals, is not configured in the
+   repository.
 
 Known limits
 ------------
 
-* Release 1.2 is signed off: in one clean ``make signoff`` both levels have SIGNOFF PASS and flat
-  timing across both levels meets both modes at SS and FF, on the slice budgets rebudgeted from
-  extracted flat timing. The README gives the figures.
+* Release 1.3 is signed off: in one clean ``make signoff`` both levels, with their spare cells,
+  have SIGNOFF PASS and flat timing across both levels meets both modes at SS and FF, on the slice
+  budgets rebudgeted from extracted flat timing in release 1.2. The README gives the figures.
 * At the slices' inputs the views read hold up to 6.3 ps better than flat timing at FF, timed from
   the same port reference pins (runs/view_gap_ff_func.rst, release 1.2 run). The top was repaired
-  with a 10 ps margin there, and flat timing met FF hold with +6.6 ps. When you time the top
+  with a 10 ps margin there, and flat timing met FF hold with +6.9 ps in the release 1.3 run
+  (the gap itself was not measured on that run). When you time the top
   through the views, keep that margin; the hand-off's flat timing reports give the real figures.
 * The sign-off SDC library counts every port budget from the register clock pin nearest the mean
   clock arrival. Flat timing counts the slices' flops into that mean, so its port budgets sit 14.8 ps
@@ -355,9 +359,9 @@ Known limits
   are therefore the same.
 * Four mutants of the top survive, which no test at the ports can tell apart
   from the design. The README lists them.
-* The top's DRC in the release 1.2 run covers two draws of 198 of its 990
-  windows of 10 um each, which overlap, and the slice's 42 of its 208; the
-  rest is not checked.
+* The top's DRC in the release 1.3 run covers one draw of 198 of its 990
+  windows of 10 um each, and the slice's 42 of its 208; the rest is not
+  checked.
 * Equal bins of N quads take at most N + 3 cycles each on a slice. The
   workload of equal bins of 192 quads gave 15.852 fragments per cycle
   (``make bench``, ``+test=workload``) against the 15.2 required. Bins of unequal size cost
