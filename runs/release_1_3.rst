@@ -82,8 +82,10 @@ whose slice this run rebuilt byte for byte (database, netlist, views and abstrac
 header's date differs), and ``record`` passed 16 of 16. The top's rows were still release 1.2's;
 ``record`` holds each figure to 2% (a slack to 2% of the period), and this run's top was inside
 that on all 17 (cell area 2,690.2 against 2,659.8 um2, power 322.7 against 321.9 mW, hold
-+11.2 against +1.4 ps). A ``--record`` run of the top on this run's build afterwards wrote the
-release's figures into runs/signoff.csv.
++11.2 against +1.4 ps). A ``--record`` run of the top on this run's build afterwards
+(``signoff run signoff/fsr_top.toml --record -j 8``, SIGNOFF PASS with 29 checks, ``record`` not
+judged) wrote the release's figures into runs/signoff.csv: cell area 2,690.24 um2, power
+322.704 mW, setup +46.17 ps, hold +11.16 ps, wire length 157,116 um.
 
 Spare cells
 -----------
