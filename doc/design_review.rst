@@ -196,9 +196,11 @@ guard in the flow or the stage and a check or run that covers it.
      - its bad input in CI (a list that resizes a cell)
    * - S8
      - A metal-only change alters a base layer, or the router moves a cell.
-     - The base check compares every instance's master, location and
-       orientation, and XORs every layer below Metal1 with the base's.
-     - its bad input in CI (a small GDS with one cell moved); both trials
+     - The stage compares every instance's master, location and orientation
+       with the base after the edits and after routing, and ends with
+       sign-off's frozen check (base layers, pins, outline) against the
+       base.
+     - both trials; release 1.4's development runs
    * - S9
      - Rerouting the changed nets moves neighbouring wires and the clock
        trunks, and timing moves with them.
@@ -237,11 +239,80 @@ S6  sign-off power and IR against release 1.2              slice +0.19 mW (clock
                                                            against 321.9, VSS drop 1.37 to 1.46%
 S7  ECO cases in CI                                        the resize list is refused by line and
                                                            instance
-S8  ECO cases in CI; trials                                the moved cell fails with its layers named;
-                                                           both trials on the release 1.3 run's
-                                                           databases pass the base check (17 and 18
-                                                           fixed layers, XOR empty)
+S8  trials; release 1.4 development runs                   both trials on the release 1.3 run's
+                                                           databases passed the XOR check of release
+                                                           1.3 and sign-off's frozen check; every
+                                                           release 1.4 development run passes the
+                                                           frozen check (no cell added, removed,
+                                                           resized or moved)
 S9  trials                                                 slice: FF hold 0.9 to 0.5 ps, three clock
                                                            roots rerouted; top: at most 1.2 ps, 31
                                                            nets rerouted
 ==  =====================================================  ==========================================
+
+Release 1.4
+-----------
+
+The metal revision of release 1.4 (Design specification, section Release
+1.4, a metal revision) was worked through in the same way, by cases on the
+RTL change, on the base netlist and on the spare groups that implement it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 32 32
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - A FIFO full for one ``clk`` cycle between two ``axi_clk`` edges is
+       missed by a history register on ``axi_clk``.
+     - The register runs on ``clk``, in ``fsr_counters``.
+     - directed test of a one-cycle full FIFO, on RTL and on both netlists
+   * - M2
+     - A FIFO full at a clear's edges sets the bit again, so a clear seems
+       not to work, or a FIFO still full after the clear reads 0.
+     - The clear wins at W+1 and W+2, as for the counters, and a full FIFO
+       sets the bit again from W+3.
+     - directed tests of full at the clear's edges and across a clear;
+       the fault in which the set wins
+   * - M3
+     - The used spare flops hang on a slice trunk, up to 290 ps ahead of
+       the read data register, and the history read misses hold.
+     - Only groups whose flops hang on register leaves are used.
+     - the stage's slack at every changed pin; sign-off slack at every
+       corner
+   * - M4
+     - The used spare flops stay off the chains, so the new registers are
+       neither controllable nor observable in test, or a new chain hop
+       misses hold in shift.
+     - Each joins a top chain between two flops of its own leaf.
+     - scan shift simulation; sign-off hold in the shift mode
+   * - M5
+     - The ID's bit 0 term is removed in a way that also drops CONTROL's or
+       STATUS's bit 0.
+     - Bit 0's CONTROL term takes an exact address 1 decode, and its
+       STATUS term the existing STATUS decode.
+     - equivalence with the resynthesised RTL; the bench's register reads
+   * - M6
+     - A base net is taken with the wrong polarity (the base's flops drive
+       only ``QN``).
+     - Every base net in the change list is read from the netlist's cones.
+     - equivalence and the RTL check; the bench on the final netlist
+   * - M7
+     - The rebuilt base is not release 1.3's (a tool or script change), so
+       the change list lands on another netlist.
+     - The base identity check stops the build.
+     - its cases in CI; the rebuild of e688585's top
+   * - M8
+     - A new net's wire breaks the slew limit, since a spare gate is weak.
+     - The status read strobe, which reaches four groups, is driven by a
+       spare strong buffer.
+     - sign-off electrical
+   * - M9
+     - The router takes up wires that the change does not name, clock roots
+       among them, and skew or timing moves.
+     - The stage lists them, sign-off's frozen check counts them, and both
+       time the result.
+     - the stage's timing before and after; sign-off clocks and slack

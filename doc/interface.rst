@@ -655,8 +655,8 @@ Registers are 32 bits wide. Bits not listed read as 0.
    * - 0x000
      - ID
      - RO
-     - 0x4653_5201
-     - [31:0] identification, constant.
+     - 0x4653_5202
+     - [31:0] identification, constant. Bits 7:0 are the revision.
    * - 0x004
      - CONTROL
      - RW
@@ -666,13 +666,15 @@ Registers are 32 bits wide. Bits not listed read as 0.
      - STATUS
      - RO
      - 0x0000_0000 (core reset)
-     - Bit 4+n is set while quad FIFO n is full, bit n while it is not
-       empty.
+     - Bit 8+n is set once quad FIFO n has been full, see `FIFO full
+       history`_. Bit 4+n is set while quad FIFO n is full, bit n while it
+       is not empty.
    * - 0x00C
      - COUNTER_CLEAR
      - WO
      - reads 0
-     - [3:0] a 1 in bit n clears the six counters of slice n.
+     - [3:0] a 1 in bit n clears the six counters of slice n and STATUS
+       bit 8+n.
    * - 0x100 + 0x20n + 4k
      - counter k of slice n
      - RO
@@ -728,6 +730,28 @@ of those edges is lost, because the clear wins over the increment. Counting
 resumes at edge W+3. So after the clear, counters 1 and 2 hold exactly the
 beats transferred at edge W+2 or later.
 
+FIFO full history
+~~~~~~~~~~~~~~~~~
+
+STATUS bit 4+n shows quad FIFO n full only while it is full, so a read now
+and then can miss a FIFO that filled between reads. STATUS bit 8+n keeps
+that history. Quad FIFO n is full at ``clk`` edge T when it holds
+``QUAD_FIFO_DEPTH`` quads in the cycle that ends at T, which is when a read
+answered at T would return bit 4+n as 1. Bit 8+n is then 1 from edge T on,
+so every read answered at edge T+1 or later returns it as 1, and it stays
+1 until it is cleared.
+
+A write to COUNTER_CLEAR with bit n set clears bit 8+n with the counters'
+timing. If the write takes effect at edge W, the bit is 0 after edges W+1
+and W+2, whatever the FIFO holds. A FIFO full at either of those edges
+sets nothing, because the clear wins. From edge W+3 on the bit is set
+again by a full FIFO, so a FIFO that stays full across the clear reads 1
+again after W+3, and one that is full only at W+1 or W+2 reads 0. A clear
+of another slice leaves the bit as it is.
+
+A core reset clears bit 8+n with the rest of STATUS at edge R+2, so a read
+answered at R+3 or later returns 0. The AXI reset leaves it as it is.
+
 
 Resets
 ------
@@ -751,8 +775,9 @@ edges at least (D is R+2 or later).
        ``waveN_valid`` are low, even where a beat was offered and not yet
        taken.
    * - R+2
-     - The FIFOs, the slices and the counters take their reset state. Every
-       counter and STATUS read 0 from here.
+     - The FIFOs, the slices and the counters take their reset state, so
+       every read of a counter or of STATUS answered after this edge
+       returns 0, the full history bits 11 to 8 included.
    * - D+3
      - The last edge in reset. After it ``rast_ready`` is high, so a beat
        offered in the first cycle after the reset is taken at D+4.
@@ -791,8 +816,8 @@ low, and B the first ``axi_clk`` edge at which it is sampled high again.
 
 A response that has not been transferred by edge A is never sent. A write
 whose response is lost in this way may or may not have taken effect. The AXI
-reset never touches the counters, STATUS, the FIFOs, the slices or the
-writeback bus, and quads and waves go on throughout it. Passes already open
+reset never touches the counters, STATUS (its full history bits
+included), the FIFOs, the slices or the writeback bus, and quads and waves go on throughout it. Passes already open
 keep their ``wave_beats``.
 
 Outputs after reset
@@ -840,7 +865,10 @@ Where requests meet
    * - COUNTER_CLEAR meets a counter increment
      - The clear wins, see `Counters`_.
    * - COUNTER_CLEAR meets a core reset
-     - The counters are zero either way.
+     - The counters and STATUS bits 11 to 8 are zero either way.
+   * - COUNTER_CLEAR of slice n meets a full FIFO n
+     - The clear wins at edges W+1 and W+2, and a FIFO still full at W+3
+       sets STATUS bit 8+n again, see `FIFO full history`_.
    * - CONTROL is written while passes are open
      - Open passes keep their value, see `Waves`_.
    * - Write to an unmapped address, or read of one

@@ -94,12 +94,12 @@ and its own wall time:
    merge then write ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``
    there.
 #. It times the base and the result in both modes at both corners.
-#. It runs the base-layer check.
+#. It runs sign-off's frozen check against the base.
 
 The stage fails, and says why, on a refused change list, on a wrongly
 driven net, on any instance that differs from the base, on a router marker
 or an unrouted net, on a missing result file or timing report, and on a
-failed base-layer check. It does not fail on timing, which sign-off judges.
+failed frozen check. It does not fail on timing, which sign-off judges.
 
 What it refuses
 ---------------
@@ -151,7 +151,7 @@ file                                              contents
 ``routed_nets.txt``                               nets routed again, by the change or the router
 ``timing.txt``                                    worst setup and hold slack and total misses
 ``base_instances.txt``, ``eco_instances.txt``     name, master, location and orientation
-``base_check.txt``                                output of the base-layer check
+``frozen/``, ``frozen.log``                       sign-off's frozen check and its report
 ``route.log``, ``final.log``                      logs of the routing and of the final steps
 ================================================  ==============================================
 
@@ -162,94 +162,75 @@ level's functional constraints, as sign-off does. The stage prints worst
 setup and hold slack of the base and of the result in a table, and the
 slack at every pin that the list connects.
 
-Base-layer check
-----------------
+Base check
+----------
 
-``scripts/base_check.py`` holds the result to its base. The stage runs it
-at the end, and you can run it alone on any pair of layouts:
-
-.. code-block:: sh
-
-   python3 scripts/base_check.py --base-gds BASE.gds --eco-gds ECO.gds \
-     --base-instances base_instances.txt --eco-instances eco_instances.txt \
-     --layer-properties $FLOW_HOME/platforms/asap7/KLayout/asap7.lyp \
-     --stream-tech $FLOW_HOME/platforms/asap7/KLayout/asap7.lyt
-
-It passes only when all of these hold:
-
-* every instance in the lists keeps its master, location and orientation;
-* the top cell of the GDS places the same cells at the same places with the
-  same transforms (via cells, which hold only metal and via layers, may
-  change);
-* every layer below Metal1 is identical, by a KLayout XOR in deep mode;
-* every layer in either GDS belongs to one side of the split.
-
-The split follows the layer map of the ASAP7 technology library, whose
-names the platform's layer properties repeat. Metal1 to Metal9 and the vias
-V1 to V9, with their pin and label purposes, may change. These may not:
-
-===============================================  ==============================================
-layers                                           GDS numbers
-===============================================  ==============================================
-well, fin, P_SUB pin                             1/0, 1/251, 2/0, 3/251
-Gate, Dummy, GCut, Active                        7/0, 7/2, 7/3, 7/251, 8/0, 10/0, 11/0
-Nselect, Pselect                                 12/0, 13/0
-LIG, LISD (local interconnect)                   16/0 to 16/251, 17/0 to 17/251
-V0 and its label                                 18/0, 18/4, 18/251, 29/0
-SDT (source-drain trench)                        88/0, 88/4
-SLVT, LVT, SRAMVT, SRAMDRC                       97/0, 98/0, 110/0, 99/0
-BOUNDARY, TEXT                                   100/0, 101/0
-die area, placement blockages                    235/0, 235/5, 31/0
-===============================================  ==============================================
-
-The placement blockages are not a kit layer. KLayout's DEF reader numbers
-them itself, at 31/0 with this flow's layer table, and the check holds that
-number fixed. Should a later KLayout choose another, the check fails on an
-unknown layer until the table is corrected.
-
-The check prints every fixed layer with its XOR shape count, the time of
-the XOR, the metal layers that changed (which is allowed) and, on failure,
-each difference by name, for example:
+The stage ends with sign-off's ``frozen`` check, run with the level's ECO
+configuration (signoff/fsr_slice_eco.toml or signoff/fsr_top_eco.toml) in
+its own output folder, ``frozen`` in the stage's work folder. That
+configuration takes the level's own limits, the result's database and GDS
+as the design, the base's ``6_final.odb`` as the start, and keeps the base
+layers (every cell and fill cell in its place), the pins and the outline.
+The stage fails when the check fails or cannot run, and prints its figures:
 
 .. code-block:: text
 
-   base_check: difference: instance u_nand_0 (case_nand) moved from (2.160, 0.000) R0 to (2.376, 0.000) R0
-   base_check: difference: layer 11/0 (Active drawing) differs, XOR 2 shapes
-   base_check: FAIL, 6 differences
+   metal_eco: frozen figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 25
 
-An input that cannot be read, or an instance list line that cannot be
-parsed, fails the check as well.
-
-Sign-off's frozen check
------------------------
-
-signoff/fsr_slice_eco.toml and signoff/fsr_top_eco.toml hold the result of a
-metal-only change to its base with sign-off's ``frozen`` check. They take
-the level's own limits, the result's database and GDS as the design, the
-base's ``6_final.odb`` as the start, and keep the base layers (every cell
-and fill cell in its place), the pins and the outline. With the stage's
-default folders:
+You can run it alone on any base and result:
 
 .. code-block:: text
 
-   signoff run signoff/fsr_slice_eco.toml --only frozen --out build/signoff/fsr_slice_eco
-   signoff run signoff/fsr_top_eco.toml --only frozen --out build/signoff/fsr_top_eco
+   signoff run signoff/fsr_top_eco.toml --only frozen -D base=BASE -D eco=RESULT -D slice=SLICE --out OUT
 
-For other folders, give ``-D base=``, ``-D eco=`` and, at the top,
-``-D slice=`` (the slice's build folder, whose views and GDS the top
-reads). These configurations carry no modes, ports or goals, so only the
-``frozen`` check is run with them. A full sign-off of a changed level, with
-its modes, ports and goals, is not configured.
+``BASE`` and ``RESULT`` are the folders with ``6_final.odb`` and
+``6_final.gds``, and ``SLICE`` is the slice's build folder, whose views and
+GDS the top reads. These configurations carry no modes, ports or goals, so
+only the ``frozen`` check is run with them. The full sign-off of release
+1.4's top is signoff/fsr_top.toml, which has the same ``[frozen]`` table
+(see `Release 1.4`_).
+
+The layers that a metal-only change may alter are Metal1 to Metal9 and the
+vias V1 to V9, with their pin and label purposes. Every layer below Metal1
+(well, fin, gate, active, the select and threshold layers, local
+interconnect and V0) belongs to the base.
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal revision of release 1.3's top, made with this stage
+(Design specification, section Release 1.4, a metal revision). The tree's
+RTL and scripts are release 1.3's, and ``make signoff`` builds it as
+follows:
+
+#. The slice and top flows rebuild release 1.3's routed levels.
+#. ``make metal-base-check`` holds the rebuilt top to release 1.3's. It
+   compares the SHA-256 digests of its ``6_final.def`` and of its
+   ``6_final.gds``, the latter with the dates in its library and structure
+   headers zeroed, with the digests in eco/fsr_top_1_3_base.sha256, which
+   were taken from release 1.3's run. Any other difference stops the build.
+#. ``make metal-sources`` copies rtl/ and tb/ to build/metal/src and applies
+   eco/fsr_top_1_4.patch, and ``make metal-synth`` synthesises that RTL with
+   the top's settings into build/metal/synth, for the equivalence checks.
+#. ``make metal-eco`` runs both and then this stage with
+   eco/fsr_top_1_4.changes on the rebuilt top.
+#. signoff/fsr_top.toml signs off the result, with the patched RTL and
+   testbench (designs/fsr_top_1_4.json), the resynthesised netlist as
+   ``files.synth`` and a ``[frozen]`` table against the base.
+
+A later metal revision starts from release 1.4's result in the same way,
+with the digests of that result.
 
 Tests
 -----
 
 ``make eco-cases`` runs in under a minute without a routed database. It
-refuses ``tests/cases/eco_resize.changes`` by its line and instance, accepts
-``tests/cases/eco_rewire.changes``, and runs the base-layer check on a small
-GDS pair that ``scripts/make_base_case.py`` writes into the build folder: a
-copy with one metal wire rerouted must pass, and a copy with one cell moved
-must fail with the cell and the XOR layers named.
+refuses ``tests/cases/eco_resize.changes`` by its line and instance, and
+accepts ``tests/cases/eco_rewire.changes`` and release 1.4's change list.
+It also runs the base identity check (`Release 1.4`_) on small layouts
+that ``scripts/make_base_case.py`` writes into the build folder: the base
+written without dates must pass against the digests of the base, a copy
+with one metal wire rerouted must fail, and a missing GDS must fail.
 
 Limits
 ------

@@ -923,9 +923,100 @@ Pselect     13      BOUNDARY    100
 SRAMVT      110
 ==========  ======  ==========  ======
 
-The metal-only change procedure, and the check that holds those layers and
+The metal-only change procedure, and the checks that hold those layers and
 every instance's master, location and orientation to the base, are given in
-the Metal-only changes document.
+the Metal-only ECO document.
+
+
+Release 1.4, a metal revision
+-----------------------------
+
+Release 1.4 is release 1.3 with one function change made in metal. Its base
+is release 1.3's routed top, whose base layers already exist, so every
+cell, fill cell and pin of that top and its outline stay as they are, and
+only metal and vias change. The slice is release 1.3's slice.
+
+The change adds STATUS bits 11 to 8, which keep the history of the quad
+FIFOs' full state, and raises the ID's revision byte to 0x02 (Interface
+document, section FIFO full history). In the RTL each ``fsr_counters``
+instance gains a register ``full_seen``, which is cleared with the slice's
+counters and set at every ``clk`` edge at which its FIFO is full, and
+``fsr_axi_registers`` returns the four registers in STATUS bits 11 to 8.
+The register runs on ``clk`` and not on ``axi_clk``, because a FIFO can be
+full for a single ``clk`` cycle between two ``axi_clk`` edges. The tree's RTL
+stays release 1.3's, so that the top flow rebuilds the base. The change is
+the patch eco/fsr_top_1_4.patch, which make applies to a copy of the RTL and
+the testbench in build/metal/src.
+
+Change list
+~~~~~~~~~~~
+
+The change list eco/fsr_top_1_4.changes wires spare cells into the base. It
+was derived by synthesising the changed RTL with the top's flow settings
+and reading, in that netlist and in the base's, the cones of the registers
+whose next state differs: the four new ``full_seen`` registers and the AXI
+read data register bits 0, 1 and 8 to 11. Every other register keeps its
+name and its cone. Each changed cone was then written with the cells of the
+spare groups and the nets of the base, and sign-off's equivalence check
+proves the result equal to the resynthesised netlist, register by register.
+The base's flops drive only ``QN``, so a base net named after a flop output
+carries the inverted value (``_02343_`` is ``~read_address[0]``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - RTL term
+     - Cells
+     - Implementation
+   * - ``full_seen`` of slice n, its register
+     - ``spare_gNN_flop_0``
+     - ``D`` from the AOI21 below, ``QN`` is ``~full_seen``
+   * - its next state
+     - ``spare_gNN_aoi21``, ``spare_gNN_nand2``
+     - AOI21 of ``~full_seen``, ``~fifo_full[n]`` (the FIFO flag's own
+       ``QN``) and the NAND2 of ``~counter_clear[n]`` and ``core_reset_n``,
+       the nets that the slice's counters read
+   * - STATUS bit 8+n
+     - ``spare_gNN_nor2``, ``spare_gNN_mux``
+     - NOR2 of ``~full_seen`` and the inverted status read strobe, ORed by
+       the AO22 into the read data register's ``D``
+   * - status read strobe
+     - ``spare_g15_oai21``, ``spare_g15_strongbuf``
+     - ``read_held`` NAND the existing STATUS address decode (the OAI21
+       with both A inputs on one net), driven to the four groups by the
+       strong buffer
+   * - ID bit 1
+     - ``spare_g13_mux``
+     - the address 0 term ORed into bit 1's read data
+   * - ID bit 0
+     - ``spare_g13_nor2``
+     - the address 1 decode for CONTROL's bit 0, and bit 0's STATUS term
+       moved onto the existing STATUS decode
+
+Slices 0 to 3 use groups 04, 00, 08 and 15, and the ID terms group 13.
+These five groups lie at the north end of the spine, within about 30 um of
+the AXI registers, the FIFO flags and the counter clears, and every one hangs
+its flops on a leaf of the register tree (``clknet_leaf_45``, ``_75``,
+``_41`` and ``_77`` of ``clk_regs``). The used flops are therefore clocked
+like the registers around them and not from a slice trunk, which would run
+up to about 290 ps ahead of them. No clock pin had to be moved. The reset
+of the new registers is the counters' synchronous reset, taken from the same
+``core_reset_n`` and counter clear nets through the NAND2, so a core reset
+clears them at edge R+2 with the counters and the AXI reset leaves them
+alone.
+
+Each used flop joins a scan chain of the top, between two flops of its own
+leaf: slice 0 after ``u_splitter.input_quad[106]``, slice 1 after
+``g_slice_port[3].u_counters.count[155]``, slice 2 after
+``u_splitter.input_quad[44]`` and slice 3 after ``u_splitter.input_owner[0]``.
+Its ``SI`` takes the net that fed the next flop, its ``QN`` feeds that
+flop's ``SI``, and its ``SE`` joins the next flop's scan enable net. Four top
+chains are one flop longer, and the new registers are controllable and
+observable, so the change costs no test coverage. Because ``SDFHx1`` has
+only ``QN``, every flop downstream of an inserted one on its chain shifts
+the inverse of what it did before. The scan shift simulation traces the
+chains from the final netlist and checks this.
 
 
 Protocol models

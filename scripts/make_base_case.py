@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Layout pair for the base-layer check"""
+"""Small layouts for the base identity check"""
 
 import argparse
 import os
@@ -82,18 +82,18 @@ def build(variant):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write a small base and two changed copies")
+    parser = argparse.ArgumentParser(description="Write a small base, the base without dates and a changed copy")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    for variant in ("base", "metal", "moved"):
-        layout, instances = build(variant)
-        layout.write(os.path.join(args.out, f"{variant}.gds"))
-        with open(os.path.join(args.out, f"{variant}_instances.txt"), "w") as handle:
-            handle.write(f"# name master x y orientation, {UNITS} database units per um\n")
-            for instance in instances:
-                handle.write(" ".join(str(field) for field in instance) + "\n")
-        print(f"make_base_case: wrote {variant}.gds and {variant}_instances.txt in {args.out}")
+
+    # Write the base twice, once with the time of writing and once without
+    for name, variant, dated in (("base", "base", True), ("base_undated", "base", False), ("metal", "metal", True)):
+        layout, _ = build(variant)
+        options = db.SaveLayoutOptions()
+        options.gds2_write_timestamps = dated
+        layout.write(os.path.join(args.out, f"{name}.gds"), options)
+        print(f"make_base_case: wrote {name}.gds in {args.out}")
     return 0
 
 

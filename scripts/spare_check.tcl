@@ -117,6 +117,7 @@ foreach group [lsort [array names group_cells]] {
 }
 set group_count [llength [array names group_cells]]
 say "$level: $group_count groups, [llength $complete] complete, [llength $in_use] spare cells in use"
+say "$level: [expr {$spare_count - [llength $in_use]}] spare cells unused"
 if {[llength $complete] == 0} {
   lappend failures "no complete group"
 }
@@ -172,7 +173,7 @@ if {[info exists ::env(SPARE_LIST)]} {
   puts $out "group,x_um,y_um,width_um,height_um,cells,state"
   foreach group [lsort [array names group_cells]] {
     lassign $group_box($group) x0 y0 x1 y1
-    set state [expr {$group in $complete ? "unused" : "incomplete or in use"}]
+    set state [expr {$group in $complete ? "unused" : ([llength [lsearch -all -regexp $in_use "^spare_g${group}_"]] ? "in use" : "incomplete")}]
     puts $out [format "spare_g%s,%.3f,%.3f,%.3f,%.3f,%d,%s" $group [expr {double($x0) / $micron}] \
       [expr {double($y0) / $micron}] [expr {double($x1 - $x0) / $micron}] [expr {double($y1 - $y0) / $micron}] \
       [llength $group_cells($group)] $state]
@@ -180,6 +181,20 @@ if {[info exists ::env(SPARE_LIST)]} {
   close $out
 }
 
+# Report a level whose spares a revision uses without holding it
+# A metal revision takes spares out of their groups, so its level is
+# listed against the limits and not failed on them.
+if {[info exists ::env(SPARE_HOLD)] && $::env(SPARE_HOLD) eq "0"} {
+  if {[llength $in_use] == 0} {
+    say "FAIL $level: no spare cell in use, so this is not a revised level"
+    exit 1
+  }
+  if {[llength $failures]} {
+    say "$level: not held, with spares in use: [join $failures {, }]"
+  }
+  say "REPORT $level"
+  exit 0
+}
 if {[llength $failures]} {
   say "FAIL $level: [join $failures {, }]"
   exit 1

@@ -12,7 +12,6 @@ work=$4
 shift 4
 root=$(cd "$(dirname "$0")/../.." && pwd)
 python=${ECO_PYTHON:-python3}
-flow_home=${FLOW_HOME:-/opt/orfs/flow}
 variant=metal_eco
 results=$work/results/asap7/$design/$variant
 logs=$work/logs/asap7/$design/$variant
@@ -58,7 +57,7 @@ esac
 
 # Clear the last run of this level
 rm -rf "$work"/{results,logs,reports,objects}/asap7/"$design"/$variant
-rm -f "$work"/{base_instances,eco_instances,connected_pins,routed_nets,timing,base_check}.txt
+rm -rf "$work"/{base_instances,eco_instances,connected_pins,routed_nets,timing}.txt "$work/frozen" "$work/frozen.log"
 mkdir -p "$results" "$logs"
 cp "$base/6_final.sdc" "$results/6_1_fill.sdc"
 cp "$base/6_final.sdc" "$results/6_final.sdc"
@@ -122,12 +121,24 @@ awk '$5 == "setup" { key = $3 " " $4; slack[$2, key, "setup"] = $6; slack[$2, ke
   }' "$work/timing.txt" | sort -k1,1 -k2,2r
 grep ' pin ' "$work/timing.txt" | sed 's/^metal_eco_timing:/metal_eco: slack at/'
 
-# Hold the result to the base below Metal1
-echo "metal_eco: base-layer check"
-"$python" "$root/scripts/base_check.py" --base-gds "$base/6_final.gds" --eco-gds "$results/6_final.gds" \
-  --base-instances "$work/base_instances.txt" --eco-instances "$work/eco_instances.txt" \
-  --layer-properties "$flow_home/platforms/asap7/KLayout/asap7.lyp" \
-  --stream-tech "$flow_home/platforms/asap7/KLayout/asap7.lyt" | tee "$work/base_check.txt" \
-  || fail "the base-layer check failed"
-step_done "base-layer check"
+# Compare the result with the base by sign-off's frozen check
+# The level's ECO configuration keeps the base layers, pins and outline of
+# the base. Its figures count the cells added, removed, resized or moved
+# and the nets routed again.
+config="$root/signoff/${design}_eco.toml"
+[ -f "$config" ] || fail "no sign-off configuration $config"
+echo "metal_eco: sign-off's frozen check against $base"
+# shellcheck disable=SC2086
+(cd "$root" && signoff run "$config" --only frozen -D base="$base_real" -D eco="$(realpath "$results")" \
+  ${ECO_FROZEN_VARS:-} --out "$work_real/frozen") > "$work/frozen.log" 2>&1
+status=$?
+cat "$work/frozen.log"
+[ $status -eq 0 ] || fail "sign-off's frozen check failed (exit $status)"
+grep -q '^PASS  *frozen' "$work/frozen.log" || fail "sign-off's frozen check did not pass"
+"$python" -c 'import json, sys
+figures = json.load(open(sys.argv[1]))["figures"]
+print("metal_eco: frozen figures: " + ", ".join(f"{key} {figures[key]}" for key in
+  ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")))' \
+  "$work/frozen/report.json" || fail "sign-off's frozen report has no figures"
+step_done "frozen check"
 verdict=PASS

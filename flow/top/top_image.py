@@ -15,6 +15,7 @@ STYLE = {
     "clock_wire": (0xc020c0, True),
     "pin": (0xe03030, True),
     "spare": (0x000000, True),
+    "spare_used": (0x00b0f0, True),
 }
 
 
@@ -33,6 +34,8 @@ def main(boxes_path, image_path, width):
                 box = box.enlarged(0.8, 0.8)
             elif kind == "spare":
                 box = box.enlarged(1.5, 1.5)
+            elif kind == "spare_used":
+                box = box.enlarged(2.5, 2.5)
             elif kind == "clock_wire":
                 box = box.enlarged(0.25, 0.25)
             elif kind == "die":

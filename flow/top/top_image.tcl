@@ -13,13 +13,26 @@ proc write_box {channel kind box} {
     [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
 }
 write_box $boxes die [$block getDieArea]
-set counts [dict create slice 0 cell 0 flop 0 clock 0 spare 0]
+set counts [dict create slice 0 cell 0 flop 0 clock 0 spare 0 spare_used 0]
+
+# Tell a spare wired into the logic from one left tied
+proc spare_in_use {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "CLK"} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![string match spare_g*_low [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set kind slice
   } elseif {[string match spare_g* [$inst getName]]} {
-    set kind spare
+    set kind [expr {[spare_in_use $inst] ? "spare_used" : "spare"}]
   } elseif {[$master getType] ne "CORE"} {
     continue
   } elseif {[string match SDFH* [$master getName]]} {
