@@ -134,9 +134,22 @@ The detailed router can stop with DRT-1231 on a pin that has no access
 point, on a net that the change did not touch. The stage then runs again
 with that net taken up as well, up to three times.
 
-The router also reroutes short pieces of untouched nets beside the change,
-clock roots among them. The stage compares every net's wiring with the base
-and lists both kinds in ``routed_nets.txt``.
+Nets that the list does not name keep their base wires. The clock tree's
+nets carry a non-default rule (double spacing), and in a new session the
+detailed router finds spacing markers on their base wires and rips them up
+with their neighbours, 31 nets in a one-net trial on release 1.3's top. The
+stage therefore routes with the rule taken off every net that it does not
+route again, gives each its rule back afterwards, and puts back the base
+wire of each such net whose shapes the router left as they were (the router
+writes those again without their rule). Every net's set of wire shapes is
+then compared with the base, as sign-off's frozen check does, and
+``routed_nets.txt`` lists the nets named by the change and any other net
+whose shapes changed. Nets written again with the same shapes in another
+order are counted in the log only.
+
+While routing, the changed nets keep only the default spacing from the
+clock nets, not the rule's double spacing. A change list that names a net
+with its own rule keeps that rule while routing.
 
 Results
 -------
@@ -238,9 +251,9 @@ Limits
 * A fix in a slice changes the slice GDS. The stage does not merge the top
   again: give the new slice GDS to the top's GDS merge as ``ECO_SLICE_GDS``
   in a top run, and write the slice views again for top timing.
-* The router reroutes short pieces of neighbouring nets and clock roots,
-  which no setting prevents. They stay on the metal side of the split, and
-  ``routed_nets.txt`` names them.
+* The changed nets' new wires keep the default spacing from clock nets,
+  not the clock rule's double spacing (see `Routing`_). Sign-off's routing
+  and DRC checks hold the technology rules, not the rule's spacing.
 * Each run routes the whole level in detail again, however small the
   change. On four threads a slice run takes about 20 minutes and a top run
   about 28, and the detailed router needs 11 to 13 GB.

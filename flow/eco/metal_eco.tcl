@@ -82,21 +82,45 @@ if {[llength $refusals] > 0} {
 
 # Record each net's wire
 # The router can take up the wires of untouched neighbours, so the nets
-# routed again are found by comparing every wire's encoding with the base
-# afterwards. Lengths and entry counts alone miss a rerouted net that
-# happens to keep them.
-proc wire_signatures {block} {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    set code {}
-    if {$wire ne "NULL"} {
-      for {set index 0} {$index < [$wire length]} {incr index} {
-        lappend code [$wire getOpcode $index] [$wire getData $index]
+# routed again are found by comparing every net's set of wire shapes with
+# the base afterwards, as sign-off's frozen check counts them. Lengths and
+# entry counts alone miss a rerouted net that happens to keep them. The
+# encoding is kept as well: the router writes some nets again with the same
+# shapes in another order, or without a via's taper flag.
+proc wire_signature {net paths path step} {
+  set wire [$net getWire]
+  set shapes {}
+  set code {}
+  if {$wire ne "NULL"} {
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $step]} {
+        set shape [$step cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          set name [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]
+        } else {
+          set name [[$shape getTechLayer] getName]
+        }
+        lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
-    dict set signatures [$net getName] $code
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      lappend code [$wire getOpcode $index] [$wire getData $index]
+    }
+  }
+  return [list [lsort -unique $shapes] $code]
+}
+
+proc wire_signatures {block} {
+  set signatures [dict create]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set signatures [$net getName] [wire_signature $net $paths $path $step]
+    }
   }
   return $signatures
 }
@@ -232,7 +256,32 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/metal_eco_congestion.rpt
 
 # Route them in detail
+# The router finds spacing markers on the base wires of nets with a
+# non-default rule (the clock tree's double spacing) and rips up those nets
+# and their neighbours to repair them. Every net that is not routed again
+# therefore routes with the default rule, the level's hook included, and
+# gets the base's rule back after it. The router then writes such a net
+# again with each path on the default rule, so a copy of its base wire is
+# kept to be put back.
+set kept_rules {}
+foreach net [$block getNets] {
+  if {[$net getName] in $reroute} continue
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend kept_rules $net $rule
+  }
+}
 source_step_tcl PRE DETAIL_ROUTE
+set kept_wires [dict create]
+foreach {net rule} $kept_rules {
+  $net setNonDefaultRule NULL
+  if {[$net getWire] ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set kept_wires [$net getName] $copy
+  }
+}
+puts "metal_eco: [expr {[llength $kept_rules] / 2}] untouched nets route with the default rule instead of their own"
 set route_args [list -output_drc $::env(REPORTS_DIR)/metal_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -250,16 +299,47 @@ if {$markers > 0} {
 if {![design_is_routed]} {
   utl::error FLW 977 "metal_eco: unrouted nets are left"
 }
+
+# Give the untouched nets back their rules and base wires
+# A base wire is put back only where the router left the net's shapes as
+# they were.
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set step [odb::dbWirePathShape]
+set restored 0
+foreach {net rule} $kept_rules {
+  $net setNonDefaultRule $rule
+  set name [$net getName]
+  if {![dict exists $kept_wires $name]} continue
+  set copy [dict get $kept_wires $name]
+  set shapes [lindex [wire_signature $net $paths $path $step] 0]
+  if {$shapes eq [lindex [dict get $before $name] 0]} {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    incr restored
+  } else {
+    odb::dbWire_destroy $copy
+  }
+}
+puts "metal_eco: $restored of [expr {[llength $kept_rules] / 2}] untouched nets with their own rule keep their base wire"
 metal_eco::check_instances $base $block "after routing"
 
 # List the nets routed again
 set after [wire_signatures $block]
 set by_change [lsort [dict keys $touched]]
 set by_router {}
+set rewritten {}
 dict for {name signature} $after {
   if {[dict exists $touched $name]} continue
-  if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+  if {![dict exists $before $name]} {
     lappend by_router $name
+    continue
+  }
+  lassign [dict get $before $name] shapes code
+  if {[lindex $signature 0] ne $shapes} {
+    lappend by_router $name
+  } elseif {[lindex $signature 1] ne $code} {
+    lappend rewritten $name
   }
 }
 set channel [open $out/routed_nets.txt w]
@@ -272,6 +352,7 @@ foreach name [lsort $by_router] {
 close $channel
 puts "metal_eco: [llength $by_change] nets routed again for the changes: $by_change"
 puts "metal_eco: [llength $by_router] other nets rerouted by the router: [lrange [lsort $by_router] 0 19]"
+puts "metal_eco: [llength $rewritten] other nets written again with the same shapes: [lrange [lsort $rewritten] 0 19]"
 
 # Save the result
 set result [metal_eco::instance_table $block]
