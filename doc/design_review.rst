@@ -316,3 +316,32 @@ RTL change, on the base netlist and on the spare groups that implement it.
      - The stage lists them, sign-off's frozen check counts them, and both
        time the result.
      - the stage's timing before and after; sign-off clocks and slack
+
+The covering runs of these stand as follows, from release 1.4's development
+runs on the release 1.3 run's databases (runs/metal_1_4.rst). The clean
+release run has not been made.
+
+==  =====================================================  ==========================================
+#   covering run                                           result
+==  =====================================================  ==========================================
+M1  bench, gatesim                                         the one-cycle full test passes on the RTL
+                                                           and both netlists; the fault that sets the
+                                                           bit only at ``axi_clk`` edges fails it
+M2  bench; faults                                          13 cases around W pass; the set-wins and
+                                                           one-edge-clear faults fail the bench
+M3  stage timing; sign-off slack                           new paths at least +407.5 ps setup (SS)
+                                                           and +20.2 ps hold (FF); sign-off slack
+                                                           39 of 39 items
+M4  scan shift; sign-off shift hold                        chains 34 and 35 one and three flops
+                                                           longer, every chain shifts; shift hold
+                                                           FF +11.2 ps, new hops +20.2 ps or more
+M5  equiv; bench                                           equiv 6 of 6 items; the ID, CONTROL and
+                                                           STATUS reads pass
+M6  equiv, rtl, gatesim                                    all pass against the resynthesised RTL
+M7  eco-cases; rebuild of e688585's top                    the changed GDS and a missing one fail;
+                                                           the rebuilt top equals release 1.3's
+M8  sign-off electrical                                    failed in try 2 (341 ps against 320) and
+                                                           passes with the strong buffer (try 4)
+M9  stage; sign-off frozen, clocks, slack                  2 unnamed nets rerouted, no clock net;
+                                                           worst slack unchanged within 0.3 ps
+==  =====================================================  ==========================================

@@ -327,16 +327,37 @@ makes one is described in the document Metal-only ECO. The procedure is:
    would add, remove, move, resize or swap an instance, before it reads a
    database.
 #. Read ``build/metal_eco/LEVEL``: the nets routed again, the worst slack
-   before and after in both modes at both corners, and the base-layer
-   check, which must pass.
+   before and after in both modes at both corners, and sign-off's
+   ``frozen`` check against the base, which the stage runs and which must
+   pass.
 #. For a slice change, merge the new slice GDS into the top with
    ``ECO_SLICE_GDS`` and write the slice views again before timing the top.
-#. Run sign-off's ``frozen`` check on the result with
-   signoff/fsr_slice_eco.toml or fsr_top_eco.toml (``--only frozen``), which
-   hold it to the base's cells, fill, pins and outline (document Metal-only
-   ECO, section Sign-off's frozen check). A full sign-off of the changed
-   level, with its modes, ports and goals, is not configured in the
-   repository.
+#. Sign off the changed level in full. Release 1.4's top is signed off by
+   signoff/fsr_top.toml, with the ``[frozen]`` table against its base
+   (document Metal-only ECO, section Release 1.4). A slice change has only
+   the frozen-only configuration signoff/fsr_slice_eco.toml.
+
+Release 1.4
+-----------
+
+Release 1.4's top is release 1.3's with its base layers unchanged: every
+cell, fill cell and pin of release 1.3's routed top and its outline are as
+they were, and only metal and vias differ. A die whose base layers were
+made for release 1.3 takes release 1.4's metal masks. The slice is release
+1.3's. Seen from the ports, two things change (Interface document,
+sections Register map and FIFO full history):
+
+* STATUS bits 11 to 8 are new. Bit 8+n is set once quad FIFO n has been
+  full and stays set until a COUNTER_CLEAR write with bit n, or a core
+  reset. The AXI reset leaves it. Software that polls STATUS now sees a
+  FIFO that filled between two reads.
+* ID reads 0x4653_5202, so software tells release 1.4 from 1.3
+  (0x4653_5201) by the low byte.
+
+Ports, constraints, timing budgets, pins and the power grid are those of
+release 1.3. The top's spare list for the hand-off is given for the base
+(``fsr_top_spares.csv``) and for the revised top
+(``fsr_top_1_4_spares.csv``, which marks the five groups in use).
 
 Known limits
 ------------

@@ -1006,14 +1006,79 @@ of the new registers is the counters' synchronous reset, taken from the same
 clears them at edge R+2 with the counters and the AXI reset leaves them
 alone.
 
+The change uses 24 spare cells: five each of groups 00, 04 and 08 (a flop,
+NAND2, AOI21, NOR2 and AO22), seven of group 15 (the same with its OAI21 and
+strong buffer) and two of group 13 (NOR2 and AO22). 216 stay unused, in 15
+complete groups and the rest of the five used ones, still 1.19% of the
+top's cells. The north end of the spine now has no complete group within
+30 um: its farthest logic cell (``u_reset_control.u_core_sync``, by the
+reset port) lies 70.5 um from one. A further change there takes the unused
+cells of groups 00, 04, 08, 13 and 15 or groups 01 and 10 further south.
+Each used group still holds an inverter, a buffer, an XOR2 and a flop,
+groups 00, 04, 08 and 13 an OAI21 and a strong buffer as well, and group 13
+its NAND2, its AOI21 and both flops.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The new paths run from ``full_seen`` to the read data register on
+``axi_clk``, a single ``clk`` cycle as for the existing STATUS bits, from
+the FIFO flags, the counter clears and ``core_reset_n`` to ``full_seen``,
+and along the new chain hops. With both ends on register leaves, their
+slack is set by logic and wire alone. The metal-only ECO stage times them
+on the development result (runs/metal_1_4.rst), in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Endpoints
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``full_seen`` ``D``, functional
+     - +613.1
+     - +69.6
+     - +835.4
+     - +24.0
+   * - ``full_seen`` ``SI``, shift
+     - +9,839
+     - +48.8
+     - +9,901
+     - +20.2
+   * - read data bits 8 to 11, functional
+     - +407.5
+     - +86.4
+     - +730.3
+     - +54.3
+   * - read data bits 0 and 1, functional
+     - +610.6
+     - +251.6
+     - +824.8
+     - +124.2
+
+Each figure is the worst over the endpoints of its row. The read data bits
+8 to 11 lose about 110 ps of setup against the base, since the AO22 is one
+stage more, and gain hold. The stage times the slow and the fast corner;
+sign-off times every mode at SS, TT and FF on the whole design, where the
+worst slack is that of the base.
+
+Scan
+~~~~
+
 Each used flop joins a scan chain of the top, between two flops of its own
 leaf: slice 0 after ``u_splitter.input_quad[106]``, slice 1 after
 ``g_slice_port[3].u_counters.count[155]``, slice 2 after
 ``u_splitter.input_quad[44]`` and slice 3 after ``u_splitter.input_owner[0]``.
 Its ``SI`` takes the net that fed the next flop, its ``QN`` feeds that
-flop's ``SI``, and its ``SE`` joins the next flop's scan enable net. Four top
-chains are one flop longer, and the new registers are controllable and
-observable, so the change costs no test coverage. Because ``SDFHx1`` has
+flop's ``SI``, and its ``SE`` joins the next flop's scan enable net. Three of
+the four hops lie on chain 35 and one on chain 34, so those chains grow from
+371 to 374 and from 370 to 371 flops, and chains 32 to 39 hold 2,966 flops
+against 2,962. The new registers are controllable and
+observable through the chains like every other register, so the new logic
+stays within full scan (the project runs no ATPG, so no coverage figure is
+given). Because ``SDFHx1`` has
 only ``QN``, every flop downstream of an inserted one on its chain shifts
 the inverse of what it did before. The scan shift simulation traces the
 chains from the final netlist and checks this.

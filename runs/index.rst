@@ -49,6 +49,8 @@ spares on trunks, top        sign-off    +30.3     0         +8.9      0        
 spares with spurs, top       sign-off    +46.2     0         +11.2     0         0      2,690      `Spares`_
 release 1.3, slice           sign-off    +38.8     0         +4.6      0         0      2,567      `Release 1.3`_
 release 1.3, top             sign-off    +46.2     0         +11.2     0         0      2,690      `Release 1.3`_
+metal 1.4 try 2, top         sign-off    +46.5     0         +11.2     0         0      2,690      `Metal 1.4`_
+metal 1.4 try 4, top         sign-off    +46.4     0         +11.2     0         0      2,690      `Metal 1.4`_
 ===========================  ==========  ========  ========  ========  ========  =====  =========  ==============================
 
 .. _Slice placement: slice_placement.rst
@@ -66,6 +68,7 @@ release 1.3, top             sign-off    +46.2     0         +11.2     0        
 .. _Release 1.2: release_1_2.rst
 .. _Spares: spares_1_3.rst
 .. _Release 1.3: release_1_3.rst
+.. _Metal 1.4: metal_1_4.rst
 
 Other records: first synthesis and the FIFO depth (first_synthesis.rst), the top grid's early
 static drop (top_grid_early.rst), the top's static drop closed with a new grid (top_ir.rst), and the slice port budgets with their worst flat slack
@@ -106,5 +109,7 @@ RTL freeze
 The RTL is frozen at commit 19ccdd7 ("Dispatch: end a short wave only when no pixel outside it is
 left"), the last change that the runs above called for. Every build recorded from here on is of
 that RTL. A later RTL change needs a reason from a report, a review or a failing test, named in its
-commit.
-
+commit. Release 1.4's function change (STATUS bits 11 to 8 and the ID's revision) was asked for
+after release 1.3 as a metal-only change. It is the patch eco/fsr_top_1_4.patch on a copy of the
+frozen RTL and testbench, and the RTL in rtl/ stays that of 19ccdd7, so that the flow rebuilds
+release 1.3's databases as the revision's base.

@@ -47,11 +47,12 @@ foreach inst [$block getInsts] {
 }
 
 # Add the clock wires once the top is routed
+# IMAGE_PLACED draws a routed database as placed, without them.
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [info exists ::env(IMAGE_PLACED)]} continue
   $paths begin [$net getWire]
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
