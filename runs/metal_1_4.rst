@@ -176,6 +176,20 @@ The last repair round of that rebuild was stopped by mistake and run again
 from the database of the round before (``make top-eco-last``); the result
 equals the release all the same.
 
+Make targets
+------------
+
+A clone of the landed tree then ran the release's own steps on the rebuilt
+top of the section above (its build folder linked to that rebuild and to
+the release 1.3 run's slice): ``make metal-eco`` passed in 22 min 35 s
+(base identity PASS, stage PASS, frozen 62 nets rerouted, 2 of them
+unnamed), and its ``6_final.def`` equals try 4's byte for byte. Sign-off
+with the configuration's default folders gave ``SIGNOFF PASS fsr_top: 32
+passed`` in about 27 minutes, and ``make own-checks`` (every check passed,
+with the figures of try 4) and ``make handoff`` (35 files, PASS) took 5
+more. CI (``.ci/run`` from a fresh clone with an empty
+HOME) passed in 14 min 42 s.
+
 Pictures
 --------
 
