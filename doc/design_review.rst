@@ -247,7 +247,10 @@ S8  trials; release 1.4 development runs                   both trials on the re
                                                            resized or moved)
 S9  trials                                                 slice: FF hold 0.9 to 0.5 ps, three clock
                                                            roots rerouted; top: at most 1.2 ps, 31
-                                                           nets rerouted
+                                                           nets rerouted; with the clock rules held
+                                                           back (release 1.4 development), no other
+                                                           net rerouted and slack unchanged at either
+                                                           level
 ==  =====================================================  ==========================================
 
 Release 1.4

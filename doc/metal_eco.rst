@@ -255,11 +255,9 @@ Limits
   not the clock rule's double spacing (see `Routing`_). Sign-off's routing
   and DRC checks hold the technology rules, not the rule's spacing.
 * Each run routes the whole level in detail again, however small the
-  change. On four threads a slice run takes about 20 minutes and a top run
-  about 23 (release 1.4's change), and the detailed router needs 11 to
-  13 GB.
-* The way the stage keeps the clock rules' wires was tried at the top
-  only.
+  change. On four threads the one-net slice trial takes about 10 minutes
+  and release 1.4's top change about 23, and the detailed router needs 11
+  to 13 GB.
 * The top is timed with the slice Liberty views, as in its flow, and not
   flat as sign-off times it. Its figures can differ from sign-off's by about
   10 ps, so read them as the change's effect and run sign-off on the

@@ -72,6 +72,13 @@ no clock net::
    metal_eco: 2 other nets rerouted by the router: _02781_ net5207
    metal_eco: frozen figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 62
 
+The slice trial of release 1.3 (tests/cases/eco_trial_slice.changes on the
+release 1.3 run's slice) ran again with the changed stage: 8 of 8 nets with
+a rule kept their base wires, no other net was rerouted (3 clock roots
+before), ``frozen`` counted the 2 named nets, every slack equalled the
+base's (FF hold 0.9 ps, 0.5 before the change) and the stage took 9 min 35
+s instead of 18 min 22 s.
+
 Try 4's stage took 22 min 51 s on four threads: changing and routing 18.5
 min, final report and GDS 1.9, timing 1.8, frozen check 0.7.
 
@@ -207,8 +214,7 @@ Not done
   against release 1.3's rows.
 * The stage times the slow and the fast corner only. TT comes from
   sign-off, on the whole design.
-* The router change was tried at the top only, not on a slice change. The
-  changed nets keep only the default spacing from the clock nets while
+* The changed nets keep only the default spacing from the clock nets while
   routing.
 * No ATPG was run, so no test coverage figure is given for the new logic.
 * The bench's checks of STATUS bits 11 to 8 are exact in the directed tests

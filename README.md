@@ -175,8 +175,8 @@ run or in release 1.4's development run (`signoff/pending` is empty).
   the slow and fast corners only, so its figures can differ from sign-off's by about 10 ps. It
   keeps the wires of nets that a change does not name by routing with the clock tree's
   non-default rules held back, so a changed net keeps only the default spacing from a clock net;
-  the router still took up 2 unnamed signal nets in release 1.4's change. This was tried at the top
-  only. A slice change has only the frozen-only configuration signoff/fsr_slice_eco.toml, with no
+  the router still took up 2 unnamed signal nets in release 1.4's change (none in the one-net
+  trials at either level). A slice change has only the frozen-only configuration signoff/fsr_slice_eco.toml, with no
   modes, ports or goals.
 - The revised top has no complete spare group within 30 um of the north end of the spine (the
   farthest logic cell 70.5 um from one), since the change used the groups there. Its bench checks
