@@ -200,7 +200,7 @@ guard in the flow or the stage and a check or run that covers it.
        with the base after the edits and after routing, and ends with
        sign-off's frozen check (base layers, pins, outline) against the
        base.
-     - both trials; release 1.4's development runs
+     - both trials; release 1.4's development runs and release run
    * - S9
      - Rerouting the changed nets moves neighbouring wires and the clock
        trunks, and timing moves with them.
@@ -239,12 +239,12 @@ S6  sign-off power and IR against release 1.2              slice +0.19 mW (clock
                                                            against 321.9, VSS drop 1.37 to 1.46%
 S7  ECO cases in CI                                        the resize list is refused by line and
                                                            instance
-S8  trials; release 1.4 development runs                   both trials on the release 1.3 run's
+S8  trials; release 1.4 runs                               both trials on the release 1.3 run's
                                                            databases passed the XOR check of release
                                                            1.3 and sign-off's frozen check; every
-                                                           release 1.4 development run passes the
-                                                           frozen check (no cell added, removed,
-                                                           resized or moved)
+                                                           release 1.4 run, development and release,
+                                                           passes the frozen check (no cell added,
+                                                           removed, resized or moved)
 S9  trials                                                 slice: FF hold 0.9 to 0.5 ps, three clock
                                                            roots rerouted; top: at most 1.2 ps, 31
                                                            nets rerouted; with the clock rules held
@@ -320,9 +320,10 @@ RTL change, on the base netlist and on the spare groups that implement it.
        time the result.
      - the stage's timing before and after; sign-off clocks and slack
 
-The covering runs of these stand as follows, from release 1.4's development
-runs on the release 1.3 run's databases (runs/metal_1_4.rst). The clean
-release run has not been made.
+The covering runs of these stand as follows, from the release 1.4 run
+(runs/release_1_4.rst: one clean ``make signoff`` of 613a89d) and, where
+named, release 1.4's development tries on the release 1.3 run's databases
+(runs/metal_1_4.rst) and CI.
 
 ==  =====================================================  ==========================================
 #   covering run                                           result
@@ -341,10 +342,16 @@ M4  scan shift; sign-off shift hold                        chains 34 and 35 one 
 M5  equiv; bench                                           equiv 6 of 6 items; the ID, CONTROL and
                                                            STATUS reads pass
 M6  equiv, rtl, gatesim                                    all pass against the resynthesised RTL
-M7  eco-cases; rebuild of e688585's top                    the changed GDS and a missing one fail;
-                                                           the rebuilt top equals release 1.3's
+M7  eco-cases; rebuild of e688585's top; release run       the changed GDS and a missing one fail;
+                                                           the rebuilt top equals release 1.3's, in
+                                                           the development rebuild and in the
+                                                           release run
 M8  sign-off electrical                                    failed in try 2 (341 ps against 320) and
-                                                           passes with the strong buffer (try 4)
+                                                           passes with the strong buffer (try 4 and
+                                                           the release run)
 M9  stage; sign-off frozen, clocks, slack                  2 unnamed nets rerouted, no clock net;
-                                                           worst slack unchanged within 0.3 ps
+                                                           the stage's worst slack within 0.3 ps,
+                                                           sign-off's within 0.4 ps of release 1.3's
+                                                           in both modes at every corner; port skew
+                                                           19.6 ps in both
 ==  =====================================================  ==========================================

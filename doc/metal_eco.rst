@@ -231,6 +231,13 @@ follows:
    testbench (designs/fsr_top_1_4.json), the resynthesised netlist as
    ``files.synth`` and a ``[frozen]`` table against the base.
 
+In the release 1.4 run (runs/release_1_4.rst, one clean ``make signoff`` of
+613a89d) the rebuilt top equalled release 1.3's by both digests, the stage
+took 21 minutes on 4 threads with no router marker left, and sign-off's
+``frozen`` check counted 0 cells added, removed, resized or moved and 62
+nets routed again: the 60 that the change names and 2 signal nets beside
+them, no clock net. The changed top has SIGNOFF PASS.
+
 A later metal revision starts from release 1.4's result in the same way,
 with the digests of that result.
 

@@ -1026,7 +1026,8 @@ The new paths run from ``full_seen`` to the read data register on
 the FIFO flags, the counter clears and ``core_reset_n`` to ``full_seen``,
 and along the new chain hops. With both ends on register leaves, their
 slack is set by logic and wire alone. The metal-only ECO stage times them
-on the development result (runs/metal_1_4.rst), in ps:
+on the result of the release 1.4 run (runs/release_1_4.rst; the development
+try 4 of runs/metal_1_4.rst gave the same database and figures), in ps:
 
 .. list-table::
    :header-rows: 1

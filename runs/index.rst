@@ -51,6 +51,8 @@ release 1.3, slice           sign-off    +38.8     0         +4.6      0        
 release 1.3, top             sign-off    +46.2     0         +11.2     0         0      2,690      `Release 1.3`_
 metal 1.4 try 2, top         sign-off    +46.5     0         +11.2     0         0      2,690      `Metal 1.4`_
 metal 1.4 try 4, top         sign-off    +46.4     0         +11.2     0         0      2,690      `Metal 1.4`_
+release 1.4, slice           sign-off    +38.8     0         +4.6      0         0      2,567      `Release 1.4`_
+release 1.4, top             sign-off    +46.4     0         +11.2     0         0      2,690      `Release 1.4`_
 ===========================  ==========  ========  ========  ========  ========  =====  =========  ==============================
 
 .. _Slice placement: slice_placement.rst
@@ -69,6 +71,7 @@ metal 1.4 try 4, top         sign-off    +46.4     0         +11.2     0        
 .. _Spares: spares_1_3.rst
 .. _Release 1.3: release_1_3.rst
 .. _Metal 1.4: metal_1_4.rst
+.. _Release 1.4: release_1_4.rst
 
 Other records: first synthesis and the FIFO depth (first_synthesis.rst), the top grid's early
 static drop (top_grid_early.rst), the top's static drop closed with a new grid (top_ir.rst), and the slice port budgets with their worst flat slack
@@ -90,7 +93,12 @@ four arrangements of the top's groups, the first metal-only ECO trials and the r
 slice's bare router markers are in spares_1_3.rst. The release 1.3 run (release_1_3.rst) is one
 ``make signoff`` from a clean checkout of e688585, with spare groups in both levels:
 ``fsr_slice`` and ``fsr_top`` SIGNOFF PASS, every own check passed, and the metal-only ECO trials
-on its databases passed the base-layer check.
+on its databases passed the base-layer check. The development of release 1.4's metal revision on
+the release 1.3 run's databases, four tries, is in metal_1_4.rst, and the release 1.4 run
+(release_1_4.rst) is one ``make signoff`` from a clean checkout of 613a89d: the slice rebuilt byte
+for byte as release 1.3's, the top rebuilt and held to release 1.3's digests, the change applied in
+metal alone, ``fsr_slice`` and the changed ``fsr_top`` SIGNOFF PASS (``frozen`` passing against
+the base) and every own check passed.
 
 The build of 8af3eb8 (top_causes.rst) is the first of the current flow, from an empty build but not
 one ``make signoff``: the release 1.0 misses fixed at their causes, with the top failing only shift-mode
@@ -112,4 +120,5 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 commit. Release 1.4's function change (STATUS bits 11 to 8 and the ID's revision) was asked for
 after release 1.3 as a metal-only change. It is the patch eco/fsr_top_1_4.patch on a copy of the
 frozen RTL and testbench, and the RTL in rtl/ stays that of 19ccdd7, so that the flow rebuilds
-release 1.3's databases as the revision's base.
+release 1.3's databases as the revision's base. The freeze is declared again at 9c34ec5, the
+commit that made the patch.

@@ -300,7 +300,8 @@ the placed and routed pictures of both levels from this run's databases, with th
 black (runs/fsr_top_spares_routed.png, fsr_top_spares_placed.png, fsr_slice_spares_routed.png,
 fsr_slice_spares_placed.png; the README's runs/fsr_top_routed.png and the routed slice are the
 same drawings). ``make spare-list`` wrote doc/spare_cells.rst from this run's spare lists, and the
-budget table that the own checks wrote is runs/flat_budget_table.rst.
+budget table that the own checks wrote was runs/flat_budget_table.rst (since
+replaced by the release 1.4 run's, runs/release_1_4.rst).
 
 Not done
 --------

@@ -8,80 +8,83 @@ macros (eight `fakeram_256x64` node banks and eight `fakeregfile_64x64` pixel ta
 buffers). It is built in ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-**Release 1.3: signed off.** The Release 1.3 run record (runs/release_1_3.rst) is one
-`make signoff` of commit e688585 from a clean checkout and an empty build, 220 minutes at the fixed
-thread counts. `fsr_slice` and `fsr_top` have SIGNOFF PASS (30 checks each), and every own check
-passed: flat timing across both levels met both modes at SS and FF, the budget table has no
-negative flat slack, and scan shift through every chain, the reset check, the Vt share, the top
-floorplan check and the spare check passed. Release 1.3 adds spare cells to both levels and a
-metal-only ECO stage, and changes no function: the RTL, the testbench, the constraints and the
-locked limits are release 1.2's. Each level holds 20 groups of 12 tied-off spare cells (1.27% of the
-slice's standard cells, 1.19% of the top's), placed by the flow and held fixed through every repair,
-with every logic cell within 30 um of a complete group; the metal-only ECO stage applies a change
-list to a routed level and its base-layer check holds every layer below Metal1 to the base (Design
-specification, section Spare cells and metal-only changes; doc/metal_eco.rst; the spare list by
-level is doc/spare_cells.rst). Both trials of the stage on this run's databases passed the base
-check. The development of the top's spare arrangement, four attempts, is in runs/spares_1_3.rst.
-The weaknesses that stay are listed under [Open items](#open-items).
+**Release 1.4: signed off.** The Release 1.4 run record (runs/release_1_4.rst) is one
+`make signoff` of commit 613a89d from a clean checkout and an empty build, 208 minutes at the fixed
+thread counts. Release 1.4 is a metal revision of release 1.3's top on release 1.3's base layers:
+STATUS bits 11:8 keep each quad FIFO's full history until a COUNTER_CLEAR or a core reset, and ID
+reads 0x4653_5202 (Interface document, section FIFO full history). The run rebuilt release 1.3's
+slice and top from the committed files, held the rebuilt top to release 1.3's committed digests
+(DEF, and GDS with its dates zeroed), and applied the change in metal and vias alone: 24 spare cells
+in five groups are wired in, and every cell, fill cell, pin and the outline of release 1.3's routed
+top stay (Design specification, section Release 1.4, a metal revision; doc/metal_eco.rst). The
+tree's RTL and testbench stay release 1.3's; the change is eco/fsr_top_1_4.patch on a copy of them,
+with the change list eco/fsr_top_1_4.changes. `fsr_slice` has SIGNOFF PASS (30 checks) and is
+release 1.3's byte for byte; the changed `fsr_top` has SIGNOFF PASS (32 checks) with sign-off's
+`frozen` check against the base passing (no cell added, removed, resized or moved; 62 nets routed
+again, 60 of them named by the change, no clock net), equivalence with the resynthesised RTL, the
+new testbench on the RTL and both netlists, and 11 of 11 faults in the changed logic caught. Every
+own check passed: flat timing across both levels in both modes at SS and FF, the budget table, scan
+shift through every chain (the 4 used spare flops on chains 34 and 35), the reset check on the
+changed RTL and the final netlists, the Vt share, the top floorplan check and the spare check (PASS
+on both bases; on the changed top a report: 24 in use, 216 unused, 15 complete groups). The
+development of the revision, four tries, is in runs/metal_1_4.rst. The weaknesses that stay are
+listed under [Open items](#open-items).
 
-**Release 1.4: in development, not signed off.** Release 1.4 is a metal revision of release 1.3's
-top on its base layers: STATUS bits 11:8 keep each quad FIFO's full history until a COUNTER_CLEAR or
-a core reset, and ID reads 0x4653_5202 (Interface document, section FIFO full history). Every cell,
-fill cell, pin and the outline of release 1.3's routed top stay; 24 spare cells in five groups are
-wired in by metal and vias alone (Design specification, section Release 1.4, a metal revision). The
-tree's RTL stays release 1.3's, and the change is eco/fsr_top_1_4.patch on a copy of the RTL and
-testbench with the change list eco/fsr_top_1_4.changes; `make signoff` rebuilds release 1.3's top,
-holds it to that release's committed digests and applies the change. On the release 1.3 run's
-databases the changed top has SIGNOFF PASS (32 checks, `frozen`: no cell added, removed, resized or
-moved) and every own check passes (runs/metal_1_4.rst), and a rebuild of e688585's top equals
-release 1.3's. The clean `make signoff` of release 1.4 has not been run yet, so release 1.3 stays
-the signed-off release.
+**Release 1.3** (runs/release_1_3.rst: one clean `make signoff` of commit e688585, SIGNOFF PASS at
+both levels, 220 minutes) is the previous signed-off release, and the base of release 1.4. It adds
+spare cells to both levels and a metal-only ECO stage, and changes no function: each level holds 20
+groups of 12 tied-off spare cells (1.27% of the slice's standard cells, 1.19% of the top's), placed
+by the flow and held fixed through every repair, with every logic cell within 30 um of a complete
+group (Design specification, section Spare cells and metal-only changes; the spare list by level is
+doc/spare_cells.rst). The development of the top's spare arrangement, four attempts, is in
+runs/spares_1_3.rst. Release 1.3 stays buildable from e688585.
 
 **Release 1.2** (runs/release_1_2.rst: one clean `make signoff` of commit 908b742, SIGNOFF PASS at
-both levels, 226 minutes) is the previous signed-off release, with the slice port budgets
+both levels, 226 minutes) came before it, with the slice port budgets
 rebudgeted once from flat timing with extracted parasitics across both levels (Design
 specification, section Revised budgets; runs/rebudget_1_2.rst). Release 1.1 (runs/release_1_1.rst,
-commit 2c564e9) came before it.
+commit 2c564e9) came before that.
 
-![Routed top: four slices around the spine](runs/fsr_top_routed.png)
+![Routed top of release 1.4: four slices around the spine, the used spare cells in light blue](runs/fsr_top_1_4_routed.png)
 
 ## Targets and results
 
-Figures name the run that made them; the records are in `runs/`. The RTL is frozen at 19ccdd7.
-The placed WNS row comes from earlier runs. "Release 1.3 run" is the clean `make signoff` of
-e688585 (runs/release_1_3.rst).
+Figures name the run that made them; the records are in `runs/`. The RTL is frozen at 19ccdd7,
+and release 1.4's change to it (eco/fsr_top_1_4.patch) at 9c34ec5. The placed WNS row comes from
+earlier runs. "Release 1.4 run" is the clean `make signoff` of 613a89d (runs/release_1_4.rst); its
+slice is release 1.3's byte for byte, and its top is release 1.3's with the metal revision.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.3 run, slice sign-off |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.3 run, top sign-off |
-| slice setup at 1.111 ns, SS / TT / FF | slack at least 0 | +38.8 / +115.5 / +157.8 ps | release 1.3 run, slice sign-off |
-| slice hold, SS / TT / FF | slack at least 0 | +30.3 / +15.4 / +4.6 ps | release 1.3 run, slice sign-off |
-| top setup, func SS / TT / FF | slack at least 0 | +46.2 / +162.8 / +228.3 ps | release 1.3 run, top sign-off |
-| top hold, func SS / TT / FF; shift SS / TT / FF | slack at least 0 | +32.1 / +20.4 / +11.2 ps; +20.2 / +17.2 / +11.2 ps | release 1.3 run, top sign-off |
-| flat timing across both levels, SS and FF | slack at least 0 | func: SS setup +26.6 ps, hold +30.3 ps, FF hold +6.9 ps; shift: SS hold +30.3 ps, FF hold +6.9 ps | release 1.3 run, `make flat-timing`; runs/flat_budget_table.rst |
-| throughput, equal bins of 192 quads | at least 15.2 fragments/cycle | 15.852 | release 1.3 run, `+test=workload` |
-| bench runs | all pass | every bench item passes (15 of 15) at both levels | release 1.3 run, both sign-off runs |
-| coverage, lines and branches | at least 90% | slice 100%, 100%; top 100%, 99.1% | release 1.3 run, both sign-off runs |
-| mutants | 85% of 30, 70% of 20 in control | slice 100% and 100%; top 90.0% and 95.0% | release 1.3 run, both sign-off runs |
-| slice cells | about 23,000 (limit 46,000) | 15,799 at synthesis, 18,952 placed with 240 spare cells (18,901 in release 1.2) | release 1.3 run, slice sign-off |
-| top cells | about 16,000 (limit 32,000) | 15,906 at synthesis, 20,121 placed with 240 spare cells and 3 spur buffers (19,897 in release 1.2) | release 1.3 run, top sign-off |
-| slice outline | aspect 0.8 to 1.2, 50% start; at most 20,200 um2 | 128.736 x 156.6 um (20,160 um2), aspect 0.822 | release 1.3 run, slice sign-off |
-| top die | at most 99,500 um2 | 298.512 x 329.4 um (98,330 um2) | release 1.3 run, top sign-off |
-| channels between slices | at most 12 um | 5.4 um (spine 30.264 um) | release 1.3 run, `make check-top-floorplan` |
+| slice sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.4 run, slice sign-off |
+| top sign-off | SIGNOFF PASS | PASS, 32 checks, `frozen` against release 1.3's top among them | release 1.4 run, top sign-off |
+| slice setup at 1.111 ns, SS / TT / FF | slack at least 0 | +38.8 / +115.5 / +157.8 ps | release 1.4 run, slice sign-off |
+| slice hold, SS / TT / FF | slack at least 0 | +30.3 / +15.4 / +4.6 ps | release 1.4 run, slice sign-off |
+| top setup, func SS / TT / FF | slack at least 0 | +46.4 / +162.7 / +228.5 ps (release 1.3: +46.2 / +162.8 / +228.3) | release 1.4 run, top sign-off |
+| top hold, func SS / TT / FF; shift SS / TT / FF | slack at least 0 | +32.1 / +20.4 / +11.2 ps; +19.8 / +16.8 / +11.2 ps (release 1.3: shift +20.2 / +17.2 / +11.2) | release 1.4 run, top sign-off |
+| new paths of release 1.4 | slack at least 0 | setup at least +407.5 ps (SS), hold at least +20.2 ps (FF) | release 1.4 run, the metal-only stage's timing |
+| flat timing across both levels, SS and FF | slack at least 0 | func: SS setup +26.3 ps, hold +30.3 ps, FF hold +6.9 ps; shift: SS hold +30.3 ps, FF hold +6.9 ps | release 1.4 run, `make flat-timing`; runs/flat_budget_table.rst |
+| throughput, equal bins of 192 quads | at least 15.2 fragments/cycle | 15.852 | release 1.4 run, `+test=workload` |
+| bench runs | all pass | every bench item passes (15 of 15) at both levels; the top's on the release 1.4 testbench, whose `+test=axi,history` run tests the STATUS history and the ID | release 1.4 run, both sign-off runs |
+| coverage, lines and branches | at least 90% | slice 100%, 100%; top 100%, 99.1% | release 1.4 run, both sign-off runs |
+| mutants | 85% of 30, 70% of 20 in control | slice 100% and 100%; top 90.0% and 95.0% | release 1.4 run, both sign-off runs |
+| faults in release 1.4's logic | each fails the bench | 11 of 11 | release 1.4 run, top sign-off |
+| slice cells | about 23,000 (limit 46,000) | 15,799 at synthesis, 18,952 placed with 240 spare cells (18,901 in release 1.2) | release 1.4 run, slice sign-off |
+| top cells | about 16,000 (limit 32,000) | 15,901 at synthesis of the changed RTL (15,906 in release 1.3), 20,121 placed with 240 spare cells and 3 spur buffers (19,897 in release 1.2) | release 1.4 run, top sign-off |
+| slice outline | aspect 0.8 to 1.2, 50% start; at most 20,200 um2 | 128.736 x 156.6 um (20,160 um2), aspect 0.822 | release 1.4 run, slice sign-off |
+| top die | at most 99,500 um2 | 298.512 x 329.4 um (98,330 um2) | release 1.4 run, top sign-off |
+| channels between slices | at most 12 um | 5.4 um (spine 30.264 um) | release 1.4 run, `make check-top-floorplan` |
 | placed WNS at SS | no worse than -55 ps | slice -3.7 ps, top +6.7 ps | runs/slice_freeze.rst, runs/top_closure.rst |
-| SLVT share | at most 32% | slice 10.6%, top 10.2%, flat 10.5% | release 1.3 run, `make vt-share` |
-| static IR drop | slice 0.8%, top 2.2% | slice VDD 0.50%, VSS 0.59%; top VDD 0.88%, VSS 1.46% | release 1.3 run, both sign-off runs |
-| DRC, LVS | no marker beyond a stock block's | both levels 0 beyond stock, LVS passes | release 1.3 run, both sign-off runs (DRC on sampled windows: slice 42 of 208, top 198 of 990) |
-| scan shift, every chain | pass | 8 slice chains, 40 top chains; 40 spare flops a level off them | release 1.3 run, `make scan-shift` |
-| no control output unknown after reset | pass | RTL and final netlists pass | release 1.3 run, `make reset-xcheck` |
+| SLVT share | at most 32% | slice 10.6%, top 10.2%, flat 10.5% | release 1.4 run, `make vt-share` |
+| static IR drop | slice 0.8%, top 2.2% | slice VDD 0.50%, VSS 0.59%; top VDD 0.88%, VSS 1.46% | release 1.4 run, both sign-off runs |
+| DRC, LVS | no marker beyond a stock block's | both levels 0 beyond stock, LVS passes | release 1.4 run, both sign-off runs (DRC on sampled windows: slice 42 of 208, top 198 of 990) |
+| scan shift, every chain | pass | 8 slice chains, 40 top chains; the 4 used spare flops of the top on chains 34 and 35, the other 36 and the slice's 40 off them | release 1.4 run, `make scan-shift` |
+| no control output unknown after reset | pass | the changed RTL and the final netlists pass | release 1.4 run, `make reset-xcheck` |
 | writeback latency | two edges | two edges, also through a core reset | `+test=writeback` |
-| spare cells, slice | 1 to 2% of the standard cells; every logic cell within 30 um of a complete group | 20 groups, 240 of 18,952 cells (1.27%), 35.3 um2; logic 25.1 um, port buffers 30.0 um | release 1.3 run, `make spare-check` |
-| spare cells, top | as for the slice | 20 groups, 240 of 20,121 cells (1.19%), 35.3 um2; logic 17.9 um, port buffers 145.8 um (not held) | release 1.3 run, `make spare-check` |
-| metal-only ECO stage | change list applied in metal, base layers unchanged | trials on both levels: base check PASS (XOR of 17 and 18 fixed layers empty), 0 router markers; 18 and 29 minutes | release 1.3 run's databases, `make slice-metal-eco`, `make top-metal-eco` |
-| release 1.4 revision, top sign-off | SIGNOFF PASS, `frozen` against release 1.3 | PASS, 32 checks; 0 cells added, removed, resized or moved, 62 nets rerouted (60 named by the change, 2 others, no clock net); setup func SS +46.4 ps, hold FF +11.2 ps | development run on the release 1.3 run's databases (runs/metal_1_4.rst), not the release |
-| release 1.4 own checks | pass | flat timing SS setup +26.3 ps, FF hold +6.9 ps; scan shift with the 4 used spare flops on chains 34 and 35; reset check; Vt share; spares: 24 in use, 216 unused in 15 complete groups (not held on the revised top, farthest logic cell 70.5 um) | same development run |
-| rebuilt base | equal to release 1.3's top | DEF and GDS (dates zeroed) equal to the release 1.3 run's | rebuild of e688585's top, `make metal-base-check` |
+| spare cells, slice | 1 to 2% of the standard cells; every logic cell within 30 um of a complete group | 20 groups, 240 of 18,952 cells (1.27%), 35.3 um2; logic 25.1 um, port buffers 30.0 um | release 1.4 run, `make spare-check` |
+| spare cells, top | as for the slice | base: 20 groups, 240 of 20,121 cells (1.19%), 35.3 um2; logic 17.9 um, port buffers 145.8 um (not held). Changed top, reported and not held: 24 in use in groups 00, 04, 08, 13 and 15, 216 unused, 15 complete groups, logic 70.5 um | release 1.4 run, `make spare-check` |
+| base of release 1.4 | release 1.3's top, exactly | DEF and GDS (dates zeroed) of the rebuilt top equal release 1.3's | release 1.4 run, `make metal-base-check` |
+| metal-only change | base layers, pins and outline unchanged; no cell added, removed, resized or moved | sign-off `frozen` passes: 0 cells changed, 62 nets routed again (60 named by the change, 2 others, no clock net); 0 router markers left; 21 minutes on 4 threads | release 1.4 run, `make metal-eco` and top sign-off |
 
 Figures that rest on the kit's typical-only SRAM views are estimates.
 
@@ -125,7 +128,7 @@ you want results to outlive the checkout.
 | `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | the top flow by stage, on the slice views; after the tree, `top-cts` moves far registers to their nearest leaf, reorders the top's scan chains leaf by leaf and repairs hold with the fast corner alone; `top-eco` measures the slice trunks on extracted wires and runs six repair rounds on the routed top, each on one corner's extracted wires and routed once: SS trunks, slew and setup; FF functional hold; FF shift-mode hold; SS shift-mode hold; SS functional hold, slew and setup; and (`top-eco-last`) SS shift-mode hold again |
 | `make slice-images`, `slice-routed-image` | pictures of the placed slice and of the routed slice with its memories, cells, writeback band and upper wires |
 | `make top-ir` | the early static drop of the placed top from the bump pads, with each slice at its sign-off power |
-| `make signoff` | every level from a clean build to GDS with its repair rounds, release 1.4's metal revision of the top (`make metal-eco`), both sign-off runs, the own checks and the hand-off views; 220 minutes on a 15-core machine in the release 1.3 run (slice 93, top 97, sign-off and own checks 30), with other work beside it; lists every step that did not pass and then fails (not in CI) |
+| `make signoff` | every level from a clean build to GDS with its repair rounds, release 1.4's metal revision of the top (`make metal-eco`), both sign-off runs, the own checks and the hand-off views; 208 minutes on a 15-core machine in the release 1.4 run (slice 71, top 83, metal revision 22, top sign-off, own checks and hand-off 32), with nothing beside it; lists every step that did not pass and then fails (not in CI) |
 | `make own-checks` | flat timing and the budget table, scan shift, reset check, Vt share, top floorplan, spare cells (`make spare-check`: count, share and spread of the spare groups on each final database, and the lists for the hand-off) |
 | `make spare-list` | writes doc/spare_cells.rst from the lists of the last spare check |
 | `make slice-metal-eco ECO_CHANGES=FILE`, `top-metal-eco` | applies a change list of `net`, `connect` and `disconnect` lines to the routed level, routes the changed nets again, times both modes at both corners before and after, writes the GDS and runs sign-off's `frozen` check against the base (doc/metal_eco.rst) |
@@ -139,8 +142,8 @@ you want results to outlive the checkout.
 
 ## Open items
 
-Each is a known weakness with its figure and cause. None fails a sign-off check in the release 1.3
-run or in release 1.4's development run (`signoff/pending` is empty).
+Each is a known weakness with its figure and cause. None fails a sign-off check in the release 1.4
+run (`signoff/pending` is empty).
 
 - At the slices' inputs the views read hold up to 6.3 ps better than flat timing at FF in the
   release 1.2 run (`quad_data`; `wb_in` +0.9 to +4.8 ps), against 9.4 ps in release 1.1
@@ -151,14 +154,14 @@ run or in release 1.4's development run (`signoff/pending` is empty).
   pin; how the view's writer splits that wire was not traced further. The top's FF hold round pads
   the slice inputs with a 10 ps margin, which covers it, and flat timing met FF hold with +6.6 ps;
   the gap is not closed in the views themselves, and a top built with a margin fitted down to it
-  was not run. `make view-gap` was not run on the release 1.3 run, whose flat FF hold is +6.9 ps. Earlier records called the views 9 to 11 ps pessimistic there: that comparison took
+  was not run. `make view-gap` was not run on the release 1.3 or 1.4 run, whose flat FF hold is +6.9 ps. Earlier records called the views 9 to 11 ps pessimistic there: that comparison took
   the ports' budgets from two different reference pins (runs/top_causes.rst, correction).
 - On the rebudgeted set the release 1.2 slice had 1,734 hold buffers (782 in release 1.1), mostly at
   `wb_in`, whose minimum budget carries the top's early arrival (runs/release_1_2.rst). The
   loosened budgets took no area out.
 - The top's spare flops hang on the slice clock trunks and register leaves, three groups through spur
   buffers, so they are clocked up to about 290 ps ahead of the top's registers. Sign-off's top clock
-  skew figure counts them (291.3 ps in the release 1.3 run, 24.7 in release 1.2); they start and end
+  skew figure counts them (291.6 ps in the release 1.4 run, 291.3 in release 1.3, 24.7 in release 1.2); they start and end
   no timed path, and port skew is 19.6 ps. A change that uses one is timed with its arrival. The
   arrangement took four attempts (runs/spares_1_3.rst): groups by the edge port buffers overflowed
   global routing, spare flops on the register tree stretched it and failed port skew, and flops on
@@ -169,18 +172,21 @@ run or in release 1.4's development run (`signoff/pending` is empty).
   and the farthest of them, a hold buffer on `wb_in[17]`, is 30.0 um from a group, the limit itself.
 - The slice's worst static drop on VSS rose from 0.46% to 0.59% (limit 0.8%) at a clock load cell in
   the build with spares; why it rose there was not traced.
-- Release 1.4 is not signed off: its clean `make signoff` has not been run. The development run of
-  the revision used the release 1.3 run's databases and slice sign-off (runs/metal_1_4.rst).
 - The metal-only ECO stage times the top through the slice views, with the flow's extraction, at
   the slow and fast corners only, so its figures can differ from sign-off's by about 10 ps. It
   keeps the wires of nets that a change does not name by routing with the clock tree's
-  non-default rules held back, so a changed net keeps only the default spacing from a clock net;
+  non-default rules held back, so a changed net keeps only the default spacing from a clock net
+  (in the release 1.4 run the clock nets' extracted loads rose slightly, no clock net having been
+  rerouted, most likely from changed wires beside them, which was not traced, and shift-mode hold at
+  SS and TT fell by 0.4 ps);
   the router still took up 2 unnamed signal nets in release 1.4's change (none in the one-net
   trials at either level). A slice change has only the frozen-only configuration signoff/fsr_slice_eco.toml, with no
   modes, ports or goals.
 - The revised top has no complete spare group within 30 um of the north end of the spine (the
   farthest logic cell 70.5 um from one), since the change used the groups there. Its bench checks
-  STATUS bits 11:8 exactly in directed tests and loosely in random traffic, and no ATPG was run.
+  STATUS bits 11:8 exactly in directed tests and loosely in random traffic, no test covers a
+  COUNTER_CLEAR whose response is lost in an AXI reset (the Interface document lets it clear the
+  bits or not), and no ATPG was run, so no test coverage figure is given for the new logic.
 - The top's registers need the insertion delay that balances them to the slices: without it the
   release 1.1 top missed flat SS setup by 104.2 ps and hold by up to 142.0 ps (`make
   insertion-probe`). A top built for clocks without that delay was not built.
@@ -189,5 +195,5 @@ run or in release 1.4's development run (`signoff/pending` is empty).
   short-wave decision that is already implied where it matters, so no test can tell it apart.
 - The top's DRC runs on 198 of its 990 windows of 10 um, as the sign-off command samples a large
   die, and the slice's on 42 of its 208. A second draw of 198 (`--seed 2`) on the release 1.2
-  run's GDS passed too (runs/release_1_2.rst); it was not repeated on the release 1.3 run. The
+  run's GDS passed too (runs/release_1_2.rst); it was not repeated on the release 1.3 or 1.4 run. The
   draws overlap, and the rest of the die is not checked.
