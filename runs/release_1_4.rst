@@ -194,8 +194,13 @@ Each worst path has the same start and end as in release 1.3. The shift hold pat
 ``s_axi_araddr[3]`` to ``u_axi_slave.read_address[1]`` and ``s_axi_awaddr[6]`` to
 ``u_axi_slave.write_address[4]``, lost 0.4 ps: their capture clock crosses the register clock
 delay chain, whose extracted loads rose slightly (the ``clk`` port net 13.205 to 13.273 fF at SS,
-one delay stage 0.646 to 0.690 fF) although no clock net was rerouted; changed wires beside them
-are the likely cause, which was not traced.
+one delay stage 0.646 to 0.690 fF) although no clock net was rerouted. A search of both databases
+for wire shapes of the 62 rerouted nets within 0.1 um of these clock nets on the same layer found
+the cause: in the result, ``_10206_``, ``eco_status_read_n``, ``_04617_`` and ``net4489`` run
+beside ``clk`` (54 to 93 nm, on M3 and M4), and ``net4489`` and ``eco_read_data11`` beside two
+delay-chain nets at 24 nm on M4, where the base had only ``net5207`` beside ``clk`` (as now) and
+``net4489`` 72 and 87 nm from the chain. The changed nets route with the default spacing beside
+clock nets (doc/metal_eco.rst, section Routing).
 Port skew is 19.6 ps in both, the worst clock slew 28.7 ps in both, and sign-off's clock skew
 figure, which counts the spare flops on the trunks, is 291.6 ps against 291.3.
 
@@ -321,8 +326,8 @@ Not done
   208, as in release 1.3; the rest of either die is not checked.
 * The stage times the slow and the fast corner only; TT comes from sign-off.
 * The changed nets keep only the default spacing from the clock nets while they route, and the
-  clock nets' extracted loads rose slightly (section Timing before and after); the cause was not
-  traced.
+  clock nets' extracted loads rose slightly where changed wires now run beside them (section
+  Timing before and after).
 * No ATPG was run, so no test coverage figure is given for the new logic.
 * The four top mutants that the README lists still survive.
 * The north end of the spine has no complete spare group within 30 um after this change.

@@ -176,9 +176,10 @@ run (`signoff/pending` is empty).
   the slow and fast corners only, so its figures can differ from sign-off's by about 10 ps. It
   keeps the wires of nets that a change does not name by routing with the clock tree's
   non-default rules held back, so a changed net keeps only the default spacing from a clock net
-  (in the release 1.4 run the clock nets' extracted loads rose slightly, no clock net having been
-  rerouted, most likely from changed wires beside them, which was not traced, and shift-mode hold at
-  SS and TT fell by 0.4 ps);
+  (in the release 1.4 run five changed nets were routed beside the `clk` port net and two nets of
+  the register clock delay chain, 24 to 93 nm from them on M3 and M4, where the base had them 72 nm
+  or more away or not at all; their extracted loads rose slightly and shift-mode hold at SS and TT
+  fell by 0.4 ps);
   the router still took up 2 unnamed signal nets in release 1.4's change (none in the one-net
   trials at either level). A slice change has only the frozen-only configuration signoff/fsr_slice_eco.toml, with no
   modes, ports or goals.
