@@ -319,6 +319,12 @@ wires), runs/fsr_top_1_4_placed.png from this run's result database, with the 24
 in light blue at the north end of the spine and the 216 unused in black. Both came out byte for
 byte as the pictures drawn from the development try 4, whose database this result equals.
 
+CI
+--
+
+``.ci/run`` from a fresh clone of 6f700dd, the commit that first carried this record, with an empty
+HOME, passed in 16 min 8 s.
+
 Not done
 --------
 
