@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 8
 include flow/common.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include scripts/breakdown.mk
 include scripts/eco.mk
 
 .PHONY: all model bench mutants early-slice ci-slice-views early-top ci signoff handoff clean
@@ -38,7 +39,8 @@ early-top: metal-synth
 	  --out build/signoff/fsr_top.early
 
 # The test command of CI
-ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl budgets-check checks-cases spare-check-cases eco-cases
+ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl budgets-check checks-cases spare-check-cases eco-cases \
+  breakdown-cases
 	$(MAKE) early-top
 
 # Every level from a clean checkout to GDS, then sign-off and the own checks
