@@ -18,11 +18,11 @@ model:
 	bash model/run.sh
 
 # Testbench, design checks and mutants at both levels
-bench: metal-sources
+bench:
 	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/fsr_top.bench
 	signoff run signoff/fsr_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/fsr_slice.bench
 
-mutants: metal-sources
+mutants:
 	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/fsr_top.mutants
 
 # Constraints and taps before routing
@@ -33,9 +33,8 @@ early-slice: slice-place
 ci-slice-views: slice-place
 	$(MAKE) slice-views SLICE_VIEW_STAGE=3_place
 
-early-top: metal-synth
-	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --early $(METAL_SYNTH_WORK)/results/asap7/fsr_top/base/1_2_yosys.v \
-	  --out build/signoff/fsr_top.early
+early-top: top-synth
+	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/fsr_top.early
 
 # The test command of CI
 ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl budgets-check checks-cases spare-check-cases eco-cases
@@ -44,9 +43,8 @@ ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl budg
 # Every level from a clean checkout to GDS, then sign-off and the own checks
 # This takes hours and is not part of CI. The slice's sign-off run goes on
 # beside the top flow, which needs only the slice's views; the thread
-# counts are fixed, so that a run repeats exactly. The top flow rebuilds
-# release 1.3's routed top, and the metal revision of release 1.4 is
-# applied to it once it is shown equal to the released one.
+# counts are fixed, so that a run repeats exactly. Both levels are built
+# from the tree's RTL, and no metal revision is applied.
 SLICE_SIGNOFF_CORES ?= 6
 SIGNOFF_LOGS = build/logs
 SIGNOFF_MISSES = $(SIGNOFF_LOGS)/signoff-misses.txt
@@ -55,13 +53,13 @@ signoff:
 	@date -u +'signoff: %F %T slice flow'
 	$(MAKE) slice-eco
 	$(MAKE) slice-views
-	@date -u +'signoff: %F %T top flow and metal revision, with the slice sign-off run beside it'
+	@date -u +'signoff: %F %T top flow, with the slice sign-off run beside it'
 	signoff run signoff/fsr_slice.toml -j $(SLICE_SIGNOFF_CORES) --out build/signoff/fsr_slice \
 	  > $(SIGNOFF_LOGS)/signoff-slice.log 2>&1 & slice=$$!; \
-	$(MAKE) top-eco && $(MAKE) metal-eco; top=$$?; \
+	$(MAKE) top-eco; top=$$?; \
 	wait $$slice || echo "the slice sign-off run" >> $(SIGNOFF_MISSES); \
 	cat $(SIGNOFF_LOGS)/signoff-slice.log; \
-	[ $$top -eq 0 ] || { echo "signoff: the top flow or its metal revision failed"; exit 1; }
+	[ $$top -eq 0 ] || { echo "signoff: the top flow failed"; exit 1; }
 	@date -u +'signoff: %F %T top sign-off'
 	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --out build/signoff/fsr_top \
 	  || echo "the top sign-off run" >> $(SIGNOFF_MISSES)
@@ -86,12 +84,12 @@ HANDOFF_FILES = \
   fsr_slice/fsr_slice.gds=$(SLICE_RESULTS)/6_final.gds \
   fsr_slice/fsr_slice.v=$(SLICE_NETLIST) \
   $(foreach corner,$(HANDOFF_CORNERS),fsr_slice/fsr_slice_$(corner).spef=$(call SLICE_SPEF,$(corner))) \
-  fsr_top/fsr_top.gds=$(METAL_RESULTS)/6_final.gds \
+  fsr_top/fsr_top.gds=$(TOP_RESULTS)/6_final.gds \
   fsr_top/fsr_top.v=$(TOP_NETLIST) \
   $(foreach corner,$(HANDOFF_CORNERS),fsr_top/fsr_top_$(corner).spef=$(call TOP_SPEF,$(corner))) \
   $(foreach sdc,fsr_slice_func fsr_slice_shift fsr_top_func fsr_top_shift scan_en_idle,constraints/$(sdc).sdc=constraints/$(sdc).sdc) \
   constraints/budget_table.rst=$(CHECKS_WORK)/flat/budget_table.rst \
-  $(foreach level,fsr_slice fsr_top fsr_top_1_4,$(level:_1_4=)/$(level)_spares.csv=$(CHECKS_WORK)/spares/$(level)_spares.csv) \
+  $(foreach level,fsr_slice fsr_top,$(level)/$(level)_spares.csv=$(CHECKS_WORK)/spares/$(level)_spares.csv) \
   $(foreach session,$(HANDOFF_SESSIONS),flat_timing/$(session).rpt=$(CHECKS_WORK)/flat/$(session).rpt \
     flat_timing/$(session).ports=$(CHECKS_WORK)/flat/$(session).ports \
     flat_timing/$(session).log=$(CHECKS_WORK)/flat/$(subst _,-,$(session)).log)

@@ -64,7 +64,7 @@
       "+test=empty",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=axi",
+      "+test=axi,history",
       "+test=writeback"
     ]
   },

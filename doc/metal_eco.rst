@@ -199,55 +199,73 @@ You can run it alone on any base and result:
 ``BASE`` and ``RESULT`` are the folders with ``6_final.odb`` and
 ``6_final.gds``, and ``SLICE`` is the slice's build folder, whose views and
 GDS the top reads. These configurations carry no modes, ports or goals, so
-only the ``frozen`` check is run with them. The full sign-off of release
-1.4's top is signoff/fsr_top.toml, which has the same ``[frozen]`` table
-(see `Release 1.4`_).
+only the ``frozen`` check is run with them. A revision is signed off in full
+by a configuration of its own with the same ``[frozen]`` table (see
+`Metal revision of a release`_).
 
 The layers that a metal-only change may alter are Metal1 to Metal9 and the
 vias V1 to V9, with their pin and label purposes. Every layer below Metal1
 (well, fin, gate, active, the select and threshold layers, local
 interconnect and V0) belongs to the base.
 
-Release 1.4
------------
+Metal revision of a release
+---------------------------
 
-Release 1.4 is a metal revision of release 1.3's top, made with this stage
-(Design specification, section Release 1.4, a metal revision). The tree's
-RTL and scripts are release 1.3's, and ``make signoff`` builds it as
-follows:
+A metal revision changes a released top in metal alone. The tree's RTL and
+scripts stay those of the release, so that the top flow rebuilds its routed
+database, and ``make metal-eco`` builds the revision on it from three files
+that you give:
 
-#. The slice and top flows rebuild release 1.3's routed levels.
-#. ``make metal-base-check`` holds the rebuilt top to release 1.3's. It
+=====================  ======================================================
+variable               file
+=====================  ======================================================
+``METAL_DIGESTS``      digests of the released top, written by
+                       ``scripts/base_identity.py --write`` from its run
+``METAL_PATCH``        the revision's RTL and testbench change, for
+                       ``patch -p1``
+``METAL_CHANGES``      the change list
+=====================  ======================================================
+
+``make signoff`` builds every level from the RTL and applies no revision,
+so you run these steps on its results:
+
+#. ``make metal-base-check`` holds the rebuilt top to the released one. It
    compares the SHA-256 digests of its ``6_final.def`` and of its
    ``6_final.gds``, the latter with the dates in its library and structure
-   headers zeroed, with the digests in eco/fsr_top_1_3_base.sha256, which
-   were taken from release 1.3's run. Any other difference stops the build.
-#. ``make metal-sources`` copies rtl/ and tb/ to build/metal/src and applies
-   eco/fsr_top_1_4.patch, and ``make metal-synth`` synthesises that RTL with
-   the top's settings into build/metal/synth, for the equivalence checks.
-#. ``make metal-eco`` runs both and then this stage with
-   eco/fsr_top_1_4.changes on the rebuilt top.
-#. signoff/fsr_top.toml signs off the result, with the patched RTL and
-   testbench (designs/fsr_top_1_4.json), the resynthesised netlist as
+   headers zeroed, with ``METAL_DIGESTS``. Any other difference stops the
+   build.
+#. ``make metal-sources`` copies rtl/ and tb/ to build/metal/src and
+   applies ``METAL_PATCH``, and ``make metal-synth`` synthesises that RTL
+   with the top's settings into build/metal/synth, for the equivalence
+   checks.
+#. ``make metal-eco`` runs both and then this stage with ``METAL_CHANGES``
+   on the rebuilt top.
+#. A sign-off configuration of the revision signs off the result, with a
+   design description of the patched copy, the resynthesised netlist as
    ``files.synth`` and a ``[frozen]`` table against the base.
 
-In the release 1.4 run (runs/release_1_4.rst, one clean ``make signoff`` of
-613a89d) the rebuilt top equalled release 1.3's by both digests, the stage
-took 21 minutes on 4 threads with no router marker left, and sign-off's
-``frozen`` check counted 0 cells added, removed, resized or moved and 62
-nets routed again: the 60 that the change names and 2 signal nets beside
-them, no clock net. The changed top has SIGNOFF PASS.
-
-A later metal revision starts from release 1.4's result in the same way,
-with the digests of that result.
+Release 1.4 is the revision made this way, on release 1.3's top (Design
+specification, section Release 1.4, a metal revision). At commit 613a89d
+the tree's RTL and scripts are release 1.3's, the three files and the
+revision's design description and sign-off configuration are committed,
+and ``make signoff`` runs these steps itself. In the release 1.4 run
+(runs/release_1_4.rst, one clean ``make signoff`` of 613a89d) the rebuilt
+top equalled release 1.3's by both digests, the stage took 21 minutes on 4
+threads with no router marker left, and sign-off's ``frozen`` check
+counted 0 cells added, removed, resized or moved and 62 nets routed again:
+the 60 that the change names and 2 signal nets beside them, no clock net.
+The changed top has SIGNOFF PASS. Release 1.4's change has since been
+folded into the tree's RTL and testbench, so you rebuild release 1.4 from
+its own commit (``git checkout 613a89d && make signoff``).
 
 Tests
 -----
 
 ``make eco-cases`` runs in under a minute without a routed database. It
 refuses ``tests/cases/eco_resize.changes`` by its line and instance, and
-accepts ``tests/cases/eco_rewire.changes`` and release 1.4's change list.
-It also runs the base identity check (`Release 1.4`_) on small layouts
+accepts ``tests/cases/eco_rewire.changes`` and release 1.4's change list
+(``tests/cases/eco_release_1_4.changes``). It also runs the base identity
+check (`Metal revision of a release`_) on small layouts
 that ``scripts/make_base_case.py`` writes into the build folder: the base
 written without dates must pass against the digests of the base, a copy
 with one metal wire rerouted must fail, and a missing GDS must fail.

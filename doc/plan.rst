@@ -943,16 +943,17 @@ instance gains a register ``full_seen``, which is cleared with the slice's
 counters and set at every ``clk`` edge at which its FIFO is full, and
 ``fsr_axi_registers`` returns the four registers in STATUS bits 11 to 8.
 The register runs on ``clk`` and not on ``axi_clk``, because a FIFO can be
-full for a single ``clk`` cycle between two ``axi_clk`` edges. The tree's RTL
-stays release 1.3's, so that the top flow rebuilds the base. The change is
-the patch eco/fsr_top_1_4.patch, which make applies to a copy of the RTL and
-the testbench in build/metal/src.
+full for a single ``clk`` cycle between two ``axi_clk`` edges. In release
+1.4 the tree's RTL stayed release 1.3's, so that the top flow rebuilt the
+base, and the change was a patch that make applied to a copy of the RTL and
+the testbench. Release 1.5 folds the change into the tree's RTL and
+testbench, and both levels are built from them again.
 
 Change list
 ~~~~~~~~~~~
 
-The change list eco/fsr_top_1_4.changes wires spare cells into the base. It
-was derived by synthesising the changed RTL with the top's flow settings
+The change list, kept as tests/cases/eco_release_1_4.changes, wired spare
+cells into the base. It was derived by synthesising the changed RTL with the top's flow settings
 and reading, in that netlist and in the base's, the cones of the registers
 whose next state differs: the four new ``full_seen`` registers and the AXI
 read data register bits 0, 1 and 8 to 11. Every other register keeps its

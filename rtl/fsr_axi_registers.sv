@@ -15,6 +15,7 @@ module fsr_axi_registers (
 
   input  logic [3:0]            fifo_not_empty,
   input  logic [3:0]            fifo_full,
+  input  logic [3:0]            fifo_full_seen,
   input  logic [3:0][5:0][31:0] counters,
 
   output logic [2:0]            wave_beats,
@@ -28,7 +29,7 @@ module fsr_axi_registers (
   localparam logic [9:0] CLEAR_ADDRESS = 10'h003;
   localparam logic [4:0] COUNTER_BLOCK = 5'h02;
 
-  localparam logic [31:0] IDENTIFICATION = 32'h4653_5201;
+  localparam logic [31:0] IDENTIFICATION = 32'h4653_5202;
   localparam logic [2:0] WAVE_BEATS_DEFAULT = 3'd7;
 
   logic write_control;
@@ -77,7 +78,7 @@ module fsr_axi_registers (
       case (read_address)
         ID_ADDRESS: read_data = IDENTIFICATION;
         CONTROL_ADDRESS: read_data = {29'b0, wave_beats};
-        STATUS_ADDRESS: read_data = {24'b0, fifo_full, fifo_not_empty};
+        STATUS_ADDRESS: read_data = {20'b0, fifo_full_seen, fifo_full, fifo_not_empty};
         default: read_data = '0;
       endcase
     end

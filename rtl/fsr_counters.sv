@@ -11,8 +11,10 @@ module fsr_counters (
   input  logic            event_bin,
   input  logic            event_bin_full,
   input  logic            stall,
+  input  logic            fifo_full,
 
-  output logic [5:0][31:0] count
+  output logic [5:0][31:0] count,
+  output logic            full_seen
 );
 
   logic [5:0][31:0] increment;
@@ -34,6 +36,15 @@ module fsr_counters (
       end else begin
         count[k] <= count[k] + increment[k];
       end
+    end
+  end
+
+  // Remember a full FIFO until the next clear
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear) begin
+      full_seen <= 1'b0;
+    end else if (fifo_full) begin
+      full_seen <= 1'b1;
     end
   end
 

@@ -82,6 +82,7 @@ module fsr_top #(
   logic [3:0]            fifo_full;
   logic [3:0]            fifo_almost_full;
   logic [3:0]            fifo_not_empty;
+  logic [3:0]            fifo_full_seen;
 
   logic [3:0]            quad_valid;
   logic [3:0]            quad_ready;
@@ -179,7 +180,9 @@ module fsr_top #(
       .event_bin       (event_bin[n]),
       .event_bin_full  (event_bin_full[n]),
       .stall           (quad_valid[n] & ~quad_ready[n]),
-      .count           (counters[n])
+      .fifo_full       (fifo_full[n]),
+      .count           (counters[n]),
+      .full_seen       (fifo_full_seen[n])
     );
   end
 
@@ -227,6 +230,7 @@ module fsr_top #(
     .read_error     (read_error),
     .fifo_not_empty (fifo_not_empty),
     .fifo_full      (fifo_full),
+    .fifo_full_seen (fifo_full_seen),
     .counters       (counters),
     .wave_beats     (wave_beats),
     .counter_clear  (counter_clear)

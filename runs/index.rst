@@ -118,7 +118,8 @@ The RTL is frozen at commit 19ccdd7 ("Dispatch: end a short wave only when no pi
 left"), the last change that the runs above called for. Every build recorded from here on is of
 that RTL. A later RTL change needs a reason from a report, a review or a failing test, named in its
 commit. Release 1.4's function change (STATUS bits 11 to 8 and the ID's revision) was asked for
-after release 1.3 as a metal-only change. It is the patch eco/fsr_top_1_4.patch on a copy of the
-frozen RTL and testbench, and the RTL in rtl/ stays that of 19ccdd7, so that the flow rebuilds
-release 1.3's databases as the revision's base. The freeze is declared again at 9c34ec5, the
-commit that made the patch.
+after release 1.3 as a metal-only change. Up to release 1.4 it was a patch on a copy of the frozen
+RTL and testbench, and the RTL in rtl/ stayed that of 19ccdd7, so that the flow rebuilt release
+1.3's databases as the revision's base. The freeze was declared again at 9c34ec5, the commit that
+made the patch. Release 1.5 builds both levels from the RTL, and the freeze is declared again at
+the commit that folds release 1.4's change into the tree.

@@ -143,8 +143,8 @@ scan-shift-top:
 # Unknown control outputs after each reset
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 
-reset-xcheck-rtl: metal-sources
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/reset_xcheck.py --design $(CHECKS_ROOT)/designs/fsr_top_1_4.json \
+reset-xcheck-rtl:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/reset_xcheck.py --design $(CHECKS_ROOT)/designs/fsr_top.json \
 	  $(CHECKS_MODELS) --work $(CHECKS_WORK)/reset/rtl
 
 reset-xcheck-netlist:
@@ -163,7 +163,6 @@ check-top-floorplan:
 # Each run also writes the level's spare list for the hand-off.
 SLICE_FINAL_ODB ?= $(CHECKS_ROOT)/build/fsr_slice/results/asap7/fsr_slice/base/6_final.odb
 TOP_FINAL_ODB ?= $(CHECKS_ROOT)/build/fsr_top/results/asap7/fsr_top/base/6_final.odb
-METAL_FINAL_ODB ?= $(CHECKS_ROOT)/build/metal_eco/fsr_top/results/asap7/fsr_top/metal_eco/6_final.odb
 SPARE_RUN = SPARE_MIX=$(CHECKS_ROOT)/flow/scripts/spare_mix.tcl timeout 900 openroad -exit -no_init -threads 1 \
   $(CHECKS_ROOT)/scripts/spare_check.tcl
 
@@ -171,8 +170,6 @@ spare-check:
 	@mkdir -p $(CHECKS_WORK)/spares
 	SPARE_LEVEL=fsr_slice SPARE_ODB=$(SLICE_FINAL_ODB) SPARE_LIST=$(CHECKS_WORK)/spares/fsr_slice_spares.csv $(SPARE_RUN)
 	SPARE_LEVEL=fsr_top SPARE_ODB=$(TOP_FINAL_ODB) SPARE_LIST=$(CHECKS_WORK)/spares/fsr_top_spares.csv $(SPARE_RUN)
-	SPARE_LEVEL=fsr_top SPARE_ODB=$(METAL_FINAL_ODB) SPARE_LIST=$(CHECKS_WORK)/spares/fsr_top_1_4_spares.csv \
-	  SPARE_HOLD=0 $(SPARE_RUN)
 
 # The spare list of the integration notes, from the last spare check
 SPARE_SOURCE ?= the last build

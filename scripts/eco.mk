@@ -53,7 +53,7 @@ eco-cases:
 	@rm -rf $(ECO_CASES_WORK) && mkdir -p $(ECO_CASES_WORK)
 	@$(call eco_case,fail,tclsh $(ECO_ROOT)/flow/eco/check_changes.tcl $(ECO_CASES)/eco_resize.changes,eco_resize,$(ECO_RESIZE_FINDING))
 	@$(call eco_case,pass,tclsh $(ECO_ROOT)/flow/eco/check_changes.tcl $(ECO_CASES)/eco_rewire.changes,eco_rewire,2 changes accepted)
-	@$(call eco_case,pass,tclsh $(ECO_ROOT)/flow/eco/check_changes.tcl $(METAL_CHANGES),metal_changes,changes accepted)
+	@$(call eco_case,pass,tclsh $(ECO_ROOT)/flow/eco/check_changes.tcl $(ECO_CASES)/eco_release_1_4.changes,release_1_4,204 changes accepted)
 	@$(ECO_PYTHON) $(ECO_ROOT)/scripts/make_base_case.py --out $(ECO_CASES_WORK)/layout
 	@$(ECO_IDENTITY) --gds $(ECO_CASES_WORK)/layout/base.gds --write > $(ECO_CASES_WORK)/layout/base.sha256
 	@$(call eco_case,pass,$(ECO_IDENTITY) --gds $(ECO_CASES_WORK)/layout/base_undated.gds,identity_dates,^base_identity: PASS)
@@ -61,18 +61,15 @@ eco-cases:
 	@$(call eco_case,fail,$(ECO_IDENTITY) --gds $(ECO_CASES_WORK)/layout/none.gds,identity_missing,^base_identity: FAIL)
 	@echo "eco-cases: PASS"
 
-# Release 1.4, a metal revision of release 1.3's top
-# The tree's RTL and scripts are release 1.3's, so the top flow rebuilds
-# its routed database. That base must equal the released one, and the
-# revision is the patch eco/fsr_top_1_4.patch on a copy of the RTL and the
-# testbench, resynthesised for the equivalence checks, and the change
-# list eco/fsr_top_1_4.changes on the base.
-METAL_PATCH = $(ECO_ROOT)/eco/fsr_top_1_4.patch
-METAL_CHANGES = $(ECO_ROOT)/eco/fsr_top_1_4.changes
-METAL_DIGESTS = $(ECO_ROOT)/eco/fsr_top_1_3_base.sha256
+# Metal revision of a released top
+# The tree's RTL and scripts stay those of the release, so the top flow
+# rebuilds its routed database, and that base must equal the released one
+# by the digests in METAL_DIGESTS. The revision's RTL and testbench change
+# is the patch METAL_PATCH on a copy of rtl/ and tb/, resynthesised for the
+# equivalence checks, and its change list METAL_CHANGES is applied to the
+# base.
 METAL_SRC = $(ECO_ROOT)/build/metal/src
 METAL_SYNTH_WORK = $(ECO_ROOT)/build/metal/synth
-METAL_RESULTS = $(ECO_WORK)/fsr_top/results/asap7/fsr_top/metal_eco
 METAL_RTL = $(patsubst $(ECO_ROOT)/rtl/%,$(METAL_SRC)/rtl/%, \
   $(addprefix $(ECO_ROOT)/rtl/, fsr_pkg.sv fsr_clock_gate.sv fsr_reset_sync.sv) \
   $(sort $(filter-out %/fsr_reset_sync.sv, $(wildcard $(ECO_ROOT)/rtl/fsr_top.sv \
@@ -84,17 +81,19 @@ METAL_RTL = $(patsubst $(ECO_ROOT)/rtl/%,$(METAL_SRC)/rtl/%, \
 
 # Copy the RTL and testbench and apply the revision's patch
 metal-sources:
+	@[ -n "$(METAL_PATCH)" ] || { echo "metal_eco: give the revision's patch as METAL_PATCH=FILE"; exit 1; }
 	rm -rf $(METAL_SRC).new
 	mkdir -p $(METAL_SRC).new
 	cp -r $(ECO_ROOT)/rtl $(ECO_ROOT)/tb $(METAL_SRC).new/
-	cd $(METAL_SRC).new && patch -p1 --forward --no-backup-if-mismatch < $(METAL_PATCH)
+	cd $(METAL_SRC).new && patch -p1 --forward --no-backup-if-mismatch < $(abspath $(METAL_PATCH))
 	rm -rf $(METAL_SRC)
 	mv $(METAL_SRC).new $(METAL_SRC)
 
-# Hold the rebuilt top to release 1.3's routed database and GDS
+# Hold the rebuilt top to the released routed database and GDS
 metal-base-check:
+	@[ -n "$(METAL_DIGESTS)" ] || { echo "metal_eco: give the released base's digests as METAL_DIGESTS=FILE"; exit 1; }
 	$(ECO_PYTHON) $(ECO_ROOT)/scripts/base_identity.py --def $(ECO_TOP_BASE)/6_final.def \
-	  --gds $(ECO_TOP_BASE)/6_final.gds --digests $(METAL_DIGESTS)
+	  --gds $(ECO_TOP_BASE)/6_final.gds --digests $(abspath $(METAL_DIGESTS))
 
 # Synthesise the revised RTL for the equivalence checks
 metal-synth: metal-sources

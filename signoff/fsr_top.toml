@@ -1,26 +1,18 @@
 include = "signoff/fsr_top.limits.toml"
-design = "designs/fsr_top_1_4.json"
+design = "designs/fsr_top.json"
 patience = 4
 
-# Release 1.4, a metal revision of release 1.3's routed top
-# make metal-eco writes the revision under build/metal_eco and the
-# resynthesised RTL under build/metal/synth. Give other folders with
-# -D base=... -D eco=... -D synth=... -D slice=...
+# Top and slice builds
+# The top flow writes its results under build/fsr_top. Give other folders
+# with -D top=... -D slice=...
 [vars]
-base = "build/fsr_top/results/asap7/fsr_top/base"
-eco = "build/metal_eco/fsr_top/results/asap7/fsr_top/metal_eco"
-synth = "build/metal/synth/results/asap7/fsr_top/base"
+top = "build/fsr_top/results/asap7/fsr_top/base"
 slice = "build/fsr_slice"
 
 [files]
-synth = "$synth/1_2_yosys.v"
-odb = "$eco/6_final.odb"
-gds = "$eco/6_final.gds"
-
-[frozen]
-start = "$base/6_final.odb"
-keep = ["base_layers", "pins", "outline"]
-reason = "release 1.4 changes only metal and vias of release 1.3's routed top, so every cell, fill cell and pin stays in place"
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -81,61 +73,59 @@ reason = "access does not depend on the protection type, which the interface ign
 what = "unread_input"
 names = ["s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "every writable field lies in bits 3 to 0 of byte 0 (CONTROL and COUNTER_CLEAR), so only wstrb[0] and wdata[3:0] are read"
-# Faults in the revision's logic
-# Each is planted in the copy of the RTL that make metal-sources writes,
-# so the copy's own folder is patched (patch -d), not the tree.
+
+# Faults in the full history and ID logic
 [[fault]]
 name = "history_axi_edges_only"
-build = "patch -d build/metal/src -p1 < tests/cases/faults/history_axi_edges_only.patch"
+patch = "tests/cases/faults/history_axi_edges_only.patch"
 fails = "bench"
 
 [[fault]]
 name = "history_axi_reset_clears"
-build = "patch -d build/metal/src -p1 < tests/cases/faults/history_axi_reset_clears.patch"
+patch = "tests/cases/faults/history_axi_reset_clears.patch"
 fails = "bench"
 
 [[fault]]
 name = "history_bit_order"
-build = "patch -d build/metal/src -p1 < tests/cases/faults/history_bit_order.patch"
+patch = "tests/cases/faults/history_bit_order.patch"
 fails = "bench"
 
 [[fault]]
 name = "history_clear_ignored"
-build = "patch -d build/metal/src -p1 < tests/cases/faults/history_clear_ignored.patch"
+patch = "tests/cases/faults/history_clear_ignored.patch"
 fails = "bench"
 
 [[fault]]
 name = "history_clear_next_slice"
-build = "patch -d build/metal/src -p1 < tests/cases/faults/history_clear_next_slice.patch"
+patch = "tests/cases/faults/history_clear_next_slice.patch"
 fails = "bench"
 
 [[fault]]
 name = "history_clear_one_edge"
-build = "patch -d build/metal/src -p1 < tests/cases/faults/history_clear_one_edge.patch"
+patch = "tests/cases/faults/history_clear_one_edge.patch"
 fails = "bench"
 
 [[fault]]
 name = "history_core_reset_kept"
-build = "patch -d build/metal/src -p1 < tests/cases/faults/history_core_reset_kept.patch"
+patch = "tests/cases/faults/history_core_reset_kept.patch"
 fails = "bench"
 
 [[fault]]
 name = "history_never_set"
-build = "patch -d build/metal/src -p1 < tests/cases/faults/history_never_set.patch"
+patch = "tests/cases/faults/history_never_set.patch"
 fails = "bench"
 
 [[fault]]
 name = "history_no_hold"
-build = "patch -d build/metal/src -p1 < tests/cases/faults/history_no_hold.patch"
+patch = "tests/cases/faults/history_no_hold.patch"
 fails = "bench"
 
 [[fault]]
 name = "history_set_wins"
-build = "patch -d build/metal/src -p1 < tests/cases/faults/history_set_wins.patch"
+patch = "tests/cases/faults/history_set_wins.patch"
 fails = "bench"
 
 [[fault]]
 name = "id_revision_old"
-build = "patch -d build/metal/src -p1 < tests/cases/faults/id_revision_old.patch"
+patch = "tests/cases/faults/id_revision_old.patch"
 fails = "bench"
-

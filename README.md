@@ -8,36 +8,45 @@ macros (eight `fakeram_256x64` node banks and eight `fakeregfile_64x64` pixel ta
 buffers). It is built in ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-**Release 1.4: signed off.** The Release 1.4 run record (runs/release_1_4.rst) is one
-`make signoff` of commit 613a89d from a clean checkout and an empty build, 208 minutes at the fixed
-thread counts. Release 1.4 is a metal revision of release 1.3's top on release 1.3's base layers:
-STATUS bits 11:8 keep each quad FIFO's full history until a COUNTER_CLEAR or a core reset, and ID
-reads 0x4653_5202 (Interface document, section FIFO full history). The run rebuilt release 1.3's
-slice and top from the committed files, held the rebuilt top to release 1.3's committed digests
-(DEF, and GDS with its dates zeroed), and applied the change in metal and vias alone: 24 spare cells
-in five groups are wired in, and every cell, fill cell, pin and the outline of release 1.3's routed
-top stay (Design specification, section Release 1.4, a metal revision; doc/metal_eco.rst). The
-tree's RTL and testbench stay release 1.3's; the change is eco/fsr_top_1_4.patch on a copy of them,
-with the change list eco/fsr_top_1_4.changes. `fsr_slice` has SIGNOFF PASS (30 checks) and is
-release 1.3's byte for byte; the changed `fsr_top` has SIGNOFF PASS (32 checks) with sign-off's
-`frozen` check against the base passing (no cell added, removed, resized or moved; 62 nets routed
-again, 60 of them named by the change, no clock net), equivalence with the resynthesised RTL, the
-new testbench on the RTL and both netlists, and 11 of 11 faults in the changed logic caught. Every
-own check passed: flat timing across both levels in both modes at SS and FF, the budget table, scan
-shift through every chain (the 4 used spare flops on chains 34 and 35), the reset check on the
-changed RTL and the final netlists, the Vt share, the top floorplan check and the spare check (PASS
-on both bases; on the changed top a report: 24 in use, 216 unused, 15 complete groups). The
-development of the revision, four tries, is in runs/metal_1_4.rst. The weaknesses that stay are
-listed under [Open items](#open-items).
+**Release 1.5: in progress.** Release 1.5 rebuilds both levels from the RTL. The tree holds
+release 1.4's function folded into its RTL and testbench: STATUS bits 11:8 keep each quad FIFO's
+full history until a COUNTER_CLEAR or a core reset, and ID reads 0x4653_5202 (Interface document,
+section FIFO full history). `make signoff` builds the slice and the top from that RTL and signs off
+the top that the top flow routes. It applies no metal revision, so every layer of the top is made
+again, and all 240 spare cells of each level are unused. No release 1.5 run has been made, and the
+figures below come from the release 1.4 run or earlier runs.
+
+To rebuild a signed-off release, check out its commit and run `make signoff` there: release 1.4
+from 613a89d (`git checkout 613a89d && make signoff`) and release 1.3 from e688585.
+
+**Release 1.4** (runs/release_1_4.rst: one `make signoff` of commit 613a89d from a clean checkout
+and an empty build, 208 minutes at the fixed thread counts) is the last signed-off release. It is a
+metal revision of release 1.3's top on release 1.3's base layers, which adds the STATUS history and
+the new ID. The run rebuilt release 1.3's slice and top from the committed files, held the rebuilt
+top to release 1.3's committed digests (DEF, and GDS with its dates zeroed), and applied the change
+in metal and vias alone: 24 spare cells in five groups were wired in, and every cell, fill cell, pin
+and the outline of release 1.3's routed top stayed (Design specification, section Release 1.4, a
+metal revision; doc/metal_eco.rst). At that commit the tree's RTL and testbench were release 1.3's,
+and the change was a patch applied to a copy of them, with a change list of spare cells. `fsr_slice`
+has SIGNOFF PASS (30 checks) and is release 1.3's byte for byte; the changed `fsr_top` has SIGNOFF
+PASS (32 checks) with sign-off's `frozen` check against the base passing (no cell added, removed,
+resized or moved; 62 nets routed again, 60 of them named by the change, no clock net), equivalence
+with the resynthesised RTL, the new testbench on the RTL and both netlists, and 11 of 11 faults in
+the changed logic caught. Every own check passed: flat timing across both levels in both modes at SS
+and FF, the budget table, scan shift through every chain (the 4 used spare flops on chains 34 and
+35), the reset check on the changed RTL and the final netlists, the Vt share, the top floorplan
+check and the spare check (PASS on both bases; on the changed top a report: 24 in use, 216 unused,
+15 complete groups). The development of the revision, four tries, is in runs/metal_1_4.rst. The
+weaknesses that stay are listed under [Open items](#open-items).
 
 **Release 1.3** (runs/release_1_3.rst: one clean `make signoff` of commit e688585, SIGNOFF PASS at
-both levels, 220 minutes) is the previous signed-off release, and the base of release 1.4. It adds
-spare cells to both levels and a metal-only ECO stage, and changes no function: each level holds 20
-groups of 12 tied-off spare cells (1.27% of the slice's standard cells, 1.19% of the top's), placed
-by the flow and held fixed through every repair, with every logic cell within 30 um of a complete
-group (Design specification, section Spare cells and metal-only changes; the spare list by level is
+both levels, 220 minutes) came before it, and is the base of release 1.4. It adds spare cells to
+both levels and a metal-only ECO stage, and changes no function: each level holds 20 groups of 12
+tied-off spare cells (1.27% of the slice's standard cells, 1.19% of the top's), placed by the flow
+and held fixed through every repair, with every logic cell within 30 um of a complete group (Design
+specification, section Spare cells and metal-only changes; the spare list by level is
 doc/spare_cells.rst). The development of the top's spare arrangement, four attempts, is in
-runs/spares_1_3.rst. Release 1.3 stays buildable from e688585.
+runs/spares_1_3.rst.
 
 **Release 1.2** (runs/release_1_2.rst: one clean `make signoff` of commit 908b742, SIGNOFF PASS at
 both levels, 226 minutes) came before it, with the slice port budgets
@@ -49,10 +58,11 @@ commit 2c564e9) came before that.
 
 ## Targets and results
 
-Figures name the run that made them; the records are in `runs/`. The RTL is frozen at 19ccdd7,
-and release 1.4's change to it (eco/fsr_top_1_4.patch) at 9c34ec5. The placed WNS row comes from
-earlier runs. "Release 1.4 run" is the clean `make signoff` of 613a89d (runs/release_1_4.rst); its
-slice is release 1.3's byte for byte, and its top is release 1.3's with the metal revision.
+Figures name the run that made them; the records are in `runs/`. The RTL was frozen at 19ccdd7,
+and release 1.4's change to it at 9c34ec5. The freeze is declared again at the commit that folds
+release 1.4's change into the tree. The placed WNS row comes from earlier runs. "Release 1.4 run" is
+the clean `make signoff` of 613a89d (runs/release_1_4.rst); its slice is release 1.3's byte for
+byte, and its top is release 1.3's with the metal revision. A release 1.5 run has not been made.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -62,13 +72,12 @@ slice is release 1.3's byte for byte, and its top is release 1.3's with the meta
 | slice hold, SS / TT / FF | slack at least 0 | +30.3 / +15.4 / +4.6 ps | release 1.4 run, slice sign-off |
 | top setup, func SS / TT / FF | slack at least 0 | +46.4 / +162.7 / +228.5 ps (release 1.3: +46.2 / +162.8 / +228.3) | release 1.4 run, top sign-off |
 | top hold, func SS / TT / FF; shift SS / TT / FF | slack at least 0 | +32.1 / +20.4 / +11.2 ps; +19.8 / +16.8 / +11.2 ps (release 1.3: shift +20.2 / +17.2 / +11.2) | release 1.4 run, top sign-off |
-| new paths of release 1.4 | slack at least 0 | setup at least +407.5 ps (SS), hold at least +20.2 ps (FF) | release 1.4 run, the metal-only stage's timing |
 | flat timing across both levels, SS and FF | slack at least 0 | func: SS setup +26.3 ps, hold +30.3 ps, FF hold +6.9 ps; shift: SS hold +30.3 ps, FF hold +6.9 ps | release 1.4 run, `make flat-timing`; runs/flat_budget_table.rst |
 | throughput, equal bins of 192 quads | at least 15.2 fragments/cycle | 15.852 | release 1.4 run, `+test=workload` |
 | bench runs | all pass | every bench item passes (15 of 15) at both levels; the top's on the release 1.4 testbench, whose `+test=axi,history` run tests the STATUS history and the ID | release 1.4 run, both sign-off runs |
 | coverage, lines and branches | at least 90% | slice 100%, 100%; top 100%, 99.1% | release 1.4 run, both sign-off runs |
 | mutants | 85% of 30, 70% of 20 in control | slice 100% and 100%; top 90.0% and 95.0% | release 1.4 run, both sign-off runs |
-| faults in release 1.4's logic | each fails the bench | 11 of 11 | release 1.4 run, top sign-off |
+| faults in the full history and ID logic | each fails the bench | 11 of 11 | release 1.4 run, top sign-off |
 | slice cells | about 23,000 (limit 46,000) | 15,799 at synthesis, 18,952 placed with 240 spare cells (18,901 in release 1.2) | release 1.4 run, slice sign-off |
 | top cells | about 16,000 (limit 32,000) | 15,901 at synthesis of the changed RTL (15,906 in release 1.3), 20,121 placed with 240 spare cells and 3 spur buffers (19,897 in release 1.2) | release 1.4 run, top sign-off |
 | slice outline | aspect 0.8 to 1.2, 50% start; at most 20,200 um2 | 128.736 x 156.6 um (20,160 um2), aspect 0.822 | release 1.4 run, slice sign-off |
@@ -83,8 +92,6 @@ slice is release 1.3's byte for byte, and its top is release 1.3's with the meta
 | writeback latency | two edges | two edges, also through a core reset | `+test=writeback` |
 | spare cells, slice | 1 to 2% of the standard cells; every logic cell within 30 um of a complete group | 20 groups, 240 of 18,952 cells (1.27%), 35.3 um2; logic 25.1 um, port buffers 30.0 um | release 1.4 run, `make spare-check` |
 | spare cells, top | as for the slice | base: 20 groups, 240 of 20,121 cells (1.19%), 35.3 um2; logic 17.9 um, port buffers 145.8 um (not held). Changed top, reported and not held: 24 in use in groups 00, 04, 08, 13 and 15, 216 unused, 15 complete groups, logic 70.5 um | release 1.4 run, `make spare-check` |
-| base of release 1.4 | release 1.3's top, exactly | DEF and GDS (dates zeroed) of the rebuilt top equal release 1.3's | release 1.4 run, `make metal-base-check` |
-| metal-only change | base layers, pins and outline unchanged; no cell added, removed, resized or moved | sign-off `frozen` passes: 0 cells changed, 62 nets routed again (60 named by the change, 2 others, no clock net); 0 router markers left; 21 minutes on 4 threads | release 1.4 run, `make metal-eco` and top sign-off |
 
 Figures that rest on the kit's typical-only SRAM views are estimates.
 
@@ -94,8 +101,7 @@ Figures that rest on the kit's typical-only SRAM views are estimates.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `macros/` | behavioural models of the two SRAM macros |
-| `tb/` | the self-checking testbench `fsr_tb` and its reference model, as of release 1.3 |
-| `eco/` | release 1.4's metal revision: the RTL and testbench patch, the change list and release 1.3's digests |
+| `tb/` | the self-checking testbench `fsr_tb` and its reference model |
 | `model/` | Murphi models of the append and dispatch pipelines (`make model`, outside CI) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS settings and hooks: `flow/slice`, `flow/top`, shared scripts in `flow/scripts`, the metal-only ECO stage in `flow/eco` |
@@ -104,7 +110,7 @@ Figures that rest on the kit's typical-only SRAM views are estimates.
 | `scripts/` | the project's own checks (floorplan, flat timing, scan shift, reset, Vt share) |
 | `doc/` | the specification (`plan.rst`, `interface.rst`, `models.rst`) and the review table |
 | `runs/` | the table of runs, their records and layout pictures |
-| `tests/` | inputs of the project's own checks, its own models of two kit cells and the faults that sign-off plants in release 1.4's logic, all in `tests/cases` |
+| `tests/` | inputs of the project's own checks and of the ECO stage's, its own models of two kit cells and the faults that sign-off plants in the full history and ID logic, all in `tests/cases` |
 | `views/` | the slice's Liberty at three corners, generated by `make slice-views` and compared with each rebuild by the slice's sign-off run |
 
 ## Tools
@@ -128,11 +134,11 @@ you want results to outlive the checkout.
 | `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | the top flow by stage, on the slice views; after the tree, `top-cts` moves far registers to their nearest leaf, reorders the top's scan chains leaf by leaf and repairs hold with the fast corner alone; `top-eco` measures the slice trunks on extracted wires and runs six repair rounds on the routed top, each on one corner's extracted wires and routed once: SS trunks, slew and setup; FF functional hold; FF shift-mode hold; SS shift-mode hold; SS functional hold, slew and setup; and (`top-eco-last`) SS shift-mode hold again |
 | `make slice-images`, `slice-routed-image` | pictures of the placed slice and of the routed slice with its memories, cells, writeback band and upper wires |
 | `make top-ir` | the early static drop of the placed top from the bump pads, with each slice at its sign-off power |
-| `make signoff` | every level from a clean build to GDS with its repair rounds, release 1.4's metal revision of the top (`make metal-eco`), both sign-off runs, the own checks and the hand-off views; 208 minutes on a 15-core machine in the release 1.4 run (slice 71, top 83, metal revision 22, top sign-off, own checks and hand-off 32), with nothing beside it; lists every step that did not pass and then fails (not in CI) |
+| `make signoff` | every level from the RTL and a clean build to GDS with its repair rounds, both sign-off runs, the own checks and the hand-off views; lists every step that did not pass and then fails (not in CI). In the release 1.4 run, which also applied that release's metal revision, it took 208 minutes on a 15-core machine with nothing beside it (slice 71, top 83, metal revision 22, top sign-off, own checks and hand-off 32) |
 | `make own-checks` | flat timing and the budget table, scan shift, reset check, Vt share, top floorplan, spare cells (`make spare-check`: count, share and spread of the spare groups on each final database, and the lists for the hand-off) |
 | `make spare-list` | writes doc/spare_cells.rst from the lists of the last spare check |
 | `make slice-metal-eco ECO_CHANGES=FILE`, `top-metal-eco` | applies a change list of `net`, `connect` and `disconnect` lines to the routed level, routes the changed nets again, times both modes at both corners before and after, writes the GDS and runs sign-off's `frozen` check against the base (doc/metal_eco.rst) |
-| `make metal-eco` | release 1.4: checks the rebuilt top against release 1.3's digests (`metal-base-check`), writes the patched RTL copy (`metal-sources`), resynthesises it (`metal-synth`) and applies eco/fsr_top_1_4.changes |
+| `make metal-eco METAL_DIGESTS=FILE METAL_PATCH=FILE METAL_CHANGES=FILE` | a metal revision of a released top: checks the rebuilt top against the release's digests (`metal-base-check`), writes the RTL and testbench copy with the revision's patch (`metal-sources`), resynthesises it (`metal-synth`) and applies the change list; release 1.4 was built this way at 613a89d |
 | `make eco-cases` | the change-list checks and the base identity check on their bad inputs (part of CI) |
 | `make budgets-check` | applies the budget rule of scripts/budget_derive.py to runs/budget_port_times.csv and fails when the slice constraints, the slice sign-off port entries or the Design specification's budget table differ from it (part of CI) |
 | `make view-gap` | a measurement, not a check: hold at every slice input through the views and flat, both timed from the same port reference pins (runs/view_gap_ff_func.rst) |
@@ -181,10 +187,12 @@ run (`signoff/pending` is empty).
   or more away or not at all; their extracted loads rose slightly and shift-mode hold at SS and TT
   fell by 0.4 ps);
   the router still took up 2 unnamed signal nets in release 1.4's change (none in the one-net
-  trials at either level). A slice change has only the frozen-only configuration signoff/fsr_slice_eco.toml, with no
-  modes, ports or goals.
-- The revised top has no complete spare group within 30 um of the north end of the spine (the
-  farthest logic cell 70.5 um from one), since the change used the groups there. Its bench checks
+  trials at either level). For a change at either level the tree holds only the frozen-only
+  configurations signoff/fsr_slice_eco.toml and signoff/fsr_top_eco.toml, with no modes, ports or
+  goals, so a revision is signed off in full by a configuration of its own, as release 1.4's top was.
+- Release 1.4's top has no complete spare group within 30 um of the north end of the spine (the
+  farthest logic cell 70.5 um from one), since the change used the groups there. Release 1.5 builds
+  the top from the RTL with every spare cell unused. The bench checks
   STATUS bits 11:8 exactly in directed tests and loosely in random traffic, no test covers a
   COUNTER_CLEAR whose response is lost in an AXI reset (the Interface document lets it clear the
   bits or not), and no ATPG was run, so no test coverage figure is given for the new logic.
