@@ -8,6 +8,7 @@ include flow/common.mk
 include flow/top/top.mk
 include scripts/checks.mk
 include scripts/breakdown.mk
+include scripts/ir.mk
 include scripts/eco.mk
 
 .PHONY: all model bench mutants early-slice ci-slice-views early-top ci signoff handoff clean
@@ -39,7 +40,7 @@ early-top: top-synth
 
 # The test command of CI
 ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl budgets-check checks-cases spare-check-cases eco-cases \
-  breakdown-cases
+  breakdown-cases ir-worst-point-cases
 	$(MAKE) early-top
 
 # Every level from a clean checkout to GDS, then sign-off and the own checks

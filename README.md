@@ -141,6 +141,7 @@ you want results to outlive the checkout.
 | `make metal-eco METAL_DIGESTS=FILE METAL_PATCH=FILE METAL_CHANGES=FILE` | a metal revision of a released top: checks the rebuilt top against the release's digests (`metal-base-check`), writes the RTL and testbench copy with the revision's patch (`metal-sources`), resynthesises it (`metal-synth`) and applies the change list; release 1.4 was built this way at 613a89d |
 | `make eco-cases` | the change-list checks and the base identity check on their bad inputs (part of CI) |
 | `make budgets-check` | applies the budget rule of scripts/budget_derive.py to runs/budget_port_times.csv and fails when the slice constraints, the slice sign-off port entries or the Design specification's budget table differ from it (part of CI) |
+| `make ir-worst-point` | a report, not a check: the worst VSS and VDD points of a sign-off run (`IR_RUN`, default the slice's), the rail and via stacks under each, the cells on that rail with their currents, the nearest straps and the most loaded dead ends of the rails |
 | `make view-gap` | a measurement, not a check: hold at every slice input through the views and flat, both timed from the same port reference pins (runs/view_gap_ff_func.rst) |
 | `make insertion-probe` | a measurement, not a check: flat timing with the delay ahead of the top's register tree set to zero |
 | `make handoff` | copies the slice LEF, Liberty, GDS, netlist and SPEF, the top GDS, netlist and SPEF, the SDC by mode, the budget table, the flat timing reports and the spare lists of both levels into `build/handoff`, and fails, naming each missing file, when any is absent |
@@ -176,8 +177,12 @@ run (`signoff/pending` is empty).
   spine is a buffer on a port, in strips along the die edges, up to about 150 um from a group. A fix
   at a top port is made at the spine end of its net. At the slice the port buffers are served too,
   and the farthest of them, a hold buffer on `wb_in[17]`, is 30.0 um from a group, the limit itself.
-- The slice's worst static drop on VSS rose from 0.46% to 0.59% (limit 0.8%) at a clock load cell in
-  the build with spares; why it rose there was not traced.
+- The slice's worst static drop on VSS rose from 0.46% to 0.59% (limit 0.8%) in the build with
+  spares. The clock tree put a level-4 buffer (BUFx24, 43.4 uA) and its dummy load `clkload7` at
+  the end of a 2.7 um VSS rail fed from one side only, because the VSS strap of that M5 pair lies
+  in the node bank's halo (runs/ir_trace_1_4.rst, `make ir-worst-point`). The grid has such dead
+  ends beside the memories in every build, and release 1.1's worst VSS point was on one too.
+  Neither fix (straps or halo moved, or those row ends kept free of clock buffers) has been tried.
 - The metal-only ECO stage times the top through the slice views, with the flow's extraction, at
   the slow and fast corners only, so its figures can differ from sign-off's by about 10 ps. It
   keeps the wires of nets that a change does not name by routing with the clock tree's
