@@ -355,3 +355,75 @@ M9  stage; sign-off frozen, clocks, slack                  2 unnamed nets rerout
                                                            in both modes at every corner; port skew
                                                            19.6 ps in both
 ==  =====================================================  ==========================================
+
+Release 1.5
+-----------
+
+The area recovery of release 1.5 (Design specification, section Area
+recovery) was worked through by cases on release 1.4's breakdown, on the
+kit's hold buffers and on the repairs that follow hold repair in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 32 32
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - The router finds no access to the narrow hold buffers' pins, so the
+       build ends with markers, or with shorts that DRC or LVS finds.
+     - none needed if they route clean; otherwise the cells stay barred
+     - a trial slice placed, routed and detail-routed with them; sign-off
+       ``drc`` and ``lvs`` on it
+   * - A2
+     - On ``wb_in``, which keeps +41 ps of setup at SS, one HB4xp67 costs
+       more setup than the two BUFx2 that it replaces, and the slice misses
+       its setup floor.
+     - HB4xp67 is offered only where 40 ps of setup stay, HB2xp67 (two
+       BUFx2's delay, one BUFx2's area) next, BUFx2 last.
+     - the breakdown's ``wb_in`` row (SS setup) on the build; sign-off
+       setup at SS
+   * - A3
+     - A setup repair after hold repair removes a hold cell or sizes it up,
+       the last hold round pads the path again, and the cells come back.
+     - Setup repairs after the first hold repair remove no buffer; one that
+       sizes a hold cell up leaves the next hold repair to pad the path with
+       cells that setup can take.
+     - slice try 1 against try 4 (runs/area_1_5.rst); sign-off hold at
+       every corner
+   * - A4
+     - Power recovery slows every path to about zero and ignores its setup
+       margin, so the guard band is spent.
+     - The recovery runs with the setup uncertainty raised by 25 ps.
+     - sign-off setup at SS at each level (at least +20 ps); flat SS
+       functional setup (at least +15 ps)
+   * - A5
+     - The slice's recovery slows its input paths to within the guard band
+       of their budgets, and the views' gap at the slice inputs takes the
+       rest.
+     - The guard band sits above the floor; flat timing judges the inputs.
+     - ``make view-gap`` and ``make flat-timing`` on the release build
+   * - A6
+     - The hold buffers and the recovered cells move current, and the drop
+       rises where they crowd a rail.
+     - none beyond the grid
+     - sign-off ``ir`` at both levels; ``make ir-worst-point``
+   * - A7
+     - The power target moves with the workload and not the design, since
+       release 1.4's slice figure came from the testbench before the patch.
+     - Release 1.4's slice was run again on the release 1.5 testbench
+       (78.268 mW), and the goals compare the same workload.
+     - runs/breakdown_1_4.rst; sign-off ``power`` and its goals
+   * - A8
+     - The top's hold repair after the tree times FF alone and puts a hold
+       buffer where SS setup can't take it (``scan_en`` 65 ps short).
+     - The rounds at SS size such cells up; the routed rounds at FF alone
+       offer plain buffers only.
+     - the top trial (runs/area_1_5.rst); sign-off setup at SS
+   * - A9
+     - The recovery, which judges setup alone, trades a hold cell for a
+       smaller buffer.
+     - Hold cells are held in the recovery, and hold is padded after it.
+     - sign-off hold at every corner in both modes

@@ -1086,6 +1086,130 @@ the inverse of what it did before. The scan shift simulation traces the
 chains from the final netlist and checks this.
 
 
+Area recovery
+-------------
+
+Release 1.5 takes area out of hold fixing and recovers the setup slack that
+the paths do not need, at both levels, and changes no function, constraint,
+budget, outline or port. Its breakdown of release 1.4 (runs/breakdown_1_4.rst)
+found 1,537 hold cells in the slice and 1,633 of the top's own, every one a
+BUFx2 of 0.073 um2, 4.4% of each level's standard-cell area. Half the slice's
+sit on ``wb_in``, whose minimum budget carries the top's early arrival, and
+81% of the top's behind the rasterizer ports. The hold cells draw 0.7% of the
+slice's power and the memories 87%, so power moves little with them.
+
+Hold cells
+~~~~~~~~~~
+
+The platform's dont_use list bars every ``xp`` cell, and with them the kit's
+hold buffers. The flow frees two of them, in RVT, for hold repair alone
+(flow/scripts/hold_cells.tcl). No other repair may use them, since their
+weak output (0.67 of a unit drive) would slow any path that needs speed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 32
+
+   * - Cell
+     - Area (um2)
+     - FF delay (ps)
+     - SS delay (ps)
+     - Offered
+   * - ``HB4xp67_ASAP7_75t_R``
+     - 0.102
+     - 40.7
+     - 82.9
+     - first, where 40 ps of setup slack stay
+   * - ``HB2xp67_ASAP7_75t_R``
+     - 0.073
+     - 23.7
+     - 48.5
+     - second, where setup stays met
+   * - ``BUFx2_ASAP7_75t_R``
+     - 0.073
+     - 12.8
+     - 24.4
+     - last, for misses below HB2xp67's delay
+
+The delays are the Liberty tables' at a 10 ps input slew, into 1.44 fF.
+The resizer pads every endpoint with the one cell that it is offered, so
+the three passes run one after the other at every hold repair: after the
+clock tree, after global routing and in the routed rounds. HB2xp67 costs a
+BUFx2's area and delays about as much as two of them at both corners, so
+on a path with little setup slack, such as ``wb_in``, it replaces a pair
+without costing more setup than the pair did.
+
+Every setup repair after the first hold repair removes no buffer. One
+that removed a hold cell reopened the hold miss that it closed, and the
+last hold round padded the path again with more cells. A setup repair can
+still size a hold cell up on a path that misses its margin, and the next
+hold repair pads what that reopens, with HB4xp67 only where its setup can
+take it.
+
+The top's hold repair after the tree times the fast corner alone, since
+with both corners loaded the generated ``axi_clk`` takes the slow corner's
+latency at the fast corner too. It offers the hold buffers though it can't
+see setup at SS, and the routed rounds at SS size up those that setup
+can't take. The routed rounds that load the fast corner alone offer plain
+buffers only.
+
+Slack recovery and the guard band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A last round on each routed level, with the wires extracted, downsizes cells
+and swaps them to a higher threshold voltage where setup has slack to spare
+(``repair_timing -recover_power``, flow/scripts/recover_slack.tcl). The
+resizer slows each path down to about zero slack and takes no setup margin,
+so the round raises the setup uncertainty by the guard band while it runs.
+Port buffers, whose delays the port budgets were set with, clock cells,
+spares and hold cells are held. A swap between threshold voltages keeps a
+cell's layout and pins, so its nets keep their wires, and only the nets of
+resized cells are routed again. Hold is padded again after the recovery,
+in the same round at the slice and in a round of its own at FF at the top.
+
+The guard band is part of this specification. Sign-off setup at SS stays at
+least +20 ps at each level, and flat functional setup at SS at least +15 ps.
+The recovery keeps 25 ps, 5 ps above the level's floor, for the nets that
+are routed again after it. Hold is met at every corner in both modes with
+the flow's margins as they are (10 ps in the slice, 15 ps at the top after
+the tree).
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - hold cells, slice
+     - 1,537
+     - at most 922 (60%)
+   * - hold cells, top's own
+     - 1,633
+     - at most 979 (60%)
+   * - slice standard-cell area (sign-off ``cell_area_um2``)
+     - 2,567.4 um2
+     - at most 2,516 um2
+   * - top standard-cell area
+     - 2,690.2 um2
+     - at most 2,650 um2
+   * - slice power on the workload (sign-off ``power_mw``)
+     - 78.268 mW on this testbench
+     - below release 1.4's
+   * - top power on the workload
+     - 322.70 mW
+     - below release 1.4's
+   * - setup at SS, sign-off; flat SS functional
+     - +38.8 and +46.4 ps; +26.3 ps
+     - at least +20 ps at each level; at least +15 ps flat
+
+The area and power targets are ``[[goal]]`` entries of each level's own
+sign-off configuration, so that sign-off judges them. The hold-cell counts
+are the breakdown's (``make cell-breakdown``).
+
 Protocol models
 ---------------
 

@@ -17,7 +17,7 @@ SLICE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(SLICE_CORES) DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
 .PHONY: slice-synth slice-floorplan slice-place slice-check-floorplan slice-place-report \
-  slice-redo-place slice-cts slice-redo-cts slice-grt slice-route slice-final slice-eco slice-views slice-images slice-routed-image slice-stage-report slice-clean
+  slice-redo-place slice-cts slice-redo-cts slice-grt slice-route slice-final slice-eco slice-eco-recover slice-views slice-images slice-routed-image slice-stage-report slice-clean
 
 slice-synth:
 	$(SLICE_FLOW) synth
@@ -94,6 +94,18 @@ slice-eco: slice-final
 	  RUN_LOG_NAME_STEM=6_eco_hold_extract
 	FSR_ECO_REPAIR="design hold" FSR_ECO_SPEF=6_eco_hold.spef FSR_ECO_SLEW_MARGIN=10 FSR_ECO_HOLD_MARGIN=5 \
 	  $(SLICE_ECO_ROUND) RUN_LOG_NAME_STEM=6_eco_hold
+	$(MAKE) --no-print-directory slice-eco-recover
+
+# Slack recovery on the extracted wires, then hold once more
+# Recovery keeps SLICE_RECOVER_GUARD ps of setup slack on each path that
+# it slows (flow/scripts/recover_slack.tcl), 5 ps above the floor of the
+# slice's sign-off setup slack at SS, for the nets that are routed again.
+SLICE_RECOVER_GUARD ?= 25
+slice-eco-recover:
+	FSR_EXTRACT_SPEF=6_eco_recover.spef $(SLICE_FLOW) run RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/extract_spef.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_recover_extract
+	FSR_ECO_REPAIR="recover hold" FSR_ECO_SPEF=6_eco_recover.spef FSR_ECO_RECOVER_GUARD=$(SLICE_RECOVER_GUARD) \
+	  FSR_ECO_HOLD_MARGIN=5 $(SLICE_ECO_ROUND) RUN_LOG_NAME_STEM=6_eco_recover
 	$(SLICE_FLOW) do-6_report do-gds
 
 # Timing views and abstract for the top

@@ -14,6 +14,17 @@ synth = "$top/1_2_yosys.v"
 odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
 
+# Release 1.5 area and power targets
+# Release 1.4's top had 2,690.2 um2 of its own standard cells and drew
+# 322.70 mW with its slices on the workload (runs/breakdown_1_4.rst).
+[[goal]]
+figure = "cell_area_um2"
+max = 2650
+
+[[goal]]
+figure = "power_mw"
+max = 322.69
+
 [[mode]]
 name = "func"
 sdc = ["constraints/scan_en_idle.sdc", "constraints/fsr_top_func.sdc"]

@@ -29,6 +29,8 @@ if {[info exists ::env(FSR_ECO_TRUNKS_TCL)]} {
 }
 
 # Record every net's pins and their places
+# A swap between threshold voltages keeps the cell's layout and pins, so
+# the net keeps its wires.
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -36,8 +38,8 @@ proc net_pins {block} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        {*}[$inst getLocation]]
+      set master [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] $master {*}[$inst getLocation]]
     }
     foreach bterm [$net getBTerms] {
       lappend terms [list port [$bterm getName]]
@@ -50,15 +52,20 @@ proc net_pins {block} {
 # Take out the fillers and time on the global routes
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
 
 # Time the routed wires as extracted
 # The repairs then see the loads that sign-off sees: on the global routes
 # a routed top hid a 51 fF wire on a slice input and about 20 ps of hold.
-# Nets that a repair changes are estimated from their global routes.
+# Nets that a repair changes are estimated from placement. From their
+# global routes, repair_design stopped on a net whose route reached one of
+# its two pins (RSZ-0074), though the net was routed.
 if {[info exists ::env(FSR_ECO_SPEF)]} {
+  estimate_parasitics -placement
   read_spef $::env(RESULTS_DIR)/$::env(FSR_ECO_SPEF)
+  est::set_parasitics_src placement
   puts "eco: parasitics from $::env(FSR_ECO_SPEF)"
+} else {
+  estimate_parasitics -global_routing
 }
 set before [net_pins $block]
 set masters [dict create]
@@ -72,6 +79,8 @@ foreach inst [$block getInsts] {
 # not see, since it times the functional mode only. Setup is repaired
 # where the routed wires came out longer than the global routes.
 source [file join [file dirname [info script]] worst_pins.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
+source [file join [file dirname [info script]] recover_slack.tcl]
 proc report_repairs {repairs} {
   report_worst_clock_slews
   report_worst_slews
@@ -94,11 +103,16 @@ report_repairs $repairs
 foreach repair $repairs {
   if {$repair eq "trunks"} {
     balance_slice_trunks
+    if {[info exists ::env(FSR_ECO_SPEF)]} {
+      est::set_parasitics_src placement
+    }
   } elseif {$repair eq "design"} {
     set margin $::env(FSR_ECO_SLEW_MARGIN)
     repair_design -slew_margin $margin -cap_margin $margin
   } elseif {$repair eq "hold"} {
-    repair_timing -hold -hold_margin $::env(FSR_ECO_HOLD_MARGIN) -verbose
+    repair_hold_cells $::env(FSR_ECO_HOLD_MARGIN)
+  } elseif {$repair eq "recover"} {
+    recover_slack $block $::env(RESULTS_DIR)/$::env(FSR_ECO_SDC) $::env(FSR_ECO_RECOVER_GUARD)
   } else {
     # FSR_ECO_SETUP_ARGS adds options to a round's setup repair: the top's
     # fifth round crashed (a segmentation fault in the resizer's slew
@@ -108,7 +122,8 @@ foreach repair $repairs {
     if {[info exists ::env(FSR_ECO_SETUP_ARGS)]} {
       set extra $::env(FSR_ECO_SETUP_ARGS)
     }
-    repair_timing -setup -setup_margin $::env(FSR_ECO_SETUP_MARGIN) -skip_pin_swap {*}$extra -verbose
+    repair_timing -setup -setup_margin $::env(FSR_ECO_SETUP_MARGIN) -sequence $::hold_safe_setup_moves \
+      -skip_pin_swap {*}$extra -verbose
   }
 }
 
@@ -194,7 +209,7 @@ global_route -end_incremental -allow_congestion \
 # Route the new wires
 # With nothing changed the database is left as it was, since a detailed
 # route of the top takes ten minutes even with no net to route.
-if {$changed == 0} {
+if {$changed == 0 && $moved == 0} {
   puts "eco: no change, the database is not written again"
   exit
 }
@@ -203,11 +218,13 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-set markers [drt::detailed_route_num_drvs]
-puts "eco: $markers router markers left"
-if {$markers > 0} {
-  utl::error FLW 952 "eco: $markers router markers are left"
+if {$changed > 0} {
+  detailed_route {*}$route_args
+  set markers [drt::detailed_route_num_drvs]
+  puts "eco: $markers router markers left"
+  if {$markers > 0} {
+    utl::error FLW 952 "eco: $markers router markers are left"
+  }
 }
 if {![design_is_routed]} {
   utl::error FLW 951 "eco: unrouted nets are left"

@@ -115,6 +115,8 @@ estimate_parasitics -placement
 
 # Hold the spare flops, then repair against the tree and legalize
 source [file join [file dirname [info script]] spare_hold.tcl]
-repair_timing_helper
+source [file join [file dirname [info script]] hold_cells.tcl]
+repair_timing_helper -setup
+repair_hold_cells $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

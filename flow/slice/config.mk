@@ -92,8 +92,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FSR_SCRIPTS)/post_cts.tcl
 # Margins are in ps, the unit of the SDC.
 export HOLD_SLACK_MARGIN = 10
+# Setup slack that HB4xp67 may not take (flow/scripts/hold_cells.tcl)
+export FSR_HOLD_SETUP_MARGIN = 40
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(FSR_SCRIPTS)/global_route_setup.tcl

@@ -112,6 +112,8 @@ export POST_CTS_TCL = $(FSR_TOP)/post_cts.tcl
 # 10 um in the spine.
 export FSR_CLOCK_SINK_REACH = 30
 export HOLD_SLACK_MARGIN = 15
+# Setup slack that HB4xp67 may not take (flow/scripts/hold_cells.tcl)
+export FSR_HOLD_SETUP_MARGIN = 40
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FSR_TOP)/global_route_setup.tcl

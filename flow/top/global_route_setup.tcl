@@ -5,10 +5,13 @@
 # both corners loaded here, the generated axi_clk takes the slow corner's
 # latency at the fast corner too, so a hold repair would pad paths that
 # sign-off finds met.
+# Setup repair removes no buffer, so that the hold cells stay
+# (flow/scripts/hold_cells.tcl).
+source [file join [file dirname [info script]] .. scripts hold_cells.tcl]
 if {[info commands flow_repair_timing_helper] eq ""} {
   rename repair_timing_helper flow_repair_timing_helper
   proc repair_timing_helper {args} {
-    flow_repair_timing_helper -setup {*}$args
+    flow_repair_timing_helper -setup -sequence $::hold_safe_setup_moves {*}$args
   }
 }
 

@@ -15,7 +15,8 @@ if {[llength $corners] != 1} {
 
 # Pad the hold misses
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+source [file join [file dirname [info script]] .. scripts hold_cells.tcl]
+repair_hold_cells $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 

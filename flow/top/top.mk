@@ -18,7 +18,7 @@ TOP_FLOW = OMP_NUM_THREADS=$(TOP_CORES) $(MAKE) --no-print-directory -C $(FLOW_H
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan top-place top-placed-report top-ir top-early top-cts top-route \
-  top-final top-eco top-eco-last top-routed-report top-clean
+  top-final top-eco top-eco-recover top-eco-last top-routed-report top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -49,11 +49,14 @@ top-early: top-place
 	  --out build/signoff/fsr_top.early
 
 # Clock tree with setup repair, then hold repair at the fast corner alone
+# The hold buffers are offered there though setup at SS can't be seen, and
+# the rounds at SS give back those that setup can't take.
 TOP_HOLD_DONE = $(TOP_RESULTS)/4_2_hold.done
 top-cts:
 	$(TOP_FLOW) $(TOP_RESULTS)/4_1_cts.odb
 	if [ ! -e $(TOP_HOLD_DONE) ] || [ $(TOP_RESULTS)/4_1_cts.odb -nt $(TOP_HOLD_DONE) ]; then \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/hold_repair.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast \
+	  FSR_HOLD_CELLS_AT_FF=1 $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/hold_repair.tcl \
+	    RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast \
 	  && touch $(TOP_HOLD_DONE); \
 	else echo "top-cts: hold repair is up to date"; fi
 
@@ -83,6 +86,8 @@ top-final: top-route
 #   the routed top stopped the resizer: in round 5 with a segmentation
 #   fault, and in round 1 of the top with spare cells with GRT-0013 (a net
 #   missing from the global router's structures when two were merged).
+#   Then slack is recovered at SS, and functional hold at FF padded again
+#   (top-eco-recover).
 #   6. SS, shift: hold and removal again with a 10 ps margin, since the
 #      setup repair of round 5 can speed up a shift-mode hold path. A trial
 #      build missed one AXI input by 0.25 ps after it, where this round's
@@ -112,7 +117,24 @@ top-eco: top-final
 	FSR_ECO_REPAIR="hold design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_5.spef FSR_ECO_HOLD_MARGIN=5 \
 	  FSR_ECO_SLEW_MARGIN=20 FSR_ECO_SETUP_MARGIN=20 FSR_ECO_FREE_PORTS=test_mode \
 	  FSR_ECO_SETUP_ARGS=-skip_buffer_removal $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_5 CORNERS=slow
+	$(MAKE) --no-print-directory top-eco-recover
 	$(MAKE) --no-print-directory top-eco-last
+
+# Slack recovery at SS, then functional hold at FF once more
+# Recovery keeps TOP_RECOVER_GUARD ps of setup slack on each path that it
+# slows (flow/scripts/recover_slack.tcl), 5 ps above the floor of the top's
+# sign-off setup slack at SS. It slows cells, which can also speed up a
+# hold path where a smaller cell loads its driver less, so functional hold
+# at FF is padded again before the last round.
+TOP_RECOVER_GUARD ?= 25
+top-eco-recover:
+	FSR_EXTRACT_SPEF=6_eco_recover.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_recover_extract CORNERS=slow
+	FSR_ECO_REPAIR=recover FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_recover.spef \
+	  FSR_ECO_RECOVER_GUARD=$(TOP_RECOVER_GUARD) FSR_ECO_FREE_PORTS=test_mode \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_recover CORNERS=slow
+	FSR_EXTRACT_SPEF=6_eco_recover_hold.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_recover_hold_extract CORNERS=fast
+	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_recover_hold.spef FSR_ECO_HOLD_MARGIN=10 \
+	  FSR_ECO_FREE_PORTS=test_mode $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_recover_hold CORNERS=fast
 
 # The last round, then the final report and GDS
 top-eco-last:

@@ -1,0 +1,58 @@
+# Hold repair with the kit's hold buffers
+
+# Pad hold misses with the hold buffers first, then with plain buffers
+# The platform's dont_use list bars every xp cell, and with them the kit's
+# hold buffers HB1xp67 to HB4xp67. They are freed for hold repair alone, in
+# their RVT flavour, which has the most delay for its area and the least
+# leakage. The resizer pads every endpoint with the one cell that it is
+# offered, so the cells come in three passes. HB4xp67 adds about 40 ps at
+# FF and 80 ps at SS into a light load, three BUFx2 in one cell of 1.4
+# times a BUFx2's area, and is offered only where FSR_HOLD_SETUP_MARGIN ps
+# of setup slack stay. HB2xp67 has a BUFx2's area and adds about what two
+# of them add at both corners, so it takes a pair's place where HB4xp67
+# does not fit. Plain buffers finish the misses below HB2xp67's delay.
+# A session without the slow corner can't see what a hold buffer costs
+# setup at SS, and offers plain buffers alone, unless FSR_HOLD_CELLS_AT_FF
+# is set where rounds at SS follow that give back what setup can't take.
+proc repair_hold_cells {hold_margin} {
+  if {[lsearch -exact $::env(CORNERS) slow] < 0 && ![info exists ::env(FSR_HOLD_CELLS_AT_FF)]} {
+    puts "hold_cells: no slow corner loaded, so plain buffers alone"
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    return
+  }
+  foreach {cell setup_margin} [list HB4xp67_ASAP7_75t_R $::env(FSR_HOLD_SETUP_MARGIN) HB2xp67_ASAP7_75t_R 0] {
+    set hold_cell [get_lib_cells $cell]
+    if {[llength $hold_cell] == 0} {
+      utl::error FLW 961 "hold_cells: no $cell in the libraries"
+    }
+    unset_dont_use $hold_cell
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+    set_dont_use $hold_cell
+  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
+
+# Hold or free the hold cells around a recovery
+# The recovery judges setup alone, and would trade a hold cell for a
+# smaller, faster buffer.
+proc set_hold_cells_fixed {fixed} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      $inst setDoNotTouch $fixed
+      incr count
+    }
+  }
+  return $count
+}
+
+# Moves of a setup repair after the first hold repair
+# Buffer removal takes hold cells out, which reopens the hold misses that
+# they closed. A trial slice lost 35 ps of hold on a scan_in path, where
+# setup repair removed an HB4xp67, and its last hold round added 239 cells.
+# A setup repair can still size a hold cell up on a path that misses its
+# margin, and the next hold repair pads what that reopens. Holding the
+# hold cells (dont_touch) stopped the resizer where it buffered a net with
+# one among its loads (RSZ-3006), and without buffering it could not
+# repair the scan enable tree.
+set ::hold_safe_setup_moves "vt_swap,sizeup,swap,buffer,clone,split"

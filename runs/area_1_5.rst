@@ -1,0 +1,139 @@
+Area recovery for release 1.5, development
+==========================================
+
+Release 1.5 moves hold repair to the kit's hold buffers and recovers setup slack at both levels
+(Design specification, section Area recovery). This record keeps the trials that decided how,
+in the order they ran, on the tree with release 1.4's change folded in. The builds ran at the
+fixed thread counts of ``make signoff`` (8 for the flows); the trials on copies of databases ran
+at 2 to 4 threads beside them. The breakdown they start from is breakdown_1_4.rst.
+
+Trial on release 1.4's slice after the tree
+-------------------------------------------
+
+Release 1.4's slice database after the clock tree (``4_1_cts.odb``), with its 1,373 hold buffers
+removed (``remove_buffers`` by name), was padded again on placement estimates with a 10 ps hold
+margin, once as before and once with the hold buffers freed:
+
+==============================================  ======================  ===========  =========
+hold repair                                     cells                   area (um2)   hold (ps)
+==============================================  ======================  ===========  =========
+BUFx2 alone (as release 1.4)                    1,360 BUFx2             99.14        +10.0
+HB1xp67 to HB4xp67 freed                        654 HB4xp67, 1 BUFx2    66.82        +3.9
+HB4xp67 with 20 ps of setup kept, then BUFx2    653 HB4xp67, 7 BUFx2    67.16        +10.0
+==============================================  ======================  ===========  =========
+
+Offered all four, the resizer took HB4xp67 for every insertion, the one with the most delay for
+its area. Alone it left one scan enable pin at +3.9 ps (RSZ-0064), where a whole HB4xp67 would
+have broken setup; a second pass with plain buffers finished it.
+
+``repair_timing -recover_power 100`` on the same database resized 2,632 cells and took the
+standard-cell area from 2,552.1 to 2,535.5 um2, with the same result for ``-setup_margin 0`` and
+``-setup_margin 50``: the recovery ignores the setup margin. It took the endpoints under 10 ps
+of setup slack from 257 to 1,245. The recovery round therefore raises the setup uncertainty by
+the guard band while it runs (flow/scripts/recover_slack.tcl).
+
+Slice builds
+------------
+
+**Try 1** freed the hold buffers at every hold repair and changed nothing else. The slice routed
+with no marker and 201.4 mm of wire (release 1.4: 203.9 mm), with 769 hold cells before the
+routed rounds (719 HB4xp67, 42 BUFx4 and 8 BUFx2; the BUFx4 were hold buffers that the setup
+repair after global routing had sized up). The routed setup rounds then sped up the paths that
+carry hold buffers: on ``scan_in[5]`` the repair removed an HB4xp67 and sized the port buffer up,
+and hold fell to -25.7 ps. The last hold round found 243 endpoints and added 239 cells, to 1,001
+hold cells and 2,559.5 um2. That round had also stopped once in ``repair_design``
+(RSZ-0074, a net whose global route reached 7 of its 8 loads); nets changed in the routed rounds
+are now estimated from placement (flow/scripts/eco_timing.tcl).
+
+**Try 2** held the hold cells (dont_touch) in every setup repair after the first hold repair.
+The first routed setup round stopped: the resizer tried to put a buffer in front of a held hold
+cell (RSZ-3006). **Try 3** restricted those repairs to buffer removal, threshold swaps and
+upsizing; the second setup round ended in a segmentation fault in buffer removal.
+
+**Try 4** offered HB4xp67 only where 40 ps of setup slack stay, then HB2xp67, then BUFx2
+(flow/scripts/hold_cells.tcl), since on ``wb_in`` a whole HB4xp67 costs more setup at SS than
+the two BUFx2 it replaces. The setup repairs held the hold cells and only swapped threshold
+voltages and sized cells up. Before the routed rounds the slice held 725 hold cells (716
+HB4xp67, 8 HB2xp67, 1 BUFx2). The second routed setup round (40 ps margin) then ground through
+1,700 moves with its worst path, a scan enable pin behind the ``scan_en`` buffer tree, stuck at
+-19 ps on the global routes: without buffering the repair could not mend that tree. Swapping
+hold buffers on failing paths back to BUFx2 with ``replace_cell`` left the parasitics
+inconsistent for the resizer (EST-0104) and was dropped.
+
+Since a setup repair only works on paths under its margin, holding the hold cells protected only
+the cells that those paths run through, which it must be free to speed up. The setup repairs
+after the first hold repair now keep every move but buffer removal, which is what took hold
+cells out; a hold cell that a repair sizes up is padded again by the next hold repair, with
+HB4xp67 only where its setup can take it.
+
+**Try 5**, the tree's flow as committed with this record, rebuilt the slice from global routing.
+The figures are the flow's own (the ``eco:`` lines of each round's log; areas count the standard
+cells as sign-off does, without taps and fill):
+
+===========================================  ===========  ==========  ==============================
+after                                        hold cells   area (um2)  worst slack (ps)
+===========================================  ===========  ==========  ==============================
+routed rounds' first setup repair (20 ps)    768          2,531.8     setup -5.1 on global routes
+second setup repair (40 ps)                  768          2,531.9     setup +15.1 on global routes
+hold round on the extracted wires            989          2,554.2     hold -25.7 before, +5.2 after
+recovery round (25 ps guard band)            991          2,541.3     setup -39.6 before and after
+===========================================  ===========  ==========  ==============================
+
+Release 1.4's slice had 1,537 hold cells and 2,567.4 um2. The setup repairs on the global routes
+sized up the HB4xp67 on ``wb_in`` that they found under their margin, and the hold round on the
+extracted wires then padded 225 endpoints again, mostly ``u_writeback.data_q`` behind ``wb_in``,
+with HB2xp67 and BUFx2: 221 cells and 22.3 um2. The recovery resized 1,223 cells (threshold swaps
+and downsizing) for 12.9 um2 and left the worst setup path as it was. The worst setup path of the
+flow's functional session, -39.6 ps on the extracted wires, is timed with ``scan_en`` free, as the
+flow's constraints leave it; sign-off holds ``scan_en`` at 0 in the functional mode and times the
+scan enable tree in the shift mode. The slice misses the hold-cell target (991 against at most
+922) and the area target (2,541.3 against at most 2,516 um2) in this build.
+
+The recovery round's detailed route stopped twice on a pin without an access point (DRT-1231,
+on ``u_wave_queue.data_entry[2][125]/D`` and ``u_buffer_control.sort_map[143]/SE``), and the
+round was run again with those nets taken up too, as flow/scripts/eco_round.sh does.
+
+Top trial
+---------
+
+The top was built beside the slice, against release 1.4's slice views, to try the same steps.
+Its hold repair after the tree times the fast corner alone, since with both corners loaded the
+generated ``axi_clk`` takes the slow corner's latency at the fast corner too. There it put 527
+HB4xp67 in (release 1.4: 1,584 BUFx2), and the top's own standard-cell area after global routing
+was 2,630.0 um2 (release 1.4: 2,686.0). The first routed round at SS then found ``scan_en`` into
+the slices 65 ps short of its budget: the hold repair, blind to SS, had put an HB4xp67 between the
+``scan_en`` port and its port buffer, whose input it drives slowly. With both corners loaded the
+hold repair started from -206.5 ps, phantom misses on ``axi_clk`` paths, and ended at -125.1 ps
+with setup at -16.6 ps, so that was dropped. The repair after the tree stays at FF and offers the
+hold buffers there, and the routed rounds at SS size up any that setup can't take. The routed
+rounds at FF alone offer plain buffers only.
+
+The first routed round had also stopped in ``repair_design`` (RSZ-0074) after the trunk
+balancing, which estimates the whole top from global routes. With the parasitics source set back
+to placement after it (``est::set_parasitics_src placement``) the same database passed; without
+it, it stopped again, on a copy with the same steps.
+
+The top trial was then run again from global routing with the flow as committed here. After
+global routing its worst setup was +2.3 ps (release 1.4: -2.57 ps) and its own standard-cell
+area 2,629.8 um2 (2,861.57 um2 with taps). The routed rounds so far, from the flow's logs:
+
+=====================================  ===========  ==========  =============================
+round                                  hold cells   area (um2)  worst slack (ps)
+=====================================  ===========  ==========  =============================
+1, SS functional: trunks, setup        528          2,630.2     setup +8.5 before, +46.8 after
+2, FF functional: hold                 536          2,630.8     hold +0.7 before
+3, FF shift: hold                      548          2,631.6     hold -57.7 before
+=====================================  ===========  ==========  =============================
+
+The later rounds, the recovery and the final report had not ended when this record was written,
+and no sign-off ran on the trial.
+
+What was not done
+-----------------
+
+* No sign-off run of a release 1.5 slice or top has been made, and no ``make signoff``.
+* The top was not built on release 1.5's slice; its trial used release 1.4's slice views.
+* The hold cells by endpoint group, their FF delay and SS setup (``make cell-breakdown``) were
+  not measured on a release 1.5 build.
+* The second idea for ``wb_in``, keeping the setup repairs on the global routes from sizing up
+  hold cells whose paths meet setup on the extracted wires, was not tried.

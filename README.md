@@ -8,13 +8,19 @@ macros (eight `fakeram_256x64` node banks and eight `fakeregfile_64x64` pixel ta
 buffers). It is built in ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-**Release 1.5: in progress.** Release 1.5 rebuilds both levels from the RTL. The tree holds
+**Release 1.5: in progress, not signed off.** Release 1.5 rebuilds both levels from the RTL and
+takes area out of hold fixing (Design specification, section Area recovery). The tree holds
 release 1.4's function folded into its RTL and testbench: STATUS bits 11:8 keep each quad FIFO's
 full history until a COUNTER_CLEAR or a core reset, and ID reads 0x4653_5202 (Interface document,
 section FIFO full history). `make signoff` builds the slice and the top from that RTL and signs off
 the top that the top flow routes. It applies no metal revision, so every layer of the top is made
-again, and all 240 spare cells of each level are unused. No release 1.5 run has been made, and the
-figures below come from the release 1.4 run or earlier runs.
+again, and all 240 spare cells of each level are unused. Hold repair now uses the kit's hold
+buffers HB4xp67 and HB2xp67 ahead of BUFx2, setup repairs after it remove no buffer, and a last
+routed round on each level recovers setup slack above a 25 ps guard band. The breakdown of release
+1.4 that this starts from is runs/breakdown_1_4.rst, and the development so far is
+runs/area_1_5.rst. No release 1.5 run has been made, so the table below gives release 1.4's
+figures, and the development slice's where the table says so. On that slice the area and
+hold-cell targets are not met yet (signoff/pending).
 
 To rebuild a signed-off release, check out its commit and run `make signoff` there: release 1.4
 from 613a89d (`git checkout 613a89d && make signoff`) and release 1.3 from e688585.
@@ -59,7 +65,7 @@ commit 2c564e9) came before that.
 ## Targets and results
 
 Figures name the run that made them; the records are in `runs/`. The RTL was frozen at 19ccdd7,
-and release 1.4's change to it at 9c34ec5. The freeze is declared again at the commit that folds
+and release 1.4's change to it at 9c34ec5. The freeze is declared again at 83bcd86, the commit that folds
 release 1.4's change into the tree. The placed WNS row comes from earlier runs. "Release 1.4 run" is
 the clean `make signoff` of 613a89d (runs/release_1_4.rst); its slice is release 1.3's byte for
 byte, and its top is release 1.3's with the metal revision. A release 1.5 run has not been made.
@@ -68,6 +74,12 @@ byte, and its top is release 1.3's with the metal revision. A release 1.5 run ha
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.4 run, slice sign-off |
 | top sign-off | SIGNOFF PASS | PASS, 32 checks, `frozen` against release 1.3's top among them | release 1.4 run, top sign-off |
+| hold cells, slice (release 1.5) | at most 922, 60% of release 1.4's 1,537 | 991 in the development slice, 716 of them HB4xp67 before the routed rounds; not met | runs/area_1_5.rst, try 5 |
+| hold cells, top's own (release 1.5) | at most 979, 60% of release 1.4's 1,633 | not built on release 1.5's slice yet; the top trial on release 1.4's views had 548 after its third routed round | runs/area_1_5.rst, top trial |
+| slice standard-cell area (release 1.5) | at most 2,516 um2 | 2,541.3 um2 in the development slice (release 1.4: 2,567.4); not met | runs/area_1_5.rst, try 5 |
+| top standard-cell area (release 1.5) | at most 2,650 um2 | not measured on a release 1.5 top (release 1.4: 2,690.2; the top trial 2,631.6 um2 after its third routed round) | runs/area_1_5.rst, top trial |
+| slice power on the workload (release 1.5) | below release 1.4's 78.268 mW on this testbench | not measured on a release 1.5 slice | runs/breakdown_1_4.rst |
+| top power on the workload (release 1.5) | below release 1.4's 322.70 mW | not measured | runs/breakdown_1_4.rst |
 | slice setup at 1.111 ns, SS / TT / FF | slack at least 0 | +38.8 / +115.5 / +157.8 ps | release 1.4 run, slice sign-off |
 | slice hold, SS / TT / FF | slack at least 0 | +30.3 / +15.4 / +4.6 ps | release 1.4 run, slice sign-off |
 | top setup, func SS / TT / FF | slack at least 0 | +46.4 / +162.7 / +228.5 ps (release 1.3: +46.2 / +162.8 / +228.3) | release 1.4 run, top sign-off |
