@@ -89,6 +89,24 @@ flow's constraints leave it; sign-off holds ``scan_en`` at 0 in the functional m
 scan enable tree in the shift mode. The slice misses the hold-cell target (991 against at most
 922) and the area target (2,541.3 against at most 2,516 um2) in this build.
 
+A sign-off run of this slice (``signoff run signoff/fsr_slice.toml -j 6``, its views written by
+``make slice-views``) failed two checks beside the record and rebuilt ones::
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 980 pins over; worst _23643_/B 0.6514 ns (at most 0.32)
+   FAIL  slack        34 of 36 items passed
+           fail setup/func/SS: -0.039676 ns (at least 0), wb_in[128] to u_writeback.data_q[128]$_DFF_P_/D;
+                324 of 6589 endpoints miss
+           fail output_setup/func/SS: -0.027784 ns (at least 0), u_wave_queue.read_pointer[1]$_SDFF_PN0_/QN
+                to wave_data[159]; 58 of 486 endpoints miss
+
+The ``wb_in`` misses were there before the recovery (the round's own timing read -39.6 ps before
+and after it), so they come from the hold round's padding on the extracted wires. The slew misses
+and the output misses are the recovery's: it downsized drivers, and no slew repair follows it in
+the round, so the guard band did not hold where a slower edge reached the next stage. Lock,
+placement, LVS, parasitics, corners, grid, equivalence, crossings, routing, constraints, clocks and
+coverage passed. The rest of the run had not ended when this record was written.
+
 The recovery round's detailed route stopped twice on a pin without an access point (DRT-1231,
 on ``u_wave_queue.data_entry[2][125]/D`` and ``u_buffer_control.sort_map[143]/SE``), and the
 round was run again with those nets taken up too, as flow/scripts/eco_round.sh does.
@@ -131,7 +149,10 @@ and no sign-off ran on the trial.
 What was not done
 -----------------
 
-* No sign-off run of a release 1.5 slice or top has been made, and no ``make signoff``.
+* No ``make signoff``, and no sign-off of a release 1.5 top. The development slice's sign-off
+  run is described above, as far as it had run.
+* No slew repair follows the recovery, and the hold round's padding on ``wb_in`` is not held to
+  setup on the extracted wires; both are the next changes to the flow.
 * The top was not built on release 1.5's slice; its trial used release 1.4's slice views.
 * The hold cells by endpoint group, their FF delay and SS setup (``make cell-breakdown``) were
   not measured on a release 1.5 build.

@@ -19,8 +19,10 @@ buffers HB4xp67 and HB2xp67 ahead of BUFx2, setup repairs after it remove no buf
 routed round on each level recovers setup slack above a 25 ps guard band. The breakdown of release
 1.4 that this starts from is runs/breakdown_1_4.rst, and the development so far is
 runs/area_1_5.rst. No release 1.5 run has been made, so the table below gives release 1.4's
-figures, and the development slice's where the table says so. On that slice the area and
-hold-cell targets are not met yet (signoff/pending).
+figures, and the development slice's where the table says so. That slice does not pass sign-off:
+setup at SS misses by 39.7 ps on `wb_in` and 27.8 ps at the `wave_data` outputs, and 980 pins
+break the slew limit after the recovery round, and its area and hold-cell targets are not met
+(signoff/pending, runs/area_1_5.rst).
 
 To rebuild a signed-off release, check out its commit and run `make signoff` there: release 1.4
 from 613a89d (`git checkout 613a89d && make signoff`) and release 1.3 from e688585.
