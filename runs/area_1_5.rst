@@ -105,7 +105,27 @@ and after it), so they come from the hold round's padding on the extracted wires
 and the output misses are the recovery's: it downsized drivers, and no slew repair follows it in
 the round, so the guard band did not hold where a slower edge reached the next stage. Lock,
 placement, LVS, parasitics, corners, grid, equivalence, crossings, routing, constraints, clocks and
-coverage passed. The rest of the run had not ended when this record was written.
+coverage passed, and so did the bench (15 of 15), gatesim (24 of 24), RTL, mutants, power, IR,
+and DRC on the sampled windows: the narrow hold buffers routed with no router marker and pass
+``drc`` and ``lvs``. The verdict was SIGNOFF FAIL (25 passed; failed: slack, electrical,
+rebuilt; open: goals, record), with these figures::
+
+   figures: bench_cycles=5188 bench_fragments_per_cycle=15.852 cell_area_um2=2541.3
+            wire_length_um=2.0263e+05 power_mw=78.214 setup_slack_ns=-0.039676
+
+=====================================  ==========================  ==========================
+figure                                 release 1.4                 development slice
+=====================================  ==========================  ==========================
+setup func SS / TT / FF (ps)           +38.8 / +115.5 / +157.8     -39.7 / +83.0 / +148.3
+hold func SS / TT / FF (ps)            +30.3 / +15.4 / +4.6        +30.2 / +15.5 / +3.4
+cell area (um2)                        2,567.4                     2,541.3
+power on this testbench (mW)           78.268                      78.214
+worst static drop                      0.59% (VSS)                 0.59%
+=====================================  ==========================  ==========================
+
+The power goal (below 78.268 mW) was met on this slice, and the area goal was not. The
+``rebuilt`` check failed because the run compared the views with this slice's own, copied into
+views/ for it; the committed views stay release 1.4's until a release 1.5 slice passes.
 
 The recovery round's detailed route stopped twice on a pin without an access point (DRT-1231,
 on ``u_wave_queue.data_entry[2][125]/D`` and ``u_buffer_control.sort_map[143]/SE``), and the

@@ -80,7 +80,7 @@ byte, and its top is release 1.3's with the metal revision. A release 1.5 run ha
 | hold cells, top's own (release 1.5) | at most 979, 60% of release 1.4's 1,633 | not built on release 1.5's slice yet; the top trial on release 1.4's views had 548 after its third routed round | runs/area_1_5.rst, top trial |
 | slice standard-cell area (release 1.5) | at most 2,516 um2 | 2,541.3 um2 in the development slice (release 1.4: 2,567.4); not met | runs/area_1_5.rst, try 5 |
 | top standard-cell area (release 1.5) | at most 2,650 um2 | not measured on a release 1.5 top (release 1.4: 2,690.2; the top trial 2,631.6 um2 after its third routed round) | runs/area_1_5.rst, top trial |
-| slice power on the workload (release 1.5) | below release 1.4's 78.268 mW on this testbench | not measured on a release 1.5 slice | runs/breakdown_1_4.rst |
+| slice power on the workload (release 1.5) | below release 1.4's 78.268 mW on this testbench | 78.214 mW in the development slice, which fails sign-off on setup and slew | runs/area_1_5.rst, try 5 |
 | top power on the workload (release 1.5) | below release 1.4's 322.70 mW | not measured | runs/breakdown_1_4.rst |
 | slice setup at 1.111 ns, SS / TT / FF | slack at least 0 | +38.8 / +115.5 / +157.8 ps | release 1.4 run, slice sign-off |
 | slice hold, SS / TT / FF | slack at least 0 | +30.3 / +15.4 / +4.6 ps | release 1.4 run, slice sign-off |
