@@ -100,13 +100,13 @@ synchronous paths of one core period and need no synchronizer.
 low. Each has its own synchronizer at the top, which lets you assert either
 at any time, and the logic enters and leaves reset on clock edges. No port
 accepts a transfer while the logic behind it is in reset. A core reset alone
-empties the rasterizer beat register, the FIFOs, the slices and the counters
-and drops all work in flight. It never touches the writeback bus, the AXI
-slave or CONTROL, and AXI transfers go on throughout it. An AXI reset alone
-drops the slave's held requests and responses and returns CONTROL to its
-default. Quads, waves, the counters and the writeback bus go on, and passes
-already open keep their ``wave_beats``. The minimum low time and the exact
-edges are given in the Interface document, section Resets.
+empties both rasterizer beat registers, the FIFOs, the slices and the
+counters, and drops all work in flight. It never touches the writeback bus,
+the AXI slave or CONTROL, and AXI transfers go on throughout it. An AXI
+reset alone drops the slave's held requests and responses and returns CONTROL
+to its default. Quads, waves, the counters and the writeback bus go on, and
+passes already open keep their ``wave_beats``. The minimum low time and the
+exact edges are given in the Interface document, section Resets.
 
 In test mode (``test_mode`` = 1) the raw reset ports replace the
 synchronizer outputs, and the tester controls both resets directly.

@@ -449,16 +449,24 @@ Rasterizer port
 A beat is transferred at a ``clk`` edge at which ``rast_valid`` and
 ``rast_ready`` are both high. The top needs no hold rule from the rasterizer,
 because only transferred beats count. A transferred beat with no lane valid
-carries nothing. Lanes are taken in lane order, so the order of the quads
-that one slice receives is beat order and, within a beat, lane order. Lane 0
-is the oldest. This is the primitive order that the slice keeps per pixel.
+carries nothing. Each slice takes its lanes in lane order. A lane whose FIFO
+is full holds back only the later lanes for the same slice. The order of the
+quads that one slice receives is therefore beat order and, within a beat,
+lane order. Lane 0 is the oldest. This is the primitive order that the slice
+keeps per pixel.
 
-A beat whose valid lanes all have different owners is taken every cycle as long as the quad
-FIFOs have room. A beat with two or more quads for one slice takes one more
-cycle for each extra quad, because each FIFO accepts one quad per cycle, and
-``rast_ready`` is low meanwhile. ``rast_ready`` can also be low because a
-FIFO is full. Each slice's FIFO holds ``QUAD_FIFO_DEPTH`` quads (5 as built),
-counting the entry at its output.
+Each slice's FIFO holds ``QUAD_FIFO_DEPTH`` quads (5 as built), counting the
+entry at its output. The top holds up to two beats in front of the FIFOs: the
+splitter's beat and one waiting beat. At each edge the splitter writes the
+oldest remaining lane of each slice into that slice's FIFO unless the FIFO is
+full. The waiting beat moves up at the edge at which the splitter's last lane
+goes, or at the next edge if the splitter has no lane left. ``rast_ready`` is
+high in the cycle after edge E unless, after E, a beat waits and some
+remaining lane of the splitter's beat cannot go at E+1, because an older
+remaining lane of that beat is for the same slice or because its FIFO would
+hold ``QUAD_FIFO_DEPTH`` quads after E without counting the quad that its
+slice took at E. While a FIFO is full the top still holds two beats at most,
+so at most eight quads for a stopped slice wait in front of its FIFO.
 
 A quad whose coverage is all zero appends no fragment, but it still counts as
 a quad, carries its bin and its last flag, and can open or close a pass.
@@ -533,12 +541,12 @@ the next wave was in that wave. Beyond these rules the grouping of fragments
 into beats and waves, and any gap between beats, is free.
 
 A pass takes the value of ``wave_beats`` when it opens inside the slice,
-which you cannot see at the ports. A pass whose first quad is transferred on
-the rasterizer port 4 or more cycles after the ``axi_clk`` edge at which
-CONTROL changes uses the new value. A pass whose first quad came earlier may
-use either value, so check it against the larger one. CONTROL changes at the
-edge at which a write to it takes effect and at the first edge of an AXI reset
-that restores it (edge A+1 in `Resets`_).
+which you cannot see at the ports. A pass opens when its first quad enters the
+slice, which can be any time before its first beat while its FIFO is backed
+up, so it uses a value that CONTROL held from 4 cycles before its first quad
+was transferred up to its first beat. CONTROL changes at the edge at which a
+write to it takes effect and at the first edge of an AXI reset that restores
+it (edge A+1 in `Resets`_).
 
 Capacity
 ~~~~~~~~
@@ -591,9 +599,7 @@ fragments taken divided by the cycles from the edge of the first transfer to
 the edge of the last, both included.
 
 When you stop offering beats and hold every ``waveN_ready`` high, every
-closed pass has sent all its beats within 4,096 cycles. The last pass of a
-slice closes only on a last flag, so end every bin with one before you wait
-for the sorter to go idle.
+closed pass has sent all its beats within 4,096 cycles.
 
 
 Writeback bus
@@ -706,23 +712,28 @@ Registers are 32 bits wide. Bits not listed read as 0.
 
 A write to CONTROL or COUNTER_CLEAR changes the register only when
 ``s_axi_wstrb[0]`` is 1. The other strobe bits are ignored. A write with
-``s_axi_wstrb[0]`` at 0 changes nothing and still gets OKAY. A write to ID,
-STATUS or a counter (k = 0 to 7) is ignored and gets OKAY. A read of
-COUNTER_CLEAR returns 0 with OKAY.
+``s_axi_wstrb[0]`` at 0 to a mapped offset changes nothing and still gets
+OKAY. A write to ID, STATUS or a counter (k = 0 to 7) is ignored and gets
+OKAY. A read of COUNTER_CLEAR returns 0 with OKAY.
 
 Every mapped offset is listed above, the counters filling 0x100 to 0x17F. A
-read of any other address returns 0 with SLVERR, and a write to any other
-address is ignored and gets SLVERR.
+read of any other address returns 0 with SLVERR. A write to any other
+address is ignored and gets SLVERR whatever its strobes.
 
 Counters
 ~~~~~~~~
 
 A beat transferred on wave port n at edge T is added to counters 1 and 2 of
-slice n at edge T+1. Counters 0, 3 and 4 count events inside the slice, and
-they are exact when you compare them with a reference after the sorter has
-gone idle. Counter 5 depends on the slice's internal timing. It never exceeds
-the cycles since its last clear, and it stays unchanged while FIFO n is
-empty.
+slice n at edge T+1. Counters 0, 3 and 4 count events inside the slice, so
+compare them with a reference once the sorter is idle. The sorter is idle
+when you offer no more beats and every pass closed by the quads transferred
+so far has sent all its beats. A pass left open does not prevent it, and its
+quads are counted. Let X be the later of the edges of the last transfer on the
+rasterizer port and of the last beat transferred on a wave port. From edge
+X+11 on, counters 0, 3 and 4 of every slice hold the exact counts.
+
+Counter 5 depends on the slice's internal timing. It never exceeds the cycles
+since its last clear, and it stays unchanged while FIFO n is empty.
 
 A write to COUNTER_CLEAR that takes effect at edge W holds the selected
 counters at zero at edges W+1 and W+2. An event that would be added at either
@@ -845,7 +856,8 @@ Where requests meet
        apart, or in two lanes of one beat
      - Every fragment is appended, and the fragments leave in arrival order.
    * - Several lanes of one beat for one slice
-     - Taken in lane order over several cycles, ``rast_ready`` low meanwhile.
+     - Written into the FIFO one per cycle in lane order, while the next beat
+       waits, see `Rasterizer port`_.
    * - A pixel's fragment leaves in one wave while the pixel has more
        fragments
      - The next fragment leaves in a later wave, never in the same one.
@@ -857,7 +869,8 @@ Where requests meet
        with it, ending with ``waveN_bin_last``.
    * - ``waveN_ready`` held low
      - The slice stops, its FIFO fills and ``rast_ready`` falls. Nothing is
-       lost, and the other slices go on until a beat needs the full FIFO.
+       lost. The other slices go on until the splitter's beat holds a lane
+       for the full FIFO, and then take only that beat's lanes.
    * - AXI read and write of one register, accepted at one edge
      - The read returns the value before the write.
    * - AXI read accepted at a later edge than the write's last channel
@@ -873,7 +886,7 @@ Where requests meet
      - Open passes keep their value, see `Waves`_.
    * - Write to an unmapped address, or read of one
      - Ignored with SLVERR, or 0 with SLVERR.
-   * - Write with ``s_axi_wstrb[0]`` at 0
+   * - Write with ``s_axi_wstrb[0]`` at 0 to a mapped offset
      - No effect, OKAY.
    * - Core reset in mid-traffic
      - See `Core reset`_. The AXI port and the writeback bus are unaffected.

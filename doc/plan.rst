@@ -18,13 +18,16 @@ design meets it and how it is built.
 Data flow
 ---------
 
-A rasterizer beat of up to four quads is registered at the north end of the
-spine, the strip of top logic between the two slice columns. A splitter
-writes each valid lane's quad, with its last flag, into the FIFO of the slice
-that owns the bin. Each FIFO accepts one quad per cycle and lanes go in lane
-order, so a beat whose lanes share an owner takes more than one cycle. A beat
-with one quad for each slice is taken every cycle, which gives the peak of 16
-fragments per cycle.
+A rasterizer beat of up to four quads is registered in the input beat
+register at the north end of the spine, the strip of top logic between the
+two slice columns. It moves into the splitter's beat register once the beat
+ahead has gone, and the splitter writes each valid lane's quad, with its last
+flag, into the FIFO of the slice that owns the bin. Each FIFO
+accepts one quad per cycle and each slice takes its lanes in lane order, so a
+beat whose lanes share an owner stays in the splitter for more than one cycle
+while the next beat waits in the input register. A beat with one quad for
+each slice is taken every cycle, which gives the peak of 16 fragments per
+cycle.
 
 Each FIFO's registered output drives its slice's quad port. The slice appends
 one quad per cycle, that is up to four fragments, to per-pixel lists in the
@@ -46,16 +49,23 @@ register in each slice.
 Top logic
 ---------
 
-The top holds, at the north end of the spine, the rasterizer beat register,
-the splitter, the AXI4-Lite slave, the CONTROL register and the 24 event
-counters. The four quad FIFOs sit in the spine beside their slices. A FIFO
-holds ``QUAD_FIFO_DEPTH`` entries of 73 bits (last flag and quad), 5 as built.
-The requirements allow 4 to 12, and the depth was set by the first synthesis
-to come nearest the estimate of 16,000 top cells: 15,906 cells at depth 5,
-17,708 at 6 and 21,119 at 8. A slice pauses for up to 3 cycles at a bin
-hand-off (see `Throughput`_), and a full FIFO takes two to three cycles to
+The top holds, at the north end of the spine, the two rasterizer beat
+registers, the splitter, the AXI4-Lite slave, the CONTROL register and the 24
+event counters. The four quad FIFOs sit in the spine beside their slices. A
+FIFO holds ``QUAD_FIFO_DEPTH`` entries of 73 bits (last flag and quad), 5 as
+built. The requirements allow 4 to 12, and the depth was set by the first
+synthesis to come nearest the estimate of 16,000 top cells: 15,906 cells at
+depth 5, 17,708 at 6 and 21,119 at 8. A slice pauses for up to 3 cycles at a
+bin hand-off (see `Throughput`_), and a full FIFO takes two to three cycles to
 reach the splitter. Five entries absorb one such pause, so that one slice's
 pause does not stop the rasterizer for the other three.
+
+``rast_ready`` comes from a register, so the splitter decides it a cycle
+ahead. It counts a FIFO as having room in the next cycle only if the FIFO has
+room after this cycle's write without any read, because ``quad_ready``
+arrives late from the slice. ``rast_ready`` can therefore fall for a cycle in
+which the FIFOs had room, but it is high only when the input beat register is
+free at the next edge.
 
 The counters live in the core domain and count the slices' event pulses. The
 AXI slave reads them, and STATUS, directly as timed synchronous paths, since
@@ -269,7 +279,7 @@ after its one plain register. Every ready output is gated by the registered
 reset of its domain, so no transfer completes on an edge at which the domain
 is in reset. The clocks run throughout both resets.
 
-A core reset alone empties the beat register, the FIFOs, the buffers and the
+A core reset alone empties both beat registers, the FIFOs, the buffers and the
 output queues, drops all work in flight and clears the counters. It never
 touches the writeback bus, the AXI slave or CONTROL. An AXI reset alone drops
 the slave's held requests and responses and returns CONTROL to its default.
@@ -342,7 +352,7 @@ the next shift edge.
 The constraints follow that protocol:
 
 * The functional mode holds ``scan_en`` at 0 (constraints/scan_en_idle.sdc,
-  which sign-off reads after each level's functional constraints), since it
+  which sign-off reads ahead of each level's functional constraints), since it
   is 0 in functional operation.
 * The shift mode leaves ``scan_en`` free, with the shift budget of every
   port, so that its transitions into every scan flop's ``SE`` pin and into
