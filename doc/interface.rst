@@ -599,7 +599,9 @@ fragments taken divided by the cycles from the edge of the first transfer to
 the edge of the last, both included.
 
 When you stop offering beats and hold every ``waveN_ready`` high, every
-closed pass has sent all its beats within 4,096 cycles.
+closed pass has sent all its beats within 4,096 cycles. A pass closes only
+on a last flag, so the beats of a slice's last pass leave only once a quad
+with the last flag has been transferred for it.
 
 
 Writeback bus
