@@ -93,19 +93,25 @@ slice-eco: slice-final
 	FSR_EXTRACT_SPEF=6_eco_hold.spef $(SLICE_FLOW) run RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/extract_spef.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_hold_extract
 	FSR_ECO_REPAIR="design hold" FSR_ECO_SPEF=6_eco_hold.spef FSR_ECO_SLEW_MARGIN=10 FSR_ECO_HOLD_MARGIN=5 \
-	  $(SLICE_ECO_ROUND) RUN_LOG_NAME_STEM=6_eco_hold
+	  FSR_ECO_HOLD_SETUP_KEEP=$(SLICE_ECO_SETUP_KEEP) $(SLICE_ECO_ROUND) RUN_LOG_NAME_STEM=6_eco_hold
 	$(MAKE) --no-print-directory slice-eco-recover
 
-# Slack recovery on the extracted wires, then hold once more
+# Slack recovery on the extracted wires, then slew, setup and hold
 # Recovery keeps SLICE_RECOVER_GUARD ps of setup slack on each path that
 # it slows (flow/scripts/recover_slack.tcl), 5 ps above the floor of the
 # slice's sign-off setup slack at SS, for the nets that are routed again.
+# The resizer's recovery does not keep the slew limit: on a trial slice it
+# left 980 pins over it (worst 651 ps at SS), so slew is mended after it,
+# then setup to the guard band, then hold. The hold cells of the routed
+# rounds keep SLICE_ECO_SETUP_KEEP ps of setup slack where they can.
 SLICE_RECOVER_GUARD ?= 25
+SLICE_ECO_SETUP_KEEP ?= 25
 slice-eco-recover:
 	FSR_EXTRACT_SPEF=6_eco_recover.spef $(SLICE_FLOW) run RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/extract_spef.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_recover_extract
-	FSR_ECO_REPAIR="recover hold" FSR_ECO_SPEF=6_eco_recover.spef FSR_ECO_RECOVER_GUARD=$(SLICE_RECOVER_GUARD) \
-	  FSR_ECO_HOLD_MARGIN=5 $(SLICE_ECO_ROUND) RUN_LOG_NAME_STEM=6_eco_recover
+	FSR_ECO_REPAIR="recover design setup hold" FSR_ECO_SPEF=6_eco_recover.spef \
+	  FSR_ECO_RECOVER_GUARD=$(SLICE_RECOVER_GUARD) FSR_ECO_SLEW_MARGIN=10 FSR_ECO_SETUP_MARGIN=$(SLICE_RECOVER_GUARD) \
+	  FSR_ECO_HOLD_MARGIN=5 FSR_ECO_HOLD_SETUP_KEEP=$(SLICE_ECO_SETUP_KEEP) $(SLICE_ECO_ROUND) RUN_LOG_NAME_STEM=6_eco_recover
 	$(SLICE_FLOW) do-6_report do-gds
 
 # Timing views and abstract for the top

@@ -110,7 +110,7 @@ foreach repair $repairs {
     set margin $::env(FSR_ECO_SLEW_MARGIN)
     repair_design -slew_margin $margin -cap_margin $margin
   } elseif {$repair eq "hold"} {
-    repair_hold_cells $::env(FSR_ECO_HOLD_MARGIN)
+    repair_hold_cells $::env(FSR_ECO_HOLD_MARGIN) [expr {[info exists ::env(FSR_ECO_HOLD_SETUP_KEEP)] ? $::env(FSR_ECO_HOLD_SETUP_KEEP) : 0}]
   } elseif {$repair eq "recover"} {
     recover_slack $block $::env(RESULTS_DIR)/$::env(FSR_ECO_SDC) $::env(FSR_ECO_RECOVER_GUARD)
   } else {

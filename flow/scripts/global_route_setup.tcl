@@ -9,6 +9,6 @@ if {[info commands flow_repair_timing_helper] eq ""} {
   rename repair_timing_helper flow_repair_timing_helper
   proc repair_timing_helper {args} {
     flow_repair_timing_helper -setup -sequence $::hold_safe_setup_moves {*}$args
-    repair_hold_cells $::env(HOLD_SLACK_MARGIN)
+    repair_hold_cells $::env(HOLD_SLACK_MARGIN) $::env(FSR_HOLD_SETUP_KEEP)
   }
 }

@@ -5,30 +5,43 @@
 # hold buffers HB1xp67 to HB4xp67. They are freed for hold repair alone, in
 # their RVT flavour, which has the most delay for its area and the least
 # leakage. The resizer pads every endpoint with the one cell that it is
-# offered, so the cells come in three passes. HB4xp67 adds about 40 ps at
-# FF and 80 ps at SS into a light load, three BUFx2 in one cell of 1.4
-# times a BUFx2's area, and is offered only where FSR_HOLD_SETUP_MARGIN ps
-# of setup slack stay. HB2xp67 has a BUFx2's area and adds about what two
-# of them add at both corners, so it takes a pair's place where HB4xp67
-# does not fit. Plain buffers finish the misses below HB2xp67's delay.
+# offered, so the cells come in passes. HB4xp67 adds about 40 ps at FF and
+# 80 ps at SS into a light load, three BUFx2 in one cell of 1.4 times a
+# BUFx2's area, and is offered only where FSR_HOLD_SETUP_MARGIN ps of setup
+# slack stay. HB2xp67 has a BUFx2's area and adds about what two of them
+# add at both corners, so it takes a pair's place where HB4xp67 does not
+# fit. Plain buffers finish the misses below HB2xp67's delay.
+# HB2xp67 and the plain buffers keep setup_keep ps of setup slack, so that
+# no later setup repair, which works below its own margin, finds a hold
+# cell on its path and sizes it up, which reopens the hold miss: on a trial
+# slice the routed hold round padded 225 wb_in endpoints again that way
+# and left setup at SS 39.6 ps short. A last pass with plain buffers and
+# no setup margin takes what is left, since hold comes first.
 # A session without the slow corner can't see what a hold buffer costs
 # setup at SS, and offers plain buffers alone, unless FSR_HOLD_CELLS_AT_FF
 # is set where rounds at SS follow that give back what setup can't take.
-proc repair_hold_cells {hold_margin} {
+proc repair_hold_cells {hold_margin {setup_keep 0}} {
   if {[lsearch -exact $::env(CORNERS) slow] < 0 && ![info exists ::env(FSR_HOLD_CELLS_AT_FF)]} {
     puts "hold_cells: no slow corner loaded, so plain buffers alone"
     repair_timing -hold -hold_margin $hold_margin -verbose
     return
   }
-  foreach {cell setup_margin} [list HB4xp67_ASAP7_75t_R $::env(FSR_HOLD_SETUP_MARGIN) HB2xp67_ASAP7_75t_R 0] {
+  set hb4_margin [expr {max($::env(FSR_HOLD_SETUP_MARGIN), $setup_keep)}]
+  foreach {cell setup_margin} [list HB4xp67_ASAP7_75t_R $hb4_margin HB2xp67_ASAP7_75t_R $setup_keep] {
     set hold_cell [get_lib_cells $cell]
     if {[llength $hold_cell] == 0} {
       utl::error FLW 961 "hold_cells: no $cell in the libraries"
     }
     unset_dont_use $hold_cell
+    puts "hold_cells: $cell where $setup_margin ps of setup stay"
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
     set_dont_use $hold_cell
   }
+  if {$setup_keep > 0} {
+    puts "hold_cells: plain buffers where $setup_keep ps of setup stay"
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_keep -verbose
+  }
+  puts "hold_cells: plain buffers, setup not kept"
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 

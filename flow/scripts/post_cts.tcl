@@ -117,6 +117,6 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] spare_hold.tcl]
 source [file join [file dirname [info script]] hold_cells.tcl]
 repair_timing_helper -setup
-repair_hold_cells $::env(HOLD_SLACK_MARGIN)
+repair_hold_cells $::env(HOLD_SLACK_MARGIN) $::env(FSR_HOLD_SETUP_KEEP)
 detailed_placement
 check_placement -verbose

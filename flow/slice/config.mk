@@ -92,8 +92,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FSR_SCRIPTS)/post_cts.tcl
 # Margins are in ps, the unit of the SDC.
 export HOLD_SLACK_MARGIN = 10
-# Setup slack that HB4xp67 may not take (flow/scripts/hold_cells.tcl)
-export FSR_HOLD_SETUP_MARGIN = 40
+# Setup slack that HB4xp67 may not take, and that the other hold cells
+# keep before routing (flow/scripts/hold_cells.tcl): the routed setup
+# rounds repair below 40 ps, and HB4xp67 keeps 10 ps more for the routes.
+export FSR_HOLD_SETUP_MARGIN = 50
+export FSR_HOLD_SETUP_KEEP = 40
 
 # Routing
 export MIN_ROUTING_LAYER = M2

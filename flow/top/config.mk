@@ -113,7 +113,10 @@ export POST_CTS_TCL = $(FSR_TOP)/post_cts.tcl
 export FSR_CLOCK_SINK_REACH = 30
 export HOLD_SLACK_MARGIN = 15
 # Setup slack that HB4xp67 may not take (flow/scripts/hold_cells.tcl)
+# The top's hold repair times the fast corner alone, so the other hold
+# cells keep no setup slack there.
 export FSR_HOLD_SETUP_MARGIN = 40
+export FSR_HOLD_SETUP_KEEP = 0
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FSR_TOP)/global_route_setup.tcl

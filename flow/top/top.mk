@@ -123,14 +123,18 @@ top-eco: top-final
 # Slack recovery at SS, then functional hold at FF once more
 # Recovery keeps TOP_RECOVER_GUARD ps of setup slack on each path that it
 # slows (flow/scripts/recover_slack.tcl), 5 ps above the floor of the top's
-# sign-off setup slack at SS. It slows cells, which can also speed up a
-# hold path where a smaller cell loads its driver less, so functional hold
-# at FF is padded again before the last round.
+# sign-off setup slack at SS. The resizer's recovery does not keep the slew
+# limit (a trial slice had 980 pins over it after it), so slew, capacitance
+# and fanout are mended after it, and setup to the guard band. It slows
+# cells, which can also speed up a hold path where a smaller cell loads its
+# driver less, so functional hold at FF is padded again before the last
+# round.
 TOP_RECOVER_GUARD ?= 25
 top-eco-recover:
 	FSR_EXTRACT_SPEF=6_eco_recover.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_recover_extract CORNERS=slow
-	FSR_ECO_REPAIR=recover FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_recover.spef \
-	  FSR_ECO_RECOVER_GUARD=$(TOP_RECOVER_GUARD) FSR_ECO_FREE_PORTS=test_mode \
+	FSR_ECO_REPAIR="recover design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_recover.spef \
+	  FSR_ECO_RECOVER_GUARD=$(TOP_RECOVER_GUARD) FSR_ECO_SLEW_MARGIN=20 FSR_ECO_SETUP_MARGIN=$(TOP_RECOVER_GUARD) \
+	  FSR_ECO_SETUP_ARGS=-skip_buffer_removal FSR_ECO_FREE_PORTS=test_mode \
 	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_recover CORNERS=slow
 	FSR_EXTRACT_SPEF=6_eco_recover_hold.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_recover_hold_extract CORNERS=fast
 	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_recover_hold.spef FSR_ECO_HOLD_MARGIN=10 \
