@@ -97,6 +97,10 @@ export HOLD_SLACK_MARGIN = 10
 # rounds repair below 40 ps, and HB4xp67 keeps 10 ps more for the routes.
 export FSR_HOLD_SETUP_MARGIN = 50
 export FSR_HOLD_SETUP_KEEP = 40
+# Hold chains beside their loads (flow/scripts/hold_cells.tcl): on the
+# slice's global routes this took the setup TNS at SS from -759 to -17 ps
+# with the same cells, and left 206 hold endpoints under 10 ps against 191.
+export FSR_HOLD_CHAINS_AT_LOADS = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2
