@@ -381,18 +381,19 @@ kit's hold buffers and on the repairs that follow hold repair in the flow.
      - On ``wb_in``, which keeps +41 ps of setup at SS, one HB4xp67 costs
        more setup than the two BUFx2 that it replaces, and the slice misses
        its setup floor.
-     - HB4xp67 is offered only where 40 ps of setup stay, HB2xp67 (two
-       BUFx2's delay, one BUFx2's area) next, BUFx2 last.
+     - HB4xp67 is offered only where 50 ps of setup stay, HB2xp67 (two
+       BUFx2's delay, one BUFx2's area) next, BUFx2 last, the last two
+       keeping 40 ps before routing and 25 ps in the routed rounds.
      - the breakdown's ``wb_in`` row (SS setup) on the build; sign-off
        setup at SS
    * - A3
      - A setup repair after hold repair removes a hold cell or sizes it up,
        the last hold round pads the path again, and the cells come back.
-     - Setup repairs after the first hold repair remove no buffer; one that
-       sizes a hold cell up leaves the next hold repair to pad the path with
-       cells that setup can take.
-     - slice try 1 against try 4 (runs/area_1_5.rst); sign-off hold at
-       every corner
+     - Setup repairs after the first hold repair remove no buffer. Hold
+       cells keep the setup margin of the later setup repairs where they
+       can, so that those repairs find them on no path under their margin.
+     - slice tries 1, 4, 5 and 6 (runs/area_1_5.rst); the hold-cell count
+       of the release build; sign-off hold at every corner
    * - A4
      - Power recovery slows every path to about zero and ignores its setup
        margin, so the guard band is spent.
@@ -427,3 +428,17 @@ kit's hold buffers and on the repairs that follow hold repair in the flow.
        smaller buffer.
      - Hold cells are held in the recovery, and hold is padded after it.
      - sign-off hold at every corner in both modes
+   * - A10
+     - The recovery downsizes drivers past the slew limit, and the paths
+       behind a slowed edge lose the guard band.
+     - Slew, capacitance and setup to the guard band are repaired in the
+       recovery round after it.
+     - slice try 5 (980 pins over) against the release build; sign-off
+       ``electrical`` and ``slack`` at both levels
+   * - A11
+     - A hold cell left on the wire from its driver drives a long wire with
+       its weak output, so the path is slow at SS and the setup repair sizes
+       the cell up.
+     - The slice's new hold chains go beside their loads.
+     - the test on the slice's global routes (runs/area_1_5.rst); the
+       breakdown's ``wb_in`` row on the release build

@@ -1119,32 +1119,46 @@ weak output (0.67 of a unit drive) would slow any path that needs speed.
      - 0.102
      - 40.7
      - 82.9
-     - first, where 40 ps of setup slack stay
+     - first, where 50 ps of setup slack stay (the slice) or 40 (the top)
    * - ``HB2xp67_ASAP7_75t_R``
      - 0.073
      - 23.7
      - 48.5
-     - second, where setup stays met
+     - second, where the setup keep stays
    * - ``BUFx2_ASAP7_75t_R``
      - 0.073
      - 12.8
      - 24.4
-     - last, for misses below HB2xp67's delay
+     - third, where the setup keep stays; then alone with no setup margin
 
 The delays are the Liberty tables' at a 10 ps input slew, into 1.44 fF.
 The resizer pads every endpoint with the one cell that it is offered, so
-the three passes run one after the other at every hold repair: after the
-clock tree, after global routing and in the routed rounds. HB2xp67 costs a
-BUFx2's area and delays about as much as two of them at both corners, so
-on a path with little setup slack, such as ``wb_in``, it replaces a pair
-without costing more setup than the pair did.
+the passes run one after the other at every hold repair: after the clock
+tree, after global routing and in the routed rounds. HB2xp67 costs a BUFx2's
+area and delays about as much as two of them at both corners, so on a path
+with little setup slack, such as ``wb_in``, it replaces a pair without
+costing more setup than the pair did.
+
+In the slice, HB2xp67 and the plain buffers keep 40 ps of setup slack before
+routing, the margin of the routed setup rounds, and 25 ps in the routed
+rounds, 5 ps above the sign-off floor. A last pass of plain buffers with no
+setup margin takes what is left, since hold comes first. A hold cell on a
+path under a later setup repair's margin is sized up by it, and the next hold
+repair pads the path again.
+
+The resizer leaves each new hold cell on the wire from its driver. On a
+``wb_in`` bit an HB4xp67 then drove 30 um of wire to the port buffer beside
+the flop, 156 ps at SS against about 80 ps into a light load. The slice's
+flow moves each new chain of hold cells beside the loads of its last cell,
+and the detailed placement legalizes it, so that the driver drives the wire
+as it did before the padding and the hold cells drive short nets. On the
+slice's global routes this took the setup TNS at SS from -759 to -17 ps with
+the same cells (runs/area_1_5.rst). The top's hold cells stay where the
+resizer puts them; the move was not tried there.
 
 Every setup repair after the first hold repair removes no buffer. One
 that removed a hold cell reopened the hold miss that it closed, and the
-last hold round padded the path again with more cells. A setup repair can
-still size a hold cell up on a path that misses its margin, and the next
-hold repair pads what that reopens, with HB4xp67 only where its setup can
-take it.
+last hold round padded the path again with more cells.
 
 The top's hold repair after the tree times the fast corner alone, since
 with both corners loaded the generated ``axi_clk`` takes the slow corner's
@@ -1164,8 +1178,11 @@ so the round raises the setup uncertainty by the guard band while it runs.
 Port buffers, whose delays the port budgets were set with, clock cells,
 spares and hold cells are held. A swap between threshold voltages keeps a
 cell's layout and pins, so its nets keep their wires, and only the nets of
-resized cells are routed again. Hold is padded again after the recovery,
-in the same round at the slice and in a round of its own at FF at the top.
+resized cells are routed again. The resizer's recovery does not keep the
+slew limit: on a trial slice it left 980 pins over it. Slew and
+capacitance are therefore mended in the same round after it, and setup to
+the guard band. Hold is padded again after the recovery, in the same round
+at the slice and in a round of its own at FF at the top.
 
 The guard band is part of this specification. Sign-off setup at SS stays at
 least +20 ps at each level, and flat functional setup at SS at least +15 ps.

@@ -131,6 +131,42 @@ The recovery round's detailed route stopped twice on a pin without an access poi
 on ``u_wave_queue.data_entry[2][125]/D`` and ``u_buffer_control.sort_map[143]/SE``), and the
 round was run again with those nets taken up too, as flow/scripts/eco_round.sh does.
 
+**Try 6** kept setup slack for the later setup repairs: HB4xp67 only where 50 ps stay, HB2xp67
+and plain buffers where 40 ps stay before routing (25 ps in the routed rounds), then plain
+buffers with no margin. It was stopped at detailed routing, once its global routes showed that
+the keep did not stop the ping-pong. After the tree the slice held 660 hold cells (651
+HB4xp67, 4 HB2xp67, 5 BUFx2); the setup repair on the global routes found 540 endpoints under
+zero and sized 43 hold cells up to ``BUFx4_ASAP7_75t_SL``, and the hold repair after it padded
+108 endpoints again, to 768 cells, as many as try 5 had there. The worst path of the global
+routes' report::
+
+   wb_in[105] (in)                                1036.67 v
+   hold5014/Y (BUFx4_ASAP7_75t_SL)     42.04      1078.71 v   sized up from HB4xp67
+   hold5489/Y (HB4xp67_ASAP7_75t_R)   156.30      1237.19 v   5.49 fF, 110 ps slew
+   input899/Y (BUFx2_ASAP7_75t_L)      42.98      1283.81 v   port buffer beside the flop
+   u_writeback.data_q[105]$_DFF_P_/D               1283.94     slack -5.03 ps at SS
+
+The resizer had left both hold cells on the wire from the ``wb_in`` pin at the slice's top edge
+(53.3, 156.4 um) to the port buffer at (53.4, 79.7 um), at (43.1, 118.3) and (43.1, 99.1 um), so
+the HB4xp67, whose output is weak, drove 30 um of wire: 156 ps at SS, against about 80 ps into
+a light load. Of the 768 hold cells, 404 drove a net of more than 5 um.
+
+On a copy of try 6's global-route database, timed on placement estimates, every hold chain was
+moved beside the loads of its last cell and legalized (largest move 2.6 um); the hold cells were
+the same:
+
+==========================  ============  ==========  ========================================
+                            worst setup   setup TNS   hold endpoints under 10 ps (under 0)
+==========================  ============  ==========  ========================================
+as the resizer left them    -19.6 ps      -759.3 ps   191 (13)
+chains beside their loads   -14.8 ps      -17.1 ps    206 (14)
+==========================  ============  ==========  ========================================
+
+On ``wb_in[105]`` setup went from -16.9 to +40.9 ps and hold from +67.4 to +45.6 ps: the driver
+now drives the wire, and the hold cells drive 0.6 fF each. The flow now moves each new chain so
+after every hold repair in the slice (flow/scripts/hold_cells.tcl, FSR_HOLD_CHAINS_AT_LOADS);
+the top keeps its hold cells where the resizer puts them.
+
 Top trial
 ---------
 
