@@ -112,7 +112,12 @@ foreach repair $repairs {
   } elseif {$repair eq "hold"} {
     repair_hold_cells $::env(FSR_ECO_HOLD_MARGIN) [expr {[info exists ::env(FSR_ECO_HOLD_SETUP_KEEP)] ? $::env(FSR_ECO_HOLD_SETUP_KEEP) : 0}]
   } elseif {$repair eq "recover"} {
+    # The recovery leaves the parasitics on the global routes, and the
+    # slew repair after it then stopped on a resized driver's net (RSZ-0074)
     recover_slack $block $::env(RESULTS_DIR)/$::env(FSR_ECO_SDC) $::env(FSR_ECO_RECOVER_GUARD)
+    if {[info exists ::env(FSR_ECO_SPEF)]} {
+      est::set_parasitics_src placement
+    }
   } else {
     # FSR_ECO_SETUP_ARGS adds options to a round's setup repair: the top's
     # fifth round crashed (a segmentation fault in the resizer's slew
