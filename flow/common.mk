@@ -104,6 +104,10 @@ slice-eco: slice-final
 # left 980 pins over it (worst 651 ps at SS), so slew is mended after it,
 # then setup to the guard band, then hold. The hold cells of the routed
 # rounds keep SLICE_ECO_SETUP_KEEP ps of setup slack where they can.
+# The nets that the recovery round changes are timed on placement
+# estimates, and a development slice then read 5 pins over the slew limit
+# at sign-off (355 ps at most, against 320). A last round on the extracted
+# wires mends slew and hold once more.
 SLICE_RECOVER_GUARD ?= 25
 SLICE_ECO_SETUP_KEEP ?= 25
 slice-eco-recover:
@@ -112,6 +116,10 @@ slice-eco-recover:
 	FSR_ECO_REPAIR="recover design setup hold" FSR_ECO_SPEF=6_eco_recover.spef \
 	  FSR_ECO_RECOVER_GUARD=$(SLICE_RECOVER_GUARD) FSR_ECO_SLEW_MARGIN=10 FSR_ECO_SETUP_MARGIN=$(SLICE_RECOVER_GUARD) \
 	  FSR_ECO_HOLD_MARGIN=5 FSR_ECO_HOLD_SETUP_KEEP=$(SLICE_ECO_SETUP_KEEP) $(SLICE_ECO_ROUND) RUN_LOG_NAME_STEM=6_eco_recover
+	FSR_EXTRACT_SPEF=6_eco_last.spef $(SLICE_FLOW) run RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/extract_spef.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_last_extract
+	FSR_ECO_REPAIR="design hold" FSR_ECO_SPEF=6_eco_last.spef FSR_ECO_SLEW_MARGIN=10 FSR_ECO_HOLD_MARGIN=5 \
+	  FSR_ECO_HOLD_SETUP_KEEP=$(SLICE_ECO_SETUP_KEEP) $(SLICE_ECO_ROUND) RUN_LOG_NAME_STEM=6_eco_last
 	$(SLICE_FLOW) do-6_report do-gds
 
 # Timing views and abstract for the top

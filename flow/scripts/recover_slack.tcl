@@ -45,7 +45,14 @@ proc recover_slack {block sdc_file guard} {
     eval set_clock_uncertainty -setup [expr {$value + $guard}] $clocks
   }
   report_worst_slack -max -digits 1
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
   repair_timing -recover_power 100 -verbose
+  if {[info exists ::env(FSR_RECOVER_SLEW_UNDO)] && $::env(FSR_RECOVER_SLEW_UNDO)} {
+    undo_slew_recovery $block $masters
+  }
   foreach entry $uncertainties {
     lassign $entry value clocks
     eval set_clock_uncertainty -setup $value $clocks
@@ -54,4 +61,61 @@ proc recover_slack {block sdc_file guard} {
     $inst setDoNotTouch 0
   }
   report_worst_slack -max -digits 1
+}
+
+# Give back the recovery's resizing where it broke the slew limit
+# The recovery does not keep the slew limit, and a slew repair after it
+# buffered 61 nets with 116 cells, more area than the recovery had taken
+# out. The driver of each pin over the limit, and the drivers ahead of it,
+# get their masters from before the recovery back where it had changed them.
+proc slew_violator_pins {} {
+  set file [file join $::env(OBJECTS_DIR) recover_slew_violators.txt]
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set report [open $file]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $report
+  return [lsort -unique $pins]
+}
+
+proc undo_slew_recovery {block masters} {
+  set restored 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set pins [slew_violator_pins]
+    puts "recover_slack: pass $pass, [llength $pins] pins over the slew limit"
+    if {[llength $pins] == 0} break
+    set changed 0
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      # The driver, and the drivers of its inputs, whose slew it carries
+      set insts [list [$driver getInst]]
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set ahead [[$input getNet] getFirstOutput]
+          if {$ahead ne "NULL"} {
+            lappend insts [$ahead getInst]
+          }
+        }
+      }
+      foreach inst $insts {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} continue
+        set master [dict get $masters $name]
+        if {[$inst getMaster] ne $master} {
+          $inst swapMaster $master
+          incr changed
+        }
+      }
+    }
+    incr restored $changed
+    if {$changed == 0} break
+  }
+  puts "recover_slack: $restored cells given their masters from before the recovery"
 }
