@@ -88,10 +88,13 @@ top-final: top-route
 #   missing from the global router's structures when two were merged).
 #   Then slack is recovered at SS, and functional hold at FF padded again
 #   (top-eco-recover).
-#   6. SS, shift: hold and removal again with a 10 ps margin, since the
-#      setup repair of round 5 can speed up a shift-mode hold path. A trial
-#      build missed one AXI input by 0.25 ps after it, where this round's
-#      extraction read +5.2 ps.
+#   6. SS, shift: slew, capacitance and fanout on the extracted wires, then
+#      hold and removal again with a 10 ps margin, since the setup repair of
+#      round 5 can speed up a shift-mode hold path. A trial build missed one
+#      AXI input by 0.25 ps after it, where this round's extraction read
+#      +5.2 ps. The recovery round times the nets it changes on placement
+#      estimates, and after the same round a development slice read 5 pins
+#      over the slew limit on its routed wires.
 TOP_ECO = $(TOP_ROOT)/flow/scripts/eco_round.sh $(TOP_WORK)/logs/asap7/fsr_top/base \
   $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl
 TOP_EXTRACT = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/extract_spef.tcl
@@ -144,8 +147,8 @@ top-eco-recover:
 top-eco-last:
 	cp $(TOP_ROOT)/constraints/fsr_top_shift.sdc $(TOP_RESULTS)/6_eco_shift.sdc
 	FSR_EXTRACT_SPEF=6_eco_6.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_6_extract CORNERS=slow
-	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_SPEF=6_eco_6.spef FSR_ECO_HOLD_MARGIN=10 \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_6 CORNERS=slow
+	FSR_ECO_REPAIR="design hold" FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_SPEF=6_eco_6.spef FSR_ECO_SLEW_MARGIN=20 \
+	  FSR_ECO_HOLD_MARGIN=10 $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_6 CORNERS=slow
 	$(TOP_FLOW) do-6_report do-gds
 
 # Time the routed top and save a picture of it
