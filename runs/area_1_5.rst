@@ -167,6 +167,57 @@ now drives the wire, and the hold cells drive 0.6 fF each. The flow now moves ea
 after every hold repair in the slice (flow/scripts/hold_cells.tcl, FSR_HOLD_CHAINS_AT_LOADS);
 the top keeps its hold cells where the resizer puts them.
 
+**Try 7** is the flow of the release run: try 6's setup keep with the chain move, rebuilt from
+the clock tree, then the rounds as the tree has them. Its recovery round first stopped in the
+slew repair after the recovery (RSZ-0074 on a resized driver's net, ``net3627``, found routes
+to 1 of 39 pins), since the recovery leaves the parasitics on the global routes; the round now
+sets them back to placement after it, and was run again on the same database. From the flow's
+logs:
+
+=========================================  ===========  ==========  ===============================
+after                                      hold cells   area (um2)  worst slack (ps)
+=========================================  ===========  ==========  ===============================
+hold repair after the tree                 660          -           -
+global routing                             729          -           setup -14.9 on global routes
+routed rounds' first setup repair (20 ps)  729          2,527.5     setup -3.3 on global routes
+second setup repair (40 ps)                729          2,532.5     setup +14.8 on global routes
+hold round on the extracted wires          732          2,533.1     hold -10.9 before
+recovery round (25 ps guard band)          732          2,544.4     setup +21.9 before, +25.4 after
+last round on the extracted wires          732          2,546.5     hold +1.2 before
+=========================================  ===========  ==========  ===============================
+
+After the tree the slice held 651 HB4xp67, 4 HB2xp67 and 5 BUFx2, and after global routing
+718, 5 and 6: the setup repair on the global routes sized no hold cell up, and the hold round
+on the extracted wires found 4 endpoints and added 3 cells (try 5: 225 endpoints, 221 cells).
+The recovery resized 2,061 cells, nearly all of them threshold swaps, for about 0.1% of the
+area; the slew repair after it then buffered 61 nets with 116 cells and resized 37, and the
+setup repair swapped 91 cells back to a lower threshold voltage, so the round added 11.3 um2.
+A first sign-off run after the recovery round read setup +21.6 ps at SS and 5 pins over the
+slew limit at SS (355 ps at most, against 320), on nets that the round had timed on placement
+estimates. The last round on the extracted wires found 7 nets over the limit with its 10 ps
+margin and buffered them with 13 cells.
+
+Sign-off of this slice (``signoff run signoff/fsr_slice.toml -j 6``, views by ``make
+slice-views``) gave SIGNOFF OPEN, with 27 checks passed and every failure on a pending row::
+
+   OPEN  rebuilt      0 of 3 items passed   (views/ held release 1.4's views then)
+   OPEN  goals        2 of 3 items passed
+           fail cell_area_um2: 2546.5 (at most 2516)
+   OPEN  record       15 of 16 items passed
+           fail wire_length_um: 2.0048e+05, recorded as 2.0487e+05 (within 4.1e+03)
+   figures: cell_area_um2=2546.5 wire_length_um=2.0048e+05 power_mw=77.795
+            setup_slack_ns=0.02172 hold_slack_ns=0.000597
+
+Setup at SS is +21.7 ps, 1.7 ps above the floor of the guard band; power 77.795 mW meets its
+goal (below 78.268); 732 hold cells meet their target (at most 922). The area, 2,546.5 um2 against
+at most 2,516, does not: the hold cells took about 38 um2 out (732 cells of about 0.1 um2
+against release 1.4's 1,537 BUFx2 of 0.073), and the recovery none, since what its downsizing
+took out the slew repair after it put back.
+
+The breakdown of release 1.4 shows one lever that neither try used: the slice's 804 tie cells
+(35.2 um2, 1.4% of its area), one for each constant pin. Sharing a tie cell among the pins
+near it would take out about as much as the area target still lacks; it was not tried.
+
 Top trial
 ---------
 
@@ -205,12 +256,8 @@ and no sign-off ran on the trial.
 What was not done
 -----------------
 
-* No ``make signoff``, and no sign-off of a release 1.5 top. The development slice's sign-off
-  run is described above, as far as it had run.
-* No slew repair follows the recovery, and the hold round's padding on ``wb_in`` is not held to
-  setup on the extracted wires; both are the next changes to the flow.
-* The top was not built on release 1.5's slice; its trial used release 1.4's slice views.
-* The hold cells by endpoint group, their FF delay and SS setup (``make cell-breakdown``) were
-  not measured on a release 1.5 build.
-* The second idea for ``wb_in``, keeping the setup repairs on the global routes from sizing up
-  hold cells whose paths meet setup on the extracted wires, was not tried.
+* The top was not built on a release 1.5 slice here; the release run builds it (release_1_5.rst).
+* No third attempt at the slice's area target: tie sharing, above, is the next lever.
+* The recovery takes no area at the slice. Giving back its downsizing where it breaks the slew
+  limit, in place of buffering those nets, was written (``FSR_RECOVER_SLEW_UNDO`` in
+  flow/scripts/recover_slack.tcl, off by default) and not run.
