@@ -53,6 +53,9 @@ metal 1.4 try 2, top         sign-off    +46.5     0         +11.2     0        
 metal 1.4 try 4, top         sign-off    +46.4     0         +11.2     0         0      2,690      `Metal 1.4`_
 release 1.4, slice           sign-off    +38.8     0         +4.6      0         0      2,567      `Release 1.4`_
 release 1.4, top             sign-off    +46.4     0         +11.2     0         0      2,690      `Release 1.4`_
+area 1.5 try 5, slice        sign-off    -39.7     --        +3.4      0         0      2,541      `Area 1.5`_
+area 1.5 try 7, slice        sign-off    +21.7     0         +0.6      0         0      2,546      `Area 1.5`_
+release 1.5, slice           sign-off    +21.7     0         +0.6      0         0      2,546      `Release 1.5`_
 ===========================  ==========  ========  ========  ========  ========  =====  =========  ==============================
 
 .. _Slice placement: slice_placement.rst
@@ -72,6 +75,8 @@ release 1.4, top             sign-off    +46.4     0         +11.2     0        
 .. _Release 1.3: release_1_3.rst
 .. _Metal 1.4: metal_1_4.rst
 .. _Release 1.4: release_1_4.rst
+.. _Area 1.5: area_1_5.rst
+.. _Release 1.5: release_1_5.rst
 
 Other records: first synthesis and the FIFO depth (first_synthesis.rst), the top grid's early
 static drop (top_grid_early.rst), the top's static drop closed with a new grid (top_ir.rst), the
@@ -102,7 +107,10 @@ the release 1.3 run's databases, four tries, is in metal_1_4.rst, and the releas
 (release_1_4.rst) is one ``make signoff`` from a clean checkout of 613a89d: the slice rebuilt byte
 for byte as release 1.3's, the top rebuilt and held to release 1.3's digests, the change applied in
 metal alone, ``fsr_slice`` and the changed ``fsr_top`` SIGNOFF PASS (``frozen`` passing against
-the base) and every own check passed.
+the base) and every own check passed. The release 1.5 run (release_1_5.rst) is one ``make
+signoff`` from a clean checkout of d2b24cf, which builds both levels from the RTL with the area
+recovery of area_1_5.rst: ``fsr_slice`` SIGNOFF OPEN, with only its area goal and the record of the
+old figures open.
 
 The build of 8af3eb8 (top_causes.rst) is the first of the current flow, from an empty build but not
 one ``make signoff``: the release 1.0 misses fixed at their causes, with the top failing only shift-mode

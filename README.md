@@ -8,21 +8,23 @@ macros (eight `fakeram_256x64` node banks and eight `fakeregfile_64x64` pixel ta
 buffers). It is built in ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-**Release 1.5: in progress, not signed off.** Release 1.5 rebuilds both levels from the RTL and
+**Release 1.5: run made, not signed off.** Release 1.5 rebuilds both levels from the RTL and
 takes area out of hold fixing (Design specification, section Area recovery). The tree holds
 release 1.4's function folded into its RTL and testbench: STATUS bits 11:8 keep each quad FIFO's
 full history until a COUNTER_CLEAR or a core reset, and ID reads 0x4653_5202 (Interface document,
 section FIFO full history). `make signoff` builds the slice and the top from that RTL and signs off
 the top that the top flow routes. It applies no metal revision, so every layer of the top is made
-again, and all 240 spare cells of each level are unused. Hold repair now uses the kit's hold
-buffers HB4xp67 and HB2xp67 ahead of BUFx2, setup repairs after it remove no buffer, and a last
-routed round on each level recovers setup slack above a 25 ps guard band. The breakdown of release
-1.4 that this starts from is runs/breakdown_1_4.rst, and the development so far is
-runs/area_1_5.rst. No release 1.5 run has been made, so the table below gives release 1.4's
-figures, and the development slice's where the table says so. That slice does not pass sign-off:
-setup at SS misses by 39.7 ps on `wb_in` and 27.8 ps at the `wave_data` outputs, and 980 pins
-break the slew limit after the recovery round, and its area and hold-cell targets are not met
-(signoff/pending, runs/area_1_5.rst).
+again, and all 240 spare cells of each level are unused. Hold repair uses the kit's hold buffers
+HB4xp67 and HB2xp67 ahead of BUFx2 and keeps setup slack for the later setup repairs, the slice
+moves its hold chains beside their loads, setup repairs after hold repair remove no buffer, and a
+routed round on each level recovers setup slack above a 25 ps guard band and mends slew after it.
+The breakdown of release 1.4 that this starts from is runs/breakdown_1_4.rst, the development is
+runs/area_1_5.rst, and the release run, one `make signoff` of d2b24cf from a clean checkout, is
+runs/release_1_5.rst. Its slice is SIGNOFF OPEN: 28 checks pass, and only
+the area goal (2,546.5 um2 against at most 2,516) and the record of release 1.4's figures (since
+recorded from this run) stay open; setup at SS is +21.7 ps, above the +20 ps floor of the guard
+band, with 732 hold cells (target at most 922) and 77.795 mW (below release 1.4's 78.268). The
+run's top was still being built when this was written, so the top rows below are release 1.4's.
 
 To rebuild a signed-off release, check out its commit and run `make signoff` there: release 1.4
 from 613a89d (`git checkout 613a89d && make signoff`) and release 1.3 from e688585.
@@ -70,20 +72,21 @@ Figures name the run that made them; the records are in `runs/`. The RTL was fro
 and release 1.4's change to it at 9c34ec5. The freeze is declared again at 83bcd86, the commit that folds
 release 1.4's change into the tree. The placed WNS row comes from earlier runs. "Release 1.4 run" is
 the clean `make signoff` of 613a89d (runs/release_1_4.rst); its slice is release 1.3's byte for
-byte, and its top is release 1.3's with the metal revision. A release 1.5 run has not been made.
+byte, and its top is release 1.3's with the metal revision. "Release 1.5 run" is the clean
+`make signoff` of d2b24cf (runs/release_1_5.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.4 run, slice sign-off |
+| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: goals (cell area), record (release 1.4's figures, since recorded from this run) | release 1.5 run, slice sign-off |
 | top sign-off | SIGNOFF PASS | PASS, 32 checks, `frozen` against release 1.3's top among them | release 1.4 run, top sign-off |
-| hold cells, slice (release 1.5) | at most 922, 60% of release 1.4's 1,537 | 991 in the development slice, 716 of them HB4xp67 before the routed rounds; not met | runs/area_1_5.rst, try 5 |
+| hold cells, slice (release 1.5) | at most 922, 60% of release 1.4's 1,537 | 732 (718 HB4xp67, 7 HB2xp67, 7 other); met | release 1.5 run, `make cell-breakdown` |
 | hold cells, top's own (release 1.5) | at most 979, 60% of release 1.4's 1,633 | not built on release 1.5's slice yet; the top trial on release 1.4's views had 548 after its third routed round | runs/area_1_5.rst, top trial |
-| slice standard-cell area (release 1.5) | at most 2,516 um2 | 2,541.3 um2 in the development slice (release 1.4: 2,567.4); not met | runs/area_1_5.rst, try 5 |
+| slice standard-cell area (release 1.5) | at most 2,516 um2 | 2,546.5 um2 (release 1.4: 2,567.4); not met: the hold cells take 37.8 um2 out, and the timing-repair buffers put 20.1 um2 back | release 1.5 run, slice sign-off; runs/release_1_5.rst |
 | top standard-cell area (release 1.5) | at most 2,650 um2 | not measured on a release 1.5 top (release 1.4: 2,690.2; the top trial 2,631.6 um2 after its third routed round) | runs/area_1_5.rst, top trial |
-| slice power on the workload (release 1.5) | below release 1.4's 78.268 mW on this testbench | 78.214 mW in the development slice, which fails sign-off on setup and slew | runs/area_1_5.rst, try 5 |
+| slice power on the workload (release 1.5) | below release 1.4's 78.268 mW on this testbench | 77.795 mW; met | release 1.5 run, slice sign-off |
 | top power on the workload (release 1.5) | below release 1.4's 322.70 mW | not measured | runs/breakdown_1_4.rst |
-| slice setup at 1.111 ns, SS / TT / FF | slack at least 0 | +38.8 / +115.5 / +157.8 ps | release 1.4 run, slice sign-off |
-| slice hold, SS / TT / FF | slack at least 0 | +30.3 / +15.4 / +4.6 ps | release 1.4 run, slice sign-off |
+| slice setup at 1.111 ns, SS / TT / FF | slack at least 0; at SS at least +20 ps (release 1.5 guard band) | +21.7 / +117.9 / +160.9 ps (release 1.4: +38.8 / +115.5 / +157.8) | release 1.5 run, slice sign-off |
+| slice hold, SS / TT / FF | slack at least 0 | +13.1 / +5.4 / +0.6 ps (release 1.4: +30.3 / +15.4 / +4.6) | release 1.5 run, slice sign-off |
 | top setup, func SS / TT / FF | slack at least 0 | +46.4 / +162.7 / +228.5 ps (release 1.3: +46.2 / +162.8 / +228.3) | release 1.4 run, top sign-off |
 | top hold, func SS / TT / FF; shift SS / TT / FF | slack at least 0 | +32.1 / +20.4 / +11.2 ps; +19.8 / +16.8 / +11.2 ps (release 1.3: shift +20.2 / +17.2 / +11.2) | release 1.4 run, top sign-off |
 | flat timing across both levels, SS and FF | slack at least 0 | func: SS setup +26.3 ps, hold +30.3 ps, FF hold +6.9 ps; shift: SS hold +30.3 ps, FF hold +6.9 ps | release 1.4 run, `make flat-timing`; runs/flat_budget_table.rst |
