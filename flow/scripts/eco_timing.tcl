@@ -112,12 +112,7 @@ foreach repair $repairs {
   } elseif {$repair eq "hold"} {
     repair_hold_cells $::env(FSR_ECO_HOLD_MARGIN) [expr {[info exists ::env(FSR_ECO_HOLD_SETUP_KEEP)] ? $::env(FSR_ECO_HOLD_SETUP_KEEP) : 0}]
   } elseif {$repair eq "recover"} {
-    # The recovery leaves the parasitics on the global routes, and the
-    # slew repair after it then stopped on a resized driver's net (RSZ-0074)
     recover_slack $block $::env(RESULTS_DIR)/$::env(FSR_ECO_SDC) $::env(FSR_ECO_RECOVER_GUARD)
-    if {[info exists ::env(FSR_ECO_SPEF)]} {
-      est::set_parasitics_src placement
-    }
   } else {
     # FSR_ECO_SETUP_ARGS adds options to a round's setup repair: the top's
     # fifth round crashed (a segmentation fault in the resizer's slew
@@ -129,6 +124,13 @@ foreach repair $repairs {
     }
     repair_timing -setup -setup_margin $::env(FSR_ECO_SETUP_MARGIN) -sequence $::hold_safe_setup_moves \
       -skip_pin_swap {*}$extra -verbose
+  }
+  # The recovery and the hold repair leave the parasitics on the global
+  # routes, and the slew repair after them then stopped on a changed net
+  # (RSZ-0074): after the slice's recovery, and after the hold repair of
+  # the top's fifth round
+  if {$repair in {recover hold} && [info exists ::env(FSR_ECO_SPEF)]} {
+    est::set_parasitics_src placement
   }
 }
 
