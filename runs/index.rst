@@ -110,7 +110,8 @@ metal alone, ``fsr_slice`` and the changed ``fsr_top`` SIGNOFF PASS (``frozen`` 
 the base) and every own check passed. The release 1.5 run (release_1_5.rst) is one ``make
 signoff`` from a clean checkout of d2b24cf, which builds both levels from the RTL with the area
 recovery of area_1_5.rst: ``fsr_slice`` SIGNOFF OPEN, with only its area goal and the record of the
-old figures open.
+old figures open; the run stopped in the top's fifth routed round (RSZ-0074), so no release 1.5 top
+was signed off.
 
 The build of 8af3eb8 (top_causes.rst) is the first of the current flow, from an empty build but not
 one ``make signoff``: the release 1.0 misses fixed at their causes, with the top failing only shift-mode

@@ -6,18 +6,21 @@ last routed round of both levels) with an empty ``build/``, at the fixed thread 
 flows and the top's sign-off run, 6 for the slice's sign-off run beside the top flow). Nothing was
 run by hand between its steps. Beside it ran the development slice's last round and sign-off, a
 top trial that was stopped at its fourth routed round, ``.ci/run`` at 4 threads, and, once the
-slice's sign-off run had ended, the records below that read the slice's build. When this record was first written the run was building the top; the
-slice's part of it had ended, and the sections below give it.
+slice's sign-off run had ended, the records below that read the slice's build. The make target stopped in the top's fifth
+routed round, where the resizer failed (RSZ-0074), and ended with "signoff: the top flow failed"
+(exit status 2): the top's sign-off run, the own checks and the hand-off did not run. Release 1.5
+is therefore not signed off by this run. The cause and its fix are below; the run was not made
+again.
 
 Release 1.5 rebuilds both levels from the RTL of the tree, which holds release 1.4's function
 (Design specification, section Area recovery). The flow changes against release 1.4's are the
 kit's hold buffers in hold repair with a setup keep, hold chains beside their loads in the slice,
 setup repairs that remove no buffer after the first hold repair, and a recovery round on each
 routed level with a 25 ps guard band, followed by slew, setup and hold repair and, in the last
-round, slew and hold on the extracted wires. Three starts of this run were stopped before this
-one, each at the slice's repair rounds, and each change is in runs/area_1_5.rst: the first two
-before the chain move and the RSZ-0074 fix of the recovery round, the third before the last
-round on the extracted wires.
+round, slew and hold on the extracted wires. Three starts of this run came before this one, each
+ended in the slice's part, and each change is in runs/area_1_5.rst: the first was stopped at the
+clock tree for the chain move, the second stopped itself in the slice's recovery round (RSZ-0074),
+and the third was stopped for the last round on the extracted wires.
 
 Wall time
 ---------
@@ -30,13 +33,10 @@ slice repair rounds (routing repair, setup, hold,          16:29     62
 recovery, last round)
 slice final report, GDS and its three views                17:31     3
 slice sign-off run (beside the top flow, 6 threads)        17:34     12
-top flow to the routed, filled database                    17:34     --
-top repair rounds (trunks, six rounds, recovery)           --     --
-top final report and GDS                                   --     --
-top sign-off run                                           --     --
-own checks                                                 --     --
-hand-off                                                   --     --
-whole run                                                  16:06     --
+top flow to the routed, filled database and its report     17:34     32
+top repair rounds: trunks, rounds 1 to 4, round 5 stopped  18:06     47
+top sign-off run, own checks, hand-off                     --        not run
+whole run, to the stop                                     16:06     167
 =========================================================  ========  ========
 
 The slice's repair rounds took 62 minutes against release 1.4's 43: the recovery round and the
@@ -51,8 +51,41 @@ run           verdict
 fsr_slice     SIGNOFF OPEN, 28 checks passed, ``rebuilt`` among them; open: goals
               (``cell_area_um2`` 2546.5, at most 2516), record (runs/signoff.csv held release
               1.4's slice figures); not applicable: frozen, antenna, levels, faults
-fsr_top       not ended when this was written
+top flow      stopped in its fifth routed round (RSZ-0074), after 47 minutes of rounds
+fsr_top       not run
+own checks    not run
+hand-off      not run
 ============  ==============================================================================
+
+The top's fifth round (SS, functional: hold, then slew, capacitance and fanout, then setup) found
+no hold miss, and its slew repair then stopped::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_20506_/Y' and net '_07249_'
+   at grid (144495, 273885): found route to 1 pins, expected 2
+
+The round reads the extracted wires and times the nets that it changes on placement estimates
+(``est::set_parasitics_src placement``). A hold repair, like the recovery, sets that source back
+to the global routes even when it changes nothing, and the slew repair after it then read a net
+whose global route did not reach its load. The slice's rounds, where hold repair comes last or
+follows the recovery, did not meet it; the top trial of runs/area_1_5.rst had stopped before its
+fifth round. flow/scripts/eco_timing.tcl now sets the source back to placement after every hold
+repair and recovery (commit 21eeac8), which leaves the slice's rounds as they were.
+
+Up to the stop the top's rounds read, from the flow's logs:
+
+=====================================  ===========  ==========  ===============================
+round                                  hold cells   area (um2)  worst slack (ps)
+=====================================  ===========  ==========  ===============================
+hold repair after the tree (FF)        552          --          hold -73.5 before, +15.0 after
+1, SS functional: trunks, setup        552          2,652.8     setup -32.2 before, -10.4 after
+2, FF functional: hold                 558          2,653.3     hold -7.1 before
+3, FF shift: hold                      569          2,654.1     hold -57.5 before
+4, SS shift: hold                      570          2,654.2     hold -1.1 before
+=====================================  ===========  ==========  ===============================
+
+The top's own standard-cell area stood at 2,654.2 um2 before the recovery (target at most 2,650,
+release 1.4: 2,690.2), and its hold cells at 570 (target at most 979, release 1.4: 1,633). After
+global routing its worst setup was +4.4 ps on the global routes.
 
 The slice's views came out byte for byte as those committed in views/, which the development slice
 of runs/area_1_5.rst (try 7) had written with the same flow at the same thread count, so its
@@ -114,19 +147,19 @@ Breakdown after
    cell_breakdown: fsr_slice at FF: worst setup slack 160.9 ps, worst hold slack 0.8 ps
    cell_breakdown: 732 hold cells, 720 chain heads
 
-==============  ===============  ===============  ======================
-class           release 1.4      release 1.5      change um2
-==============  ===============  ===============  ======================
-registers       2,826  1,030.14  2,826  1,030.14  0
-clock tree        254    102.48    254    102.48  0
-logic          11,258  1,077.70 11,258  1,074.39  -3.31
-timing repair   1,204    113.71  1,341    133.83  +20.12
-hold fix        1,537    112.05    732     74.30  -37.75
-port buffers      829     60.87    829     60.87  0
-spares            240     35.28    240     35.28  0
-ties              804     35.17    804     35.17  0
-standard cells 18,952  2,567.39 18,284  2,546.46  -20.93
-==============  ===============  ===============  ======================
+==============  =========  =========  =========  =========  ==========
+class           1.4 cells    1.4 um2  1.5 cells    1.5 um2  change um2
+==============  =========  =========  =========  =========  ==========
+registers           2,826   1,030.14      2,826   1,030.14           0
+clock tree            254     102.48        254     102.48           0
+logic              11,258   1,077.70     11,258   1,074.39       -3.31
+timing repair       1,204     113.71      1,341     133.83      +20.12
+hold fix            1,537     112.05        732      74.30      -37.75
+port buffers          829      60.87        829      60.87           0
+spares                240      35.28        240      35.28           0
+ties                  804      35.17        804      35.17           0
+standard cells     18,952   2,567.39     18,284   2,546.46      -20.93
+==============  =========  =========  =========  =========  ==========
 
 The hold cells took 37.8 um2 out, and the timing-repair buffers put 20.1 um2 back: the recovery
 round's slew repair buffered 61 nets with 116 cells, the last round 7 nets with 13, and the setup
@@ -144,18 +177,19 @@ eight other groups                   10     10      0.98          --       --   
 ===============================  ======  =====  ========  ==========  =======  ========
 
 (release 1.4: ``wb_in`` 512 chains and 723 cells with +41.0 ps of SS setup; register to memory
-265 and 337.) Power by class at TT, mW:
+265 and 337.) Power by class at TT, mW, release 1.4's slice on this testbench
+(runs/breakdown_1_4.rst, which gives no memory or other row for that run):
 
 ===================  ===========  ===========
 class                release 1.4  release 1.5
 ===================  ===========  ===========
-memories             --       68.224
-clock network        3.740       3.742
-registers            3.424       3.425
-combinational logic  0.945      0.914
-hold-fix cells       0.561      0.071
-others               --       1.419
-total                78.268       77.795
+memories                      --       68.224
+clock network              3.740        3.742
+registers                  3.424        3.425
+combinational logic        0.945        0.914
+hold-fix cells             0.561        0.071
+others                        --        1.419
+total                     78.268       77.795
 ===================  ===========  ===========
 
 Slice VSS drop
@@ -180,7 +214,8 @@ Second DRC draw, slice
 ``signoff run signoff/fsr_slice.toml --only drc --seed 2`` on this run's slice (after its sign-off
 run, 2 threads, its own output folder) passed on a second draw of 42 of the 208 windows; 17,591
 markers lay in 14 rules that stock blocks break too. Its window files differ from those of the
-sign-off run's draw; how many windows the two draws share was not read out.
+sign-off run's draw; how many windows the two draws share was not read out. The top has no
+release 1.5 GDS from this run, so its second draw was not made.
 
 Recorded figures, slice
 -----------------------
@@ -189,15 +224,28 @@ Recorded figures, slice
 wrote the slice's 14 figures into runs/signoff.csv: setup +21.72 ps, hold +0.597 ps, power
 77.7951 mW, cell area 2,546.46 um2, wire length 200,481 um, 5,188 bench cycles. Its verdict was
 SIGNOFF FAIL on ``record`` alone, because the pending row for the old figures had nothing left to
-hold; the row is removed with this record.
+hold; the row is removed with this record. The top's figures in runs/signoff.csv are still
+release 1.4's.
 
 Pictures
 --------
 
 flow/scripts/slice_image.tcl and flow/scripts/slice_routed_image.tcl drew
 runs/fsr_slice_1_5_placed.png and runs/fsr_slice_1_5_routed.png from this run's slice databases.
+No picture of a release 1.5 top was drawn from this run.
 
-Top
----
+CI
+--
 
-The top was being built when this was first written.
+``.ci/run`` from a fresh clone of c403561 (the tree of this run with the area record of try 7),
+with an empty HOME and 4 threads beside the run, passed in 24 min 4 s.
+
+Not done
+--------
+
+* The run did not end: no sign-off of a release 1.5 top, no own checks (flat timing, scan shift,
+  the reset check, Vt share, the spare check) and no hand-off on release 1.5.
+* ``make view-gap`` needs the top's sign-off run, and was not run.
+* The slice's area target is missed (2,546.5 against at most 2,516 um2); the tie cells, 35.2 um2,
+  are the lever not tried (runs/area_1_5.rst).
+* The slice's VSS dead end at ``clkload7`` is traced again and not fixed.

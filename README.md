@@ -24,7 +24,10 @@ runs/release_1_5.rst. Its slice is SIGNOFF OPEN: 28 checks pass, and only
 the area goal (2,546.5 um2 against at most 2,516) and the record of release 1.4's figures (since
 recorded from this run) stay open; setup at SS is +21.7 ps, above the +20 ps floor of the guard
 band, with 732 hold cells (target at most 922) and 77.795 mW (below release 1.4's 78.268). The
-run's top was still being built when this was written, so the top rows below are release 1.4's.
+run stopped in the top's fifth routed round, where the resizer failed (RSZ-0074) after a hold
+repair had set the parasitics back to the global routes; the fix (21eeac8) came after the run,
+which was not made again. So no release 1.5 top is signed off, the own checks did not run on
+release 1.5, and the top rows below are release 1.4's. Release 1.4 stays the signed-off release.
 
 To rebuild a signed-off release, check out its commit and run `make signoff` there: release 1.4
 from 613a89d (`git checkout 613a89d && make signoff`) and release 1.3 from e688585.
