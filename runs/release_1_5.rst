@@ -208,6 +208,45 @@ halo; the segment draws 52.64 uA against 58.09 in release 1.4, and the drop is 3
 4.11. The worst drop of the slice is now on VDD, 0.497% at the pixel table of bank 0 of buffer
 0. The dead end is not fixed.
 
+The top continued on a copy
+---------------------------
+
+To see the rest of the top's rounds, the run's top folder was copied after the stop and its rounds
+were carried on from the fifth with the fix (commit 21eeac8, 8 threads, the same steps as
+``make top-eco`` from there, by a script outside the tree). This is a development top, not part of
+the release run. From the flow's logs:
+
+=====================================  ===========  ==========  ====================================
+round                                  hold cells   area (um2)  worst slack (ps)
+=====================================  ===========  ==========  ====================================
+5, SS functional: hold, slew, setup    570          2,658.0     setup -34.0 before; 18 nets buffered
+recovery (25 ps guard band)            570          2,671.0     setup +13.2 on the extracted wires
+                                                                before; 1,525 cells resized; 56
+                                                                nets buffered with 79 cells after
+FF functional: hold                    571          2,671.1     hold +7.9 before
+6, SS shift: slew, hold                572          2,672.3     12 nets over the slew limit
+=====================================  ===========  ==========  ====================================
+
+Sign-off of this top, with every check that reads the routed top but the DRC and the function
+checks (``signoff run signoff/fsr_top.toml -j 8 --only slack,electrical,power,goals,ir,routing,
+lvs,parasitics,corners,clocks``), gave SIGNOFF FAIL::
+
+   PASS  slack        39 of 39 items passed
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 4 pins over; worst scan_out[22] 0.4084 ns (at most 0.32),
+                scan_out[23] 0.3797 ns (at most 0.32)
+   PASS  power, lvs, routing, clocks, ir, corners, parasitics
+   figures: wire_length_um=1.5591e+05 power_mw=321.11 setup_slack_ns=0.020492 hold_slack_ns=0.006226
+
+``goals`` errored because the selection measured no cell area. Setup at SS is +20.5 ps (floor +20,
+release 1.4 +46.4), on ``u_slice_sw/quad_ready`` into the quad FIFO of slice 2; hold +10.2 ps at FF;
+power 321.11 mW, below release 1.4's 322.70; static drop 2.03% (limit 2.2%, release 1.4 1.46%),
+which was not traced. The top's own standard-cell area is 2,672.3 um2 by the flow's count (target
+at most 2,650, release 1.4 2,690.2): the recovery took nothing out, and the slew repair after it
+added 79 cells. Its hold cells are 572 (target at most 979). The slew misses are on two
+``scan_out`` ports; their cause was not traced. runs/fsr_top_1_5_continued_routed.png is this top,
+drawn by flow/top/top_image.tcl.
+
 Second DRC draw, slice
 ----------------------
 
@@ -244,7 +283,10 @@ Not done
 --------
 
 * The run did not end: no sign-off of a release 1.5 top, no own checks (flat timing, scan shift,
-  the reset check, Vt share, the spare check) and no hand-off on release 1.5.
+  the reset check, Vt share, the spare check) and no hand-off on release 1.5. The top continued
+  on a copy fails the slew limit at two ``scan_out`` ports and misses its area target.
+* The top's recovery round, like the slice's, takes no area: its slew repair puts back more than
+  the downsizing took out. The slew-undo variant (``FSR_RECOVER_SLEW_UNDO``) was not run.
 * ``make view-gap`` needs the top's sign-off run, and was not run.
 * The slice's area target is missed (2,546.5 against at most 2,516 um2); the tie cells, 35.2 um2,
   are the lever not tried (runs/area_1_5.rst).

@@ -83,11 +83,11 @@ byte, and its top is release 1.3's with the metal revision. "Release 1.5 run" is
 | slice sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: goals (cell area), record (release 1.4's figures, since recorded from this run) | release 1.5 run, slice sign-off |
 | top sign-off | SIGNOFF PASS | PASS, 32 checks, `frozen` against release 1.3's top among them | release 1.4 run, top sign-off |
 | hold cells, slice (release 1.5) | at most 922, 60% of release 1.4's 1,537 | 732 (718 HB4xp67, 7 HB2xp67, 7 other); met | release 1.5 run, `make cell-breakdown` |
-| hold cells, top's own (release 1.5) | at most 979, 60% of release 1.4's 1,633 | not built on release 1.5's slice yet; the top trial on release 1.4's views had 548 after its third routed round | runs/area_1_5.rst, top trial |
+| hold cells, top's own (release 1.5) | at most 979, 60% of release 1.4's 1,633 | 570 at the release run's stop (before its recovery round); 572 in the top continued on a copy after the stop; met in both, not signed off | runs/release_1_5.rst |
 | slice standard-cell area (release 1.5) | at most 2,516 um2 | 2,546.5 um2 (release 1.4: 2,567.4); not met: the hold cells take 37.8 um2 out, and the timing-repair buffers put 20.1 um2 back | release 1.5 run, slice sign-off; runs/release_1_5.rst |
-| top standard-cell area (release 1.5) | at most 2,650 um2 | not measured on a release 1.5 top (release 1.4: 2,690.2; the top trial 2,631.6 um2 after its third routed round) | runs/area_1_5.rst, top trial |
+| top standard-cell area (release 1.5) | at most 2,650 um2 | 2,654.2 um2 at the release run's stop, 2,672.3 um2 in the continued top, whose recovery round's slew repair added 79 cells (release 1.4: 2,690.2); not met | runs/release_1_5.rst |
 | slice power on the workload (release 1.5) | below release 1.4's 78.268 mW on this testbench | 77.795 mW; met | release 1.5 run, slice sign-off |
-| top power on the workload (release 1.5) | below release 1.4's 322.70 mW | not measured | runs/breakdown_1_4.rst |
+| top power on the workload (release 1.5) | below release 1.4's 322.70 mW | 321.11 mW in the continued top, whose sign-off fails the slew limit at two `scan_out` ports; not signed off | runs/release_1_5.rst |
 | slice setup at 1.111 ns, SS / TT / FF | slack at least 0; at SS at least +20 ps (release 1.5 guard band) | +21.7 / +117.9 / +160.9 ps (release 1.4: +38.8 / +115.5 / +157.8) | release 1.5 run, slice sign-off |
 | slice hold, SS / TT / FF | slack at least 0 | +13.1 / +5.4 / +0.6 ps (release 1.4: +30.3 / +15.4 / +4.6) | release 1.5 run, slice sign-off |
 | top setup, func SS / TT / FF | slack at least 0 | +46.4 / +162.7 / +228.5 ps (release 1.3: +46.2 / +162.8 / +228.3) | release 1.4 run, top sign-off |
@@ -170,7 +170,18 @@ you want results to outlive the checkout.
 ## Open items
 
 Each is a known weakness with its figure and cause. None fails a sign-off check in the release 1.4
-run (`signoff/pending` is empty).
+run. Release 1.5 is not signed off (runs/release_1_5.rst): its run stopped in the top's fifth
+routed round, and `signoff/pending` lists the slice's area goal and the top's old record.
+
+- Release 1.5's recovery rounds take no area at either level: the resizer's power recovery breaks
+  the slew limit, and the slew repair after it buffers more than the downsizing took out (slice:
+  116 and 13 cells; the top continued on a copy: 79). The slice misses its area target (2,546.5
+  against at most 2,516 um2) and the continued top its own (2,672.3 against at most 2,650). Not
+  tried: sharing tie cells (804 at the slice, 35.2 um2) and giving back the recovery's downsizing
+  where it breaks the slew limit (written in flow/scripts/recover_slack.tcl, off).
+- The top continued after the release run's stop fails the slew limit at `scan_out[22]` and
+  `scan_out[23]` (408 and 380 ps against 320), and its static drop rose to 2.03% (limit 2.2%,
+  release 1.4 1.46%); neither cause was traced.
 
 - At the slices' inputs the views read hold up to 6.3 ps better than flat timing at FF in the
   release 1.2 run (`quad_data`; `wb_in` +0.9 to +4.8 ps), against 9.4 ps in release 1.1
@@ -184,8 +195,9 @@ run (`signoff/pending` is empty).
   was not run. `make view-gap` was not run on the release 1.3 or 1.4 run, whose flat FF hold is +6.9 ps. Earlier records called the views 9 to 11 ps pessimistic there: that comparison took
   the ports' budgets from two different reference pins (runs/top_causes.rst, correction).
 - On the rebudgeted set the release 1.2 slice had 1,734 hold buffers (782 in release 1.1), mostly at
-  `wb_in`, whose minimum budget carries the top's early arrival (runs/release_1_2.rst). The
-  loosened budgets took no area out.
+  `wb_in`, whose minimum budget carries the top's early arrival (runs/release_1_2.rst). Release
+  1.5's slice has 732, 258 of them on `wb_in`, with the kit's hold buffers and the chains beside
+  their loads; the slice's setup at SS is then +21.7 ps, 1.7 ps above the guard band's floor.
 - The top's spare flops hang on the slice clock trunks and register leaves, three groups through spur
   buffers, so they are clocked up to about 290 ps ahead of the top's registers. Sign-off's top clock
   skew figure counts them (291.6 ps in the release 1.4 run, 291.3 in release 1.3, 24.7 in release 1.2); they start and end
@@ -201,7 +213,8 @@ run (`signoff/pending` is empty).
   spares. The clock tree put a level-4 buffer (BUFx24, 43.4 uA) and its dummy load `clkload7` at
   the end of a 2.7 um VSS rail fed from one side only, because the VSS strap of that M5 pair lies
   in the node bank's halo (runs/ir_trace_1_4.rst, `make ir-worst-point`). The grid has such dead
-  ends beside the memories in every build, and release 1.1's worst VSS point was on one too.
+  ends beside the memories in every build, and release 1.1's worst VSS point was on one too. In
+  the release 1.5 run the same point reads 0.475%, and the slice's worst drop is on VDD (0.497%).
   Neither fix (straps or halo moved, or those row ends kept free of clock buffers) has been tried.
 - The metal-only ECO stage times the top through the slice views, with the flow's extraction, at
   the slow and fast corners only, so its figures can differ from sign-off's by about 10 ps. It
