@@ -433,8 +433,10 @@ kit's hold buffers and on the repairs that follow hold repair in the flow.
        behind a slowed edge lose the guard band.
      - Slew, capacitance and setup to the guard band are repaired in the
        recovery round after it.
-     - slice try 5 (980 pins over) against the release build; sign-off
-       ``electrical`` and ``slack`` at both levels
+     - slice try 5 (980 pins over) against the release 1.5 run's slice,
+       whose ``electrical`` and ``slack`` pass with a last round on the
+       extracted wires; the top continued after that run's stop still has
+       two ``scan_out`` ports over the limit (runs/release_1_5.rst), a miss
    * - A11
      - A hold cell left on the wire from its driver drives a long wire with
        its weak output, so the path is slow at SS and the setup repair sizes
