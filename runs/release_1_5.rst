@@ -277,7 +277,9 @@ CI
 --
 
 ``.ci/run`` from a fresh clone of c403561 (the tree of this run with the area record of try 7),
-with an empty HOME and 4 threads beside the run, passed in 24 min 4 s.
+with an empty HOME and 4 threads beside the run, passed in 24 min 4 s, and from a fresh clone of
+8613768, with the fix and these records, at the default 8 threads with nothing beside it, in 15 min
+57 s.
 
 Not done
 --------
