@@ -449,11 +449,11 @@ Rasterizer port
 A beat is transferred at a ``clk`` edge at which ``rast_valid`` and
 ``rast_ready`` are both high. The top needs no hold rule from the rasterizer,
 because only transferred beats count. A transferred beat with no lane valid
-carries nothing. Each slice takes its lanes in lane order. A lane whose FIFO
-is full holds back only the later lanes for the same slice. The order of the
-quads that one slice receives is therefore beat order and, within a beat,
-lane order. Lane 0 is the oldest. This is the primitive order that the slice
-keeps per pixel.
+carries nothing, and it waits only in the cycle after its transfer. Each slice
+takes its lanes in lane order. A lane whose FIFO is full holds back only the
+later lanes for the same slice. The order of the quads that one slice receives
+is therefore beat order and, within a beat, lane order. Lane 0 is the oldest.
+This is the primitive order that the slice keeps per pixel.
 
 Each slice's FIFO holds ``QUAD_FIFO_DEPTH`` quads (5 as built), counting the
 entry at its output. The top holds up to two beats in front of the FIFOs: the
@@ -599,9 +599,9 @@ fragments taken divided by the cycles from the edge of the first transfer to
 the edge of the last, both included.
 
 When you stop offering beats and hold every ``waveN_ready`` high, every
-closed pass has sent all its beats within 4,096 cycles. A pass closes only
-on a last flag, so the beats of a slice's last pass leave only once a quad
-with the last flag has been transferred for it.
+closed pass has sent all its beats within 4,096 cycles. The last pass of a
+slice closes only on a last flag, so its beats leave only once a quad with
+the last flag has been transferred for it.
 
 
 Writeback bus
@@ -732,7 +732,12 @@ when you offer no more beats and every pass closed by the quads transferred
 so far has sent all its beats. A pass left open does not prevent it, and its
 quads are counted. Let X be the later of the edges of the last transfer on the
 rasterizer port and of the last beat transferred on a wave port. From edge
-X+11 on, counters 0, 3 and 4 of every slice hold the exact counts.
+X + ``QUAD_FIFO_DEPTH`` + 11 on (X+16 as built), counters 0, 3 and 4 of every
+slice hold the exact counts. The bound comes from the open pass: while both
+bin buffers hold closed passes, its quads wait in the FIFO and in the two
+beats in front of it, up to ``QUAD_FIFO_DEPTH`` + 8 quads, and the slice
+takes them at one quad per cycle only once a buffer frees, which can be as
+late as X.
 
 Counter 5 depends on the slice's internal timing. It never exceeds the cycles
 since its last clear, and it stays unchanged while FIFO n is empty.
