@@ -101,8 +101,11 @@ slice-eco: slice-final
 # it slows (flow/scripts/recover_slack.tcl), 5 ps above the floor of the
 # slice's sign-off setup slack at SS, for the nets that are routed again.
 # The resizer's recovery does not keep the slew limit: on a trial slice it
-# left 980 pins over it (worst 651 ps at SS), so slew is mended after it,
-# then setup to the guard band, then hold. The hold cells of the routed
+# left 980 pins over it (worst 651 ps at SS), and the slew repair after it
+# put 20.1 um2 of buffers back in the release 1.5 run. The drivers of pins
+# over the limit, and the drivers ahead of them, therefore get their masters
+# from before the recovery back (FSR_RECOVER_SLEW_UNDO), and slew is then
+# mended, then setup to the guard band, then hold. The hold cells of the routed
 # rounds keep SLICE_ECO_SETUP_KEEP ps of setup slack where they can.
 # The nets that the recovery round changes are timed on placement
 # estimates, and a development slice then read 5 pins over the slew limit
@@ -113,7 +116,7 @@ SLICE_ECO_SETUP_KEEP ?= 25
 slice-eco-recover:
 	FSR_EXTRACT_SPEF=6_eco_recover.spef $(SLICE_FLOW) run RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/extract_spef.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_recover_extract
-	FSR_ECO_REPAIR="recover design setup hold" FSR_ECO_SPEF=6_eco_recover.spef \
+	FSR_ECO_REPAIR="recover design setup hold" FSR_ECO_SPEF=6_eco_recover.spef FSR_RECOVER_SLEW_UNDO=1 \
 	  FSR_ECO_RECOVER_GUARD=$(SLICE_RECOVER_GUARD) FSR_ECO_SLEW_MARGIN=10 FSR_ECO_SETUP_MARGIN=$(SLICE_RECOVER_GUARD) \
 	  FSR_ECO_HOLD_MARGIN=5 FSR_ECO_HOLD_SETUP_KEEP=$(SLICE_ECO_SETUP_KEEP) $(SLICE_ECO_ROUND) RUN_LOG_NAME_STEM=6_eco_recover
 	FSR_EXTRACT_SPEF=6_eco_last.spef $(SLICE_FLOW) run RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/extract_spef.tcl \

@@ -81,6 +81,7 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] worst_pins.tcl]
 source [file join [file dirname [info script]] hold_cells.tcl]
 source [file join [file dirname [info script]] recover_slack.tcl]
+source [file join [file dirname [info script]] port_slews.tcl]
 proc report_repairs {repairs} {
   report_worst_clock_slews
   report_worst_slews
@@ -88,7 +89,7 @@ proc report_repairs {repairs} {
   foreach repair $repairs {
     if {$repair eq "trunks"} {
       report_slice_clocks
-    } elseif {$repair eq "design"} {
+    } elseif {$repair in {design ports}} {
       report_check_types -max_slew -max_capacitance -violators
     } elseif {$repair eq "hold"} {
       report_worst_slice_input_hold
@@ -106,6 +107,10 @@ foreach repair $repairs {
     if {[info exists ::env(FSR_ECO_SPEF)]} {
       est::set_parasitics_src placement
     }
+  } elseif {$repair eq "ports"} {
+    # Needs the extracted wires: it runs before any repair that sets the
+    # parasitics back to estimates
+    repair_port_slews $block $::env(FSR_ECO_PORT_SLEW) $::env(FSR_ECO_PORT_BUFFER)
   } elseif {$repair eq "design"} {
     set margin $::env(FSR_ECO_SLEW_MARGIN)
     repair_design -slew_margin $margin -cap_margin $margin

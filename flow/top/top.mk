@@ -73,8 +73,9 @@ top-final: top-route
 # starts from it again. Each round loads one corner and one mode, times the
 # routed wires as extracted in a session before it (FSR_ECO_SPEF), and is
 # routed once; a round that changes nothing is not routed.
-#   1. SS, functional: the slice trunks are measured on the extracted wires
-#      first and padded; then slew, capacitance and fanout with a margin of
+#   1. SS, functional: output ports over 280 ps of slew get a buffer half
+#      way along their wire; the slice trunks are measured on the extracted
+#      wires and padded; then slew, capacitance and fanout with a margin of
 #      20% below the limits, and setup.
 #   2. FF, functional with test_mode free: hold with a 10 ps margin.
 #   3. FF and 4. SS, shift: hold and removal with a 10 and a 5 ps margin.
@@ -88,13 +89,20 @@ top-final: top-route
 #   missing from the global router's structures when two were merged).
 #   Then slack is recovered at SS, and functional hold at FF padded again
 #   (top-eco-recover).
-#   6. SS, shift: slew, capacitance and fanout on the extracted wires, then
+#   6. SS, shift: output ports over 280 ps as in round 1, slew,
+#      capacitance and fanout on the extracted wires, then
 #      hold and removal again with a 10 ps margin, since the setup repair of
 #      round 5 can speed up a shift-mode hold path. A trial build missed one
 #      AXI input by 0.25 ps after it, where this round's extraction read
 #      +5.2 ps. The recovery round times the nets it changes on placement
 #      estimates, and after the same round a development slice read 5 pins
 #      over the slew limit on its routed wires.
+# Output ports over 280 ps at SS on the extracted wires (limit 320) get a
+# buffer half way along their wire, in the first round and in the last
+# (flow/scripts/port_slews.tcl): repair_design left four scan_out ports of
+# the release 1.5 run's top at up to 408 ps, each 180 um of M5 from its
+# driver.
+TOP_PORT_SLEW = FSR_ECO_PORT_SLEW=280 FSR_ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_R
 TOP_ECO = $(TOP_ROOT)/flow/scripts/eco_round.sh $(TOP_WORK)/logs/asap7/fsr_top/base \
   $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl
 TOP_EXTRACT = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/extract_spef.tcl
@@ -104,8 +112,8 @@ top-eco: top-final
 	cp $(TOP_RESULTS)/6_1_fill_routed.odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_ROOT)/constraints/fsr_top_shift.sdc $(TOP_RESULTS)/6_eco_shift.sdc
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/trunk_measure.tcl RUN_LOG_NAME_STEM=6_trunks CORNERS=slow
-	FSR_ECO_REPAIR="trunks design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_trunks.spef FSR_ECO_SLEW_MARGIN=20 \
-	  FSR_ECO_SETUP_MARGIN=20 FSR_ECO_TRUNKS_TCL=$(TOP_ROOT)/flow/top/trunk_balance.tcl \
+	FSR_ECO_REPAIR="ports trunks design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_trunks.spef FSR_ECO_SLEW_MARGIN=20 \
+	  $(TOP_PORT_SLEW) FSR_ECO_SETUP_MARGIN=20 FSR_ECO_TRUNKS_TCL=$(TOP_ROOT)/flow/top/trunk_balance.tcl \
 	  FSR_ECO_SETUP_ARGS=-skip_buffer_removal $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_1 CORNERS=slow
 	FSR_EXTRACT_SPEF=6_eco_2.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_2_extract CORNERS=fast
 	FSR_ECO_REPAIR=hold FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_2.spef FSR_ECO_HOLD_MARGIN=10 \
@@ -127,15 +135,19 @@ top-eco: top-final
 # Recovery keeps TOP_RECOVER_GUARD ps of setup slack on each path that it
 # slows (flow/scripts/recover_slack.tcl), 5 ps above the floor of the top's
 # sign-off setup slack at SS. The resizer's recovery does not keep the slew
-# limit (a trial slice had 980 pins over it after it), so slew, capacitance
-# and fanout are mended after it, and setup to the guard band. It slows
+# limit (a trial slice had 980 pins over it after it), and the slew repair
+# after it added 79 buffers and 13 um2 at the release 1.5 run's top, so the
+# drivers of pins over the limit, and the drivers ahead of them, get their
+# masters from before the recovery back (FSR_RECOVER_SLEW_UNDO; on a copy of
+# the routed top, 10 cells took 235 pins back under the limit). Slew,
+# capacitance and fanout are then mended, and setup to the guard band. It slows
 # cells, which can also speed up a hold path where a smaller cell loads its
 # driver less, so functional hold at FF is padded again before the last
 # round.
 TOP_RECOVER_GUARD ?= 25
 top-eco-recover:
 	FSR_EXTRACT_SPEF=6_eco_recover.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_recover_extract CORNERS=slow
-	FSR_ECO_REPAIR="recover design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_recover.spef \
+	FSR_ECO_REPAIR="recover design setup" FSR_ECO_SDC=6_1_fill.sdc FSR_ECO_SPEF=6_eco_recover.spef FSR_RECOVER_SLEW_UNDO=1 \
 	  FSR_ECO_RECOVER_GUARD=$(TOP_RECOVER_GUARD) FSR_ECO_SLEW_MARGIN=20 FSR_ECO_SETUP_MARGIN=$(TOP_RECOVER_GUARD) \
 	  FSR_ECO_SETUP_ARGS=-skip_buffer_removal FSR_ECO_FREE_PORTS=test_mode \
 	  $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_recover CORNERS=slow
@@ -147,8 +159,8 @@ top-eco-recover:
 top-eco-last:
 	cp $(TOP_ROOT)/constraints/fsr_top_shift.sdc $(TOP_RESULTS)/6_eco_shift.sdc
 	FSR_EXTRACT_SPEF=6_eco_6.spef $(TOP_EXTRACT) RUN_LOG_NAME_STEM=6_eco_6_extract CORNERS=slow
-	FSR_ECO_REPAIR="design hold" FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_SPEF=6_eco_6.spef FSR_ECO_SLEW_MARGIN=20 \
-	  FSR_ECO_HOLD_MARGIN=10 $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_6 CORNERS=slow
+	FSR_ECO_REPAIR="ports design hold" FSR_ECO_SDC=6_eco_shift.sdc FSR_ECO_SPEF=6_eco_6.spef FSR_ECO_SLEW_MARGIN=20 \
+	  $(TOP_PORT_SLEW) FSR_ECO_HOLD_MARGIN=10 $(TOP_ECO) RUN_LOG_NAME_STEM=6_eco_6 CORNERS=slow
 	$(TOP_FLOW) do-6_report do-gds
 
 # Time the routed top and save a picture of it
