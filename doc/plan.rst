@@ -1189,9 +1189,12 @@ Port buffers, whose delays the port budgets were set with, clock cells,
 spares and hold cells are held. A swap between threshold voltages keeps a
 cell's layout and pins, so its nets keep their wires, and only the nets of
 resized cells are routed again. The resizer's recovery does not keep the
-slew limit: on a trial slice it left 980 pins over it. Slew and
-capacitance are therefore mended in the same round after it, and setup to
-the guard band. Hold is padded again after the recovery, in the same round
+slew limit: on a trial slice it left 980 pins over it, and buffering those
+nets put back more area than the recovery had taken out (13 um2 and 79
+buffers at the top of the first release 1.5 run). The round therefore gives
+the driver of each pin over the limit, and the drivers of that driver's
+inputs, their masters from before the recovery, up to four passes, before
+slew and capacitance are mended and setup is repaired to the guard band. Hold is padded again after the recovery, in the same round
 at the slice and in a round of its own at FF at the top.
 
 The guard band is part of this specification. Sign-off setup at SS stays at
@@ -1200,6 +1203,22 @@ The recovery keeps 25 ps, 5 ps above the level's floor, for the nets that
 are routed again after it. Hold is met at every corner in both modes with
 the flow's margins as they are (10 ps in the slice, 15 ps at the top after
 the tree).
+
+Tie cells
+~~~~~~~~~
+
+The floorplan's tie repair gives every constant pin a tie cell of its own.
+In release 1.4's slice 804 tie cells held 35.2 um2, and 792 of them each
+drove one memory pin: the unused write-data and mask bits of the eight
+register files and the twelve unused data bits of the eight RAMs.
+A tie output has no timing, and the kit's tie cells have no load limit, so
+before global placement the slice's flow merges the tie cells of one memory
+and one polarity into one (flow/scripts/tie_share.tcl): 24 tie cells then
+drive the memories' constant pins, and global placement puts each beside
+its memory's pin column. Tie cells that drive a port, a standard cell or
+pins of more than one instance stay as they are; the spares' ties are
+already shared within each group. The top has 16 tie cells and is not
+changed.
 
 Targets
 ~~~~~~~
