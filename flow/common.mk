@@ -70,9 +70,9 @@ slice-final:
 # The flow's filled database is kept as 6_1_fill_routed.odb. The repair
 # writes 6_1_fill.odb again, and the final report and GDS follow from it.
 # The routing repair keeps the gaps beside the macros' unused pins free
-# (flow/scripts/eco_route.tcl) and fails with markers left. Two setup
-# rounds follow, each routed again where the router finds a pin without an
-# access point (flow/scripts/eco_round.sh). The routed scan_en net came out about 14 ps
+# (flow/scripts/eco_route.tcl) and fails with markers left. It and the two
+# setup rounds that follow are each routed again where the router finds a
+# pin without an access point (flow/scripts/eco_round.sh). The routed scan_en net came out about 14 ps
 # slower than its global route, where the flow's last repair ran, and
 # each round loses about as much again when its new wires are routed.
 # A last round on the extracted wires, with both corners loaded, mends
@@ -86,7 +86,8 @@ SLICE_ECO_ROUND = $(FSR_ROOT)/flow/scripts/eco_round.sh $(SLICE_WORK)/logs/asap7
 slice-eco: slice-final
 	[ $(SLICE_RESULTS)/6_1_fill_routed.odb -nt $(SLICE_RESULTS)/5_route.odb ] || \
 	  cp $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_1_fill_routed.odb
-	FSR_ECO_MARKERS=$(SLICE_ECO_MARKERS) $(SLICE_FLOW) run \
+	$(FSR_ROOT)/flow/scripts/eco_round.sh $(SLICE_WORK)/logs/asap7/fsr_slice/base \
+	  FSR_ECO_MARKERS=$(SLICE_ECO_MARKERS) $(SLICE_FLOW) run \
 	  RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	FSR_ECO_REPAIR=setup FSR_ECO_SETUP_MARGIN=20 $(SLICE_ECO_ROUND) RUN_LOG_NAME_STEM=6_eco_setup
 	FSR_ECO_REPAIR=setup FSR_ECO_SETUP_MARGIN=40 $(SLICE_ECO_ROUND) RUN_LOG_NAME_STEM=6_eco_setup2

@@ -169,6 +169,25 @@ foreach net [$block getNets] {
 }
 puts "eco_route: [llength $added] more nets lie in the blockages or within a spacing of them: $added"
 
+# Take up the nets of pins that the router found no access point for
+# A try of this repair that stopped with DRT-1231 named them
+# (flow/scripts/eco_round.sh): the release 1.5 run's slice stopped on a scan
+# flop's SE pin, on a net that the repair had not taken up.
+if {[info exists ::env(FSR_ECO_ACCESS)] && [file exists $::env(FSR_ECO_ACCESS)]} {
+  set access [open $::env(FSR_ECO_ACCESS)]
+  foreach name [split [string trim [read $access]] \n] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 956 "eco_route: no net on the pin $name"
+    }
+    if {[lsearch -exact $nets [$iterm getNet]] < 0} {
+      lappend nets [$iterm getNet]
+    }
+    puts "eco_route: the net of $name is routed again (no access point in an earlier try)"
+  }
+  close $access
+}
+
 # Take up their wires and route them again
 # Filler cells come out first, since the router would see their rails
 # beside every cell. The global routes are kept, so the detailed router
