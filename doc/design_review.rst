@@ -436,7 +436,7 @@ kit's hold buffers and on the repairs that follow hold repair in the flow.
      - slice try 5 (980 pins over) against the release 1.5 run's slice,
        whose ``electrical`` and ``slack`` pass with a last round on the
        extracted wires; the top continued after that run's stop still has
-       two ``scan_out`` ports over the limit (runs/release_1_5.rst), a miss
+       two ``scan_out`` ports over the limit (runs/release_1_5_first.rst), a miss
    * - A11
      - A hold cell left on the wire from its driver drives a long wire with
        its weak output, so the path is slow at SS and the setup repair sizes

@@ -374,7 +374,7 @@ ports: ports, constraints, timing budgets, pins, outlines and the power
 grid are release 1.4's. The layout inside each level changes: hold
 repair uses the kit's hold buffers, and a recovery round slows paths with
 setup slack to spare (Design specification, section Area recovery). The
-slice's views in views/ are the release 1.5 run's (runs/release_1_5.rst);
+slice's views in views/ are the release 1.5 run's (runs/release_1_5_first.rst);
 inside the slice the worst setup slack at SS is +21.7 ps (release 1.4:
 +38.8), the outputs' against their budgets +25.4 ps, and the worst hold
 slack at FF +0.6 ps (release 1.4: +4.6). Release 1.4 stays buildable from commit

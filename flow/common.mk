@@ -111,7 +111,12 @@ slice-eco: slice-final
 # The nets that the recovery round changes are timed on placement
 # estimates, and a development slice then read 5 pins over the slew limit
 # at sign-off (355 ps at most, against 320). A last round on the extracted
-# wires mends slew and hold once more.
+# wires mends slew and hold once more. A guard round on the wires extracted
+# after it repairs setup to the guard band: the recovery and the last round
+# route again the nets that they change, and the second release 1.5 run's
+# slice came out at +16.6 ps at SS, under the +20 ps floor, where this
+# round, tried on a copy of that slice, took it to +26.7 ps with 7 cells
+# resized.
 SLICE_RECOVER_GUARD ?= 25
 SLICE_ECO_SETUP_KEEP ?= 25
 slice-eco-recover:
@@ -124,6 +129,11 @@ slice-eco-recover:
 	  RUN_LOG_NAME_STEM=6_eco_last_extract
 	FSR_ECO_REPAIR="design hold" FSR_ECO_SPEF=6_eco_last.spef FSR_ECO_SLEW_MARGIN=10 FSR_ECO_HOLD_MARGIN=5 \
 	  FSR_ECO_HOLD_SETUP_KEEP=$(SLICE_ECO_SETUP_KEEP) $(SLICE_ECO_ROUND) RUN_LOG_NAME_STEM=6_eco_last
+	FSR_EXTRACT_SPEF=6_eco_guard.spef $(SLICE_FLOW) run RUN_SCRIPT=$(FSR_ROOT)/flow/scripts/extract_spef.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_guard_extract
+	FSR_ECO_REPAIR="design setup hold" FSR_ECO_SPEF=6_eco_guard.spef FSR_ECO_SLEW_MARGIN=10 \
+	  FSR_ECO_SETUP_MARGIN=$(SLICE_RECOVER_GUARD) FSR_ECO_HOLD_MARGIN=5 FSR_ECO_HOLD_SETUP_KEEP=$(SLICE_ECO_SETUP_KEEP) \
+	  $(SLICE_ECO_ROUND) RUN_LOG_NAME_STEM=6_eco_guard
 	$(SLICE_FLOW) do-6_report do-gds
 
 # Timing views and abstract for the top

@@ -253,11 +253,60 @@ round                                  hold cells   area (um2)  worst slack (ps)
 The later rounds, the recovery and the final report had not ended when this record was written,
 and no sign-off ran on the trial.
 
+Third attempt at the area targets
+---------------------------------
+
+The first release run (release_1_5_first.rst) left the slice at 2,546.5 um2 and the top, carried
+on after its stop, at 2,672.3 um2. Its logs show where the area went back in: the recovery round
+added 11.3 um2 at the slice (2,533.1 before it, 2,544.4 after) and 13.0 um2 at the top (2,658.0,
+2,671.0), since its slew repair buffered the nets whose drivers the recovery had downsized (37
+resized and 116 buffers at the slice, 32 and 79 at the top). And the slice's breakdown after
+counted 804 tie cells, 35.2 um2, of which 792 each held one memory pin. The third attempt takes
+both levers at once, together with a port-slew repair at the top that adds area (below):
+
+* Tie cells of one memory and one polarity merged into one before global placement
+  (flow/scripts/tie_share.tcl): 768 tie cells removed, 24 left on the memories' pins.
+* The recovery gives the drivers of pins over the slew limit, and the drivers ahead of them, their
+  masters from before it (``FSR_RECOVER_SLEW_UNDO``), up to four passes, before the slew repair.
+
+On a copy of the continued top after its last round, a second recovery with the undo, run as a
+routed round at 4 threads, took 235 pins over the limit back under it by giving 10 cells their
+masters back, and its round left 2,668.1 um2 (from 2,672.3). The slice trial, the tree's RTL
+rebuilt to detailed routing with the shared tie cells at 4 and 8 threads, read at global routing
+(from the flow's metrics, standard cells with taps):
+
+=====================================  ===================  ===================
+figure at global routing               first release run    shared tie cells
+=====================================  ===================  ===================
+standard-cell area with taps           2,670.95 um2         2,640.54 um2
+setup WS / TNS at SS                   -14.9 / -1,637.9 ps  -5.7 / -75.3 ps
+hold cells moved beside their loads   660                  647
+=====================================  ===================  ===================
+
+Its detailed route stopped with 2 to 6 markers between logic nets at bank 3's pixel table pins
+(``Lef58EolKeepOut`` on M4), none on a tie net; the routing repair of the flow clears such
+markers. In the second release run the same slice came out of the routing repair only at its
+second try: the first stopped with DRT-1231 on a scan flop's SE pin, and the routing repair is now
+run again with that pin's net taken up, as the setup rounds were (flow/scripts/eco_round.sh). The
+slice's rounds in that run, against the first release run, from the flow's logs:
+
+=====================================  ====================  ====================
+round                                  first run (um2)       second run (um2)
+=====================================  ====================  ====================
+1, setup (20 ps margin)                2,527.5, 729 hold     2,499.6, 809 hold
+2, setup (40 ps margin)                2,532.5               2,508.0
+3, slew and hold on extracted wires    2,533.1, 732 hold     2,508.7, 812 hold
+4, recovery, slew, setup, hold         2,544.4               2,504.2
+5, last: slew and hold                 2,546.5, 732 hold     2,505.1, 813 hold
+=====================================  ====================  ====================
+
+In the second run's recovery round the resizer resized 2,103 cells, which put 1,261 pins over the
+slew limit; 68 cells given their masters back took them all under it, and the slew repair after
+that buffered 12 nets with 30 cells, the pins within its 10% margin.
+
 What was not done
 -----------------
 
-* The top was not built on a release 1.5 slice here; the release run builds it (release_1_5.rst).
-* No third attempt at the slice's area target: tie sharing, above, is the next lever.
-* The recovery takes no area at the slice. Giving back its downsizing where it breaks the slew
-  limit, in place of buffering those nets, was written (``FSR_RECOVER_SLEW_UNDO`` in
-  flow/scripts/recover_slack.tcl, off by default) and not run.
+* The top was not built on a release 1.5 slice here; the release run builds it (release_1_5_first.rst).
+* The tie sharing and the slew undo were taken together into the second release run, so their
+  shares of its area are not measured apart, except as the round table above shows them.

@@ -55,7 +55,9 @@ release 1.4, slice           sign-off    +38.8     0         +4.6      0        
 release 1.4, top             sign-off    +46.4     0         +11.2     0         0      2,690      `Release 1.4`_
 area 1.5 try 5, slice        sign-off    -39.7     --        +3.4      0         0      2,541      `Area 1.5`_
 area 1.5 try 7, slice        sign-off    +21.7     0         +0.6      0         0      2,546      `Area 1.5`_
-release 1.5, slice           sign-off    +21.7     0         +0.6      0         0      2,546      `Release 1.5`_
+release 1.5 1st, slice       sign-off    +21.7     0         +0.6      0         0      2,546      `Release 1.5, first run`_
+release 1.5, slice           sign-off    +16.6     0         +6.2      0         0      2,505      `Release 1.5`_
+dev copy, slice guard round  sign-off    +26.7     0         +6.2      0         --     2,505      `Release 1.5`_
 ===========================  ==========  ========  ========  ========  ========  =====  =========  ==============================
 
 .. _Slice placement: slice_placement.rst
@@ -76,6 +78,7 @@ release 1.5, slice           sign-off    +21.7     0         +0.6      0        
 .. _Metal 1.4: metal_1_4.rst
 .. _Release 1.4: release_1_4.rst
 .. _Area 1.5: area_1_5.rst
+.. _Release 1.5, first run: release_1_5_first.rst
 .. _Release 1.5: release_1_5.rst
 
 Other records: first synthesis and the FIFO depth (first_synthesis.rst), the top grid's early
@@ -107,11 +110,15 @@ the release 1.3 run's databases, four tries, is in metal_1_4.rst, and the releas
 (release_1_4.rst) is one ``make signoff`` from a clean checkout of 613a89d: the slice rebuilt byte
 for byte as release 1.3's, the top rebuilt and held to release 1.3's digests, the change applied in
 metal alone, ``fsr_slice`` and the changed ``fsr_top`` SIGNOFF PASS (``frozen`` passing against
-the base) and every own check passed. The release 1.5 run (release_1_5.rst) is one ``make
-signoff`` from a clean checkout of d2b24cf, which builds both levels from the RTL with the area
-recovery of area_1_5.rst: ``fsr_slice`` SIGNOFF OPEN, with only its area goal and the record of the
-old figures open; the run stopped in the top's fifth routed round (RSZ-0074), so no release 1.5 top
-was signed off.
+the base) and every own check passed. The first release 1.5 run (release_1_5_first.rst) is one
+``make signoff`` from a clean checkout of d2b24cf, which builds both levels from the RTL with the
+area recovery of area_1_5.rst: ``fsr_slice`` SIGNOFF OPEN, with only its area goal and the record
+of the old figures open; the run stopped in the top's fifth routed round (RSZ-0074), so no release
+1.5 top was signed off. The second release 1.5 run (release_1_5.rst) is one ``make signoff`` from a
+clean checkout of e9c1f0f, with shared tie cells, the recovery's slew undo and the top's port-slew
+repeaters: its slice meets the area target (2,505.1 um2) but fails ``rebuilt`` (stale committed
+views) and ``goals`` (a stale pending row), and its SS setup, +16.6 ps, is under the guard band's
++20 ps floor.
 
 The build of 8af3eb8 (top_causes.rst) is the first of the current flow, from an empty build but not
 one ``make signoff``: the release 1.0 misses fixed at their causes, with the top failing only shift-mode

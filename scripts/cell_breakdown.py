@@ -21,8 +21,10 @@ POWER_COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "
 # Names are those that the flow steps give their cells: repair_timing -hold
 # (hold*), buffer_ports (input*, output*), repair_design in timing-driven
 # global placement (place*) and on long wires (wire*), repair_timing -setup
-# (rebuffer*, split*, clone*), the clock tree (clkbuf_*, clkload*) and the
-# project's own clock and spare scripts. Synthesis names its cells _N_ or
+# (rebuffer*, split*, clone*; the first split cell of a session has no
+# number), the top's repeaters on output ports over the slew limit
+# (port_slew*), the clock tree (clkbuf_*, clkload*) and the project's own
+# clock and spare scripts. Synthesis names its cells _N_ or
 # after the RTL register.
 CLASSES = (
     "registers", "clock tree", "logic", "timing repair", "hold fix", "port buffers", "spares", "ties",
@@ -30,7 +32,7 @@ CLASSES = (
 PHYSICAL = ("taps", "fill", "decap", "edge cells")
 CLOCK_NAME = re.compile(r"^(clkbuf_|clkload\d|memory_clock_\d|slice_clock_|clock_spur_\d|register_clock_delay_\d"
                         r"|gate_clock_delay_\d)")
-REPAIR_NAME = re.compile(r"^(place|wire|load_slew|rebuffer|split|clone)\d+$")
+REPAIR_NAME = re.compile(r"^(place|wire|load_slew|rebuffer|split|clone|port_slew)\d*$")
 HOLD_NAME = re.compile(r"^hold\d+$")
 PORT_BUFFER_NAME = re.compile(r"^(input|output)\d+$")
 SPARE_NAME = re.compile(r"^spare_g\d+_")

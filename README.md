@@ -20,7 +20,7 @@ moves its hold chains beside their loads, setup repairs after hold repair remove
 routed round on each level recovers setup slack above a 25 ps guard band and mends slew after it.
 The breakdown of release 1.4 that this starts from is runs/breakdown_1_4.rst, the development is
 runs/area_1_5.rst, and the release run, one `make signoff` of d2b24cf from a clean checkout, is
-runs/release_1_5.rst. Its slice is SIGNOFF OPEN: 28 checks pass, and only
+runs/release_1_5_first.rst. Its slice is SIGNOFF OPEN: 28 checks pass, and only
 the area goal (2,546.5 um2 against at most 2,516) and the record of release 1.4's figures (since
 recorded from this run) stay open; setup at SS is +21.7 ps, above the +20 ps floor of the guard
 band, with 732 hold cells (target at most 922) and 77.795 mW (below release 1.4's 78.268). The
@@ -76,18 +76,18 @@ and release 1.4's change to it at 9c34ec5. The freeze is declared again at 83bcd
 release 1.4's change into the tree. The placed WNS row comes from earlier runs. "Release 1.4 run" is
 the clean `make signoff` of 613a89d (runs/release_1_4.rst); its slice is release 1.3's byte for
 byte, and its top is release 1.3's with the metal revision. "Release 1.5 run" is the clean
-`make signoff` of d2b24cf (runs/release_1_5.rst).
+`make signoff` of d2b24cf (runs/release_1_5_first.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: goals (cell area), record (release 1.4's figures, since recorded from this run) | release 1.5 run, slice sign-off |
 | top sign-off | SIGNOFF PASS | PASS, 32 checks, `frozen` against release 1.3's top among them | release 1.4 run, top sign-off |
 | hold cells, slice (release 1.5) | at most 922, 60% of release 1.4's 1,537 | 732 (718 HB4xp67, 7 HB2xp67, 7 other); met | release 1.5 run, `make cell-breakdown` |
-| hold cells, top's own (release 1.5) | at most 979, 60% of release 1.4's 1,633 | 570 at the release run's stop (before its recovery round); 572 in the top continued on a copy after the stop; met in both, not signed off | runs/release_1_5.rst |
-| slice standard-cell area (release 1.5) | at most 2,516 um2 | 2,546.5 um2 (release 1.4: 2,567.4); not met: the hold cells take 37.8 um2 out, and the timing-repair buffers put 20.1 um2 back | release 1.5 run, slice sign-off; runs/release_1_5.rst |
-| top standard-cell area (release 1.5) | at most 2,650 um2 | 2,654.2 um2 at the release run's stop, 2,672.3 um2 in the continued top, whose recovery round's slew repair added 79 cells (release 1.4: 2,690.2); not met | runs/release_1_5.rst |
+| hold cells, top's own (release 1.5) | at most 979, 60% of release 1.4's 1,633 | 570 at the release run's stop (before its recovery round); 572 in the top continued on a copy after the stop; met in both, not signed off | runs/release_1_5_first.rst |
+| slice standard-cell area (release 1.5) | at most 2,516 um2 | 2,546.5 um2 (release 1.4: 2,567.4); not met: the hold cells take 37.8 um2 out, and the timing-repair buffers put 20.1 um2 back | release 1.5 run, slice sign-off; runs/release_1_5_first.rst |
+| top standard-cell area (release 1.5) | at most 2,650 um2 | 2,654.2 um2 at the release run's stop, 2,672.3 um2 in the continued top, whose recovery round's slew repair added 79 cells (release 1.4: 2,690.2); not met | runs/release_1_5_first.rst |
 | slice power on the workload (release 1.5) | below release 1.4's 78.268 mW on this testbench | 77.795 mW; met | release 1.5 run, slice sign-off |
-| top power on the workload (release 1.5) | below release 1.4's 322.70 mW | 321.11 mW in the continued top, whose sign-off fails the slew limit at two `scan_out` ports; not signed off | runs/release_1_5.rst |
+| top power on the workload (release 1.5) | below release 1.4's 322.70 mW | 321.11 mW in the continued top, whose sign-off fails the slew limit at two `scan_out` ports; not signed off | runs/release_1_5_first.rst |
 | slice setup at 1.111 ns, SS / TT / FF | slack at least 0; at SS at least +20 ps (release 1.5 guard band) | +21.7 / +117.9 / +160.9 ps (release 1.4: +38.8 / +115.5 / +157.8) | release 1.5 run, slice sign-off |
 | slice hold, SS / TT / FF | slack at least 0 | +13.1 / +5.4 / +0.6 ps (release 1.4: +30.3 / +15.4 / +4.6) | release 1.5 run, slice sign-off |
 | top setup, func SS / TT / FF | slack at least 0 | +46.4 / +162.7 / +228.5 ps (release 1.3: +46.2 / +162.8 / +228.3) | release 1.4 run, top sign-off |
@@ -151,7 +151,7 @@ you want results to outlive the checkout.
 | `make ci` | the test command (about 10 minutes on a 15-core machine): bench, coverage and mutants at both levels, slice placement and its floorplan check, early constraint checks of both levels, the RTL reset check, each own check on its bad input, the spare check on the placed slice and on a copy with half its groups removed, and the ECO cases |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice flow by stage; `slice-eco` repairs router markers, then setup on the routed database, then slew and hold on its extracted wires |
-| `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | the top flow by stage, on the slice views; after the tree, `top-cts` moves far registers to their nearest leaf, reorders the top's scan chains leaf by leaf and repairs hold with the fast corner alone; `top-eco` measures the slice trunks on extracted wires and runs six repair rounds on the routed top, each on one corner's extracted wires and routed once: SS trunks, slew and setup; FF functional hold; FF shift-mode hold; SS shift-mode hold; SS functional hold, slew and setup; and (`top-eco-last`) SS shift-mode hold again |
+| `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | the top flow by stage, on the slice views; after the tree, `top-cts` moves far registers to their nearest leaf, reorders the top's scan chains leaf by leaf and repairs hold with the fast corner alone; `top-eco` measures the slice trunks on extracted wires and runs six repair rounds on the routed top, each on one corner's extracted wires and routed once: SS output ports over 280 ps of slew (a buffer half way along the wire), trunks, slew and setup; FF functional hold; FF shift-mode hold; SS shift-mode hold; SS functional hold, slew and setup; then (`top-eco-recover`) slack recovery at SS and FF functional hold; and (`top-eco-last`) SS output ports, slew and shift-mode hold again |
 | `make slice-images`, `slice-routed-image` | pictures of the placed slice and of the routed slice with its memories, cells, writeback band and upper wires |
 | `make top-ir` | the early static drop of the placed top from the bump pads, with each slice at its sign-off power |
 | `make signoff` | every level from the RTL and a clean build to GDS with its repair rounds, both sign-off runs, the own checks and the hand-off views; lists every step that did not pass and then fails (not in CI). In the release 1.4 run, which also applied that release's metal revision, it took 208 minutes on a 15-core machine with nothing beside it (slice 71, top 83, metal revision 22, top sign-off, own checks and hand-off 32) |
@@ -170,7 +170,7 @@ you want results to outlive the checkout.
 ## Open items
 
 Each is a known weakness with its figure and cause. None fails a sign-off check in the release 1.4
-run. Release 1.5 is not signed off (runs/release_1_5.rst): its run stopped in the top's fifth
+run. Release 1.5 is not signed off (runs/release_1_5_first.rst): its run stopped in the top's fifth
 routed round, and `signoff/pending` lists the slice's area goal and the top's old record.
 
 - Release 1.5's recovery rounds take no area at either level: the resizer's power recovery breaks
