@@ -431,8 +431,9 @@ kit's hold buffers and on the repairs that follow hold repair in the flow.
    * - A10
      - The recovery downsizes drivers past the slew limit, and the paths
        behind a slowed edge lose the guard band.
-     - Slew, capacitance and setup to the guard band are repaired in the
-       recovery round after it.
+     - The drivers of pins over the limit, and the drivers ahead of them,
+       get their masters from before the recovery back; slew, capacitance
+       and setup to the guard band are then repaired in the recovery round.
      - slice try 5 (980 pins over) against the release 1.5 run's slice,
        whose ``electrical`` and ``slack`` pass with a last round on the
        extracted wires; the top continued after that run's stop still has
@@ -444,3 +445,20 @@ kit's hold buffers and on the repairs that follow hold repair in the flow.
      - The slice's new hold chains go beside their loads.
      - the test on the slice's global routes (runs/area_1_5.rst); the
        breakdown's ``wb_in`` row on the release build
+   * - A12
+     - One tie cell driving all the constant pins of a memory strings a net
+       along the memory's pin column, and the router leaves markers there,
+       or ``drc`` or ``lvs`` finds a short.
+     - none needed if it routes clean; otherwise one tie cell a pin again
+     - the second release 1.5 run's slice: its routing repair's markers
+       (none on a tie net), sign-off ``drc`` (two draws) and ``lvs``
+       (runs/release_1_5.rst)
+   * - A13
+     - The recovery round and the last round route again the nets that they
+       change, and setup at SS ends under the guard band's floor after the
+       recovery judged it above.
+     - A guard round on the wires extracted after the last round repairs
+       setup to 25 ps, then hold.
+     - the second release 1.5 run's slice, +16.6 ps, a miss; the guard round
+       on the development copy of it, +26.7 ps (runs/release_1_5.rst); no
+       release run with the round yet

@@ -195,6 +195,16 @@ Two clock buffers, the leaf driver ``clkbuf_leaf_93_clk_regs`` (23.49 uA) and ``
 bank's halo, where the rail's M5 strap is missing, so it is fed from the east alone. The drop is
 within its limit (0.8%) and the dead ends are not fixed.
 
+Recorded figures, slice
+-----------------------
+
+``signoff run signoff/fsr_slice.toml --record -j 4`` on this run's slice (its own output folder),
+from a checkout with this run's views in views/ and without the slice's pending row, had SIGNOFF
+PASS (29 checks, ``rebuilt`` and ``goals`` among them; not applicable: frozen, antenna, levels,
+faults, and record, which that run writes) and wrote the slice's figures into runs/signoff.csv:
+setup +16.567 ps, hold +6.166 ps, power 77.7726 mW, cell area 2,505.11 um2, wire length
+200,353 um, 5,188 bench cycles.
+
 Second DRC draw, slice
 ----------------------
 
