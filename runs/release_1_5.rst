@@ -232,6 +232,13 @@ with setup at SS +26.7 ps (now ``u_dispatch.gen_lane[3].u_lane.table_write_addre
 (flow/common.mk, ``6_eco_guard``); no release run has been made with it.
 
 
+Pictures
+--------
+
+``make slice-images slice-routed-image`` on this run's slice databases gave
+runs/fsr_slice_1_5_placed.png and runs/fsr_slice_1_5_routed.png (the first run's are
+runs/fsr_slice_1_5_first_placed.png and runs/fsr_slice_1_5_first_routed.png).
+
 CI
 --
 

@@ -270,7 +270,7 @@ Pictures
 --------
 
 flow/scripts/slice_image.tcl and flow/scripts/slice_routed_image.tcl drew
-runs/fsr_slice_1_5_placed.png and runs/fsr_slice_1_5_routed.png from this run's slice databases.
+runs/fsr_slice_1_5_first_placed.png and runs/fsr_slice_1_5_first_routed.png from this run's slice databases.
 No picture of a release 1.5 top was drawn from this run.
 
 CI
