@@ -369,15 +369,16 @@ Release 1.5
 Release 1.5 keeps release 1.4's function, which is now part of the RTL,
 and builds both levels from the RTL again, so its top is a new layout on
 every layer and takes a full mask set, not a metal revision of release
-1.4. All 240 spare cells of each level are unused. Nothing changes at the
+1.4. Every spare cell of each level is unused. Nothing changes at the
 ports: ports, constraints, timing budgets, pins, outlines and the power
 grid are release 1.4's. The layout inside each level changes: hold
 repair uses the kit's hold buffers, and a recovery round slows paths with
 setup slack to spare (Design specification, section Area recovery). The
-slice's views in views/ are the release 1.5 run's (runs/release_1_5_first.rst);
-inside the slice the worst setup slack at SS is +21.7 ps (release 1.4:
-+38.8), the outputs' against their budgets +25.4 ps, and the worst hold
-slack at FF +0.6 ps (release 1.4: +4.6). Release 1.4 stays buildable from commit
+slice's views in views/ are the second release 1.5 run's
+(runs/release_1_5.rst); inside the slice the worst setup slack at SS is
++16.6 ps (release 1.4: +38.8), the outputs' against their budgets
++27.3 ps, and the worst hold slack at FF +6.2 ps (release 1.4: +4.6). The
+slice of that run holds 23 spare groups of 12. Release 1.4 stays buildable from commit
 613a89d and release 1.3 from e688585.
 
 Known limits

@@ -8,26 +8,27 @@ macros (eight `fakeram_256x64` node banks and eight `fakeregfile_64x64` pixel ta
 buffers). It is built in ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-**Release 1.5: run made, not signed off.** Release 1.5 rebuilds both levels from the RTL and
+**Release 1.5: two runs made, not signed off.** Release 1.5 rebuilds both levels from the RTL and
 takes area out of hold fixing (Design specification, section Area recovery). The tree holds
 release 1.4's function folded into its RTL and testbench: STATUS bits 11:8 keep each quad FIFO's
 full history until a COUNTER_CLEAR or a core reset, and ID reads 0x4653_5202 (Interface document,
 section FIFO full history). `make signoff` builds the slice and the top from that RTL and signs off
 the top that the top flow routes. It applies no metal revision, so every layer of the top is made
-again, and all 240 spare cells of each level are unused. Hold repair uses the kit's hold buffers
+again, and every spare cell of each level is unused. Hold repair uses the kit's hold buffers
 HB4xp67 and HB2xp67 ahead of BUFx2 and keeps setup slack for the later setup repairs, the slice
-moves its hold chains beside their loads, setup repairs after hold repair remove no buffer, and a
-routed round on each level recovers setup slack above a 25 ps guard band and mends slew after it.
-The breakdown of release 1.4 that this starts from is runs/breakdown_1_4.rst, the development is
-runs/area_1_5.rst, and the release run, one `make signoff` of d2b24cf from a clean checkout, is
-runs/release_1_5_first.rst. Its slice is SIGNOFF OPEN: 28 checks pass, and only
-the area goal (2,546.5 um2 against at most 2,516) and the record of release 1.4's figures (since
-recorded from this run) stay open; setup at SS is +21.7 ps, above the +20 ps floor of the guard
-band, with 732 hold cells (target at most 922) and 77.795 mW (below release 1.4's 78.268). The
-run stopped in the top's fifth routed round, where the resizer failed (RSZ-0074) after a hold
-repair had set the parasitics back to the global routes; the fix (21eeac8) came after the run,
-which was not made again. So no release 1.5 top is signed off, the own checks did not run on
-release 1.5, and the top rows below are release 1.4's. Release 1.4 stays the signed-off release.
+moves its hold chains beside their loads and shares one tie cell a memory and polarity, setup
+repairs after hold repair remove no buffer, and a routed round on each level recovers setup slack
+above a 25 ps guard band, gives the drivers that it pushed over the slew limit their masters back
+and mends slew after it. The breakdown of release 1.4 that this starts from is
+runs/breakdown_1_4.rst and the development is runs/area_1_5.rst. The first release run, of
+d2b24cf, stopped in the top's fifth routed round (runs/release_1_5_first.rst). The second, one
+`make signoff` of e9c1f0f from a clean checkout (runs/release_1_5.rst), meets the slice's area
+target (2,505.1 um2, at most 2,516), its hold-cell target (813, at most 922) and its power target
+(77.773 mW); its slice sign-off failed only `rebuilt` and `goals`, on the committed views and a
+pending row that the run made stale, and with those brought to the run the same slice has SIGNOFF
+PASS (its record run). But the slice's setup at SS came out at +16.6 ps, under the guard band's
++20 ps floor; a guard round that now ends the slice's rounds took a copy of it to +26.7 ps, and no
+release run has been made with it. The top of that run had not ended when this was written. Release 1.4 stays the signed-off release.
 
 To rebuild a signed-off release, check out its commit and run `make signoff` there: release 1.4
 from 613a89d (`git checkout 613a89d && make signoff`) and release 1.3 from e688585.
@@ -75,21 +76,22 @@ Figures name the run that made them; the records are in `runs/`. The RTL was fro
 and release 1.4's change to it at 9c34ec5. The freeze is declared again at 83bcd86, the commit that folds
 release 1.4's change into the tree. The placed WNS row comes from earlier runs. "Release 1.4 run" is
 the clean `make signoff` of 613a89d (runs/release_1_4.rst); its slice is release 1.3's byte for
-byte, and its top is release 1.3's with the metal revision. "Release 1.5 run" is the clean
-`make signoff` of d2b24cf (runs/release_1_5_first.rst).
+byte, and its top is release 1.3's with the metal revision. "Release 1.5 run" is the second
+release 1.5 run, the clean `make signoff` of e9c1f0f (runs/release_1_5.rst); "first 1.5 run" is
+that of d2b24cf (runs/release_1_5_first.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: goals (cell area), record (release 1.4's figures, since recorded from this run) | release 1.5 run, slice sign-off |
+| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; failed: `rebuilt` (the committed views were the first 1.5 run's) and `goals` (a pending row with nothing left to hold); with this run's views committed and the row removed, its record run on the same slice: SIGNOFF PASS, 29 checks | release 1.5 run, slice sign-off and record run |
 | top sign-off | SIGNOFF PASS | PASS, 32 checks, `frozen` against release 1.3's top among them | release 1.4 run, top sign-off |
-| hold cells, slice (release 1.5) | at most 922, 60% of release 1.4's 1,537 | 732 (718 HB4xp67, 7 HB2xp67, 7 other); met | release 1.5 run, `make cell-breakdown` |
+| hold cells, slice (release 1.5) | at most 922, 60% of release 1.4's 1,537 | 813 (794 HB4xp67, 10 HB2xp67, 9 other); met | release 1.5 run, `make cell-breakdown` |
 | hold cells, top's own (release 1.5) | at most 979, 60% of release 1.4's 1,633 | 570 at the release run's stop (before its recovery round); 572 in the top continued on a copy after the stop; met in both, not signed off | runs/release_1_5_first.rst |
-| slice standard-cell area (release 1.5) | at most 2,516 um2 | 2,546.5 um2 (release 1.4: 2,567.4); not met: the hold cells take 37.8 um2 out, and the timing-repair buffers put 20.1 um2 back | release 1.5 run, slice sign-off; runs/release_1_5_first.rst |
+| slice standard-cell area (release 1.5) | at most 2,516 um2 | 2,505.1 um2 (release 1.4: 2,567.4; first 1.5 run: 2,546.5); met, with shared tie cells (-33.6 um2) and no buffers after the recovery | release 1.5 run, slice sign-off |
 | top standard-cell area (release 1.5) | at most 2,650 um2 | 2,654.2 um2 at the release run's stop, 2,672.3 um2 in the continued top, whose recovery round's slew repair added 79 cells (release 1.4: 2,690.2); not met | runs/release_1_5_first.rst |
-| slice power on the workload (release 1.5) | below release 1.4's 78.268 mW on this testbench | 77.795 mW; met | release 1.5 run, slice sign-off |
+| slice power on the workload (release 1.5) | below release 1.4's 78.268 mW on this testbench | 77.773 mW; met | release 1.5 run, slice sign-off |
 | top power on the workload (release 1.5) | below release 1.4's 322.70 mW | 321.11 mW in the continued top, whose sign-off fails the slew limit at two `scan_out` ports; not signed off | runs/release_1_5_first.rst |
-| slice setup at 1.111 ns, SS / TT / FF | slack at least 0; at SS at least +20 ps (release 1.5 guard band) | +21.7 / +117.9 / +160.9 ps (release 1.4: +38.8 / +115.5 / +157.8) | release 1.5 run, slice sign-off |
-| slice hold, SS / TT / FF | slack at least 0 | +13.1 / +5.4 / +0.6 ps (release 1.4: +30.3 / +15.4 / +4.6) | release 1.5 run, slice sign-off |
+| slice setup at 1.111 ns, SS / TT / FF | slack at least 0; at SS at least +20 ps (release 1.5 guard band) | +16.6 / +111.1 / +147.1 ps (release 1.4: +38.8 / +115.5 / +157.8); the guard band's floor missed by 3.4 ps; +26.7 ps at SS on a copy of the slice after the guard round, not a release run | release 1.5 run, slice sign-off; runs/release_1_5.rst |
+| slice hold, SS / TT / FF | slack at least 0 | +30.1 / +15.8 / +6.2 ps (release 1.4: +30.3 / +15.4 / +4.6) | release 1.5 run, slice sign-off |
 | top setup, func SS / TT / FF | slack at least 0 | +46.4 / +162.7 / +228.5 ps (release 1.3: +46.2 / +162.8 / +228.3) | release 1.4 run, top sign-off |
 | top hold, func SS / TT / FF; shift SS / TT / FF | slack at least 0 | +32.1 / +20.4 / +11.2 ps; +19.8 / +16.8 / +11.2 ps (release 1.3: shift +20.2 / +17.2 / +11.2) | release 1.4 run, top sign-off |
 | flat timing across both levels, SS and FF | slack at least 0 | func: SS setup +26.3 ps, hold +30.3 ps, FF hold +6.9 ps; shift: SS hold +30.3 ps, FF hold +6.9 ps | release 1.4 run, `make flat-timing`; runs/flat_budget_table.rst |
@@ -170,15 +172,18 @@ you want results to outlive the checkout.
 ## Open items
 
 Each is a known weakness with its figure and cause. None fails a sign-off check in the release 1.4
-run. Release 1.5 is not signed off (runs/release_1_5_first.rst): its run stopped in the top's fifth
-routed round, and `signoff/pending` lists the slice's area goal and the top's old record.
+run. Release 1.5 is not signed off (runs/release_1_5.rst, runs/release_1_5_first.rst), and
+`signoff/pending` lists the top's old record.
 
-- Release 1.5's recovery rounds take no area at either level: the resizer's power recovery breaks
-  the slew limit, and the slew repair after it buffers more than the downsizing took out (slice:
-  116 and 13 cells; the top continued on a copy: 79). The slice misses its area target (2,546.5
-  against at most 2,516 um2) and the continued top its own (2,672.3 against at most 2,650). Not
-  tried: sharing tie cells (804 at the slice, 35.2 um2) and giving back the recovery's downsizing
-  where it breaks the slew limit (written in flow/scripts/recover_slack.tcl, off).
+- Release 1.5's slice setup at SS, +16.6 ps in the second release run, is under the guard band's
+  +20 ps floor. The recovery round began at +24.1 ps on its extracted wires; the recovery and the
+  last round route again the nets that they change, and which change took the 7.5 ps was not
+  traced. A guard round on the wires extracted after the last round (setup to 25 ps, then hold)
+  took a copy of that slice to +26.7 ps with 7 cells resized; it ends the slice's rounds now, and
+  no release run has been made with it.
+- In the second release run the slice's spare step placed 23 groups of 12, not 20: it adds groups
+  until every logic cell lies within 30 um of a complete group, which took 23 on that placement
+  (1.69% of the cells, within the 1 to 2% that it keeps).
 - The top continued after the release run's stop fails the slew limit at `scan_out[22]` and
   `scan_out[23]` (408 and 380 ps against 320), and its static drop rose to 2.03% (limit 2.2%,
   release 1.4 1.46%); neither cause was traced.
@@ -196,8 +201,8 @@ routed round, and `signoff/pending` lists the slice's area goal and the top's ol
   the ports' budgets from two different reference pins (runs/top_causes.rst, correction).
 - On the rebudgeted set the release 1.2 slice had 1,734 hold buffers (782 in release 1.1), mostly at
   `wb_in`, whose minimum budget carries the top's early arrival (runs/release_1_2.rst). Release
-  1.5's slice has 732, 258 of them on `wb_in`, with the kit's hold buffers and the chains beside
-  their loads; the slice's setup at SS is then +21.7 ps, 1.7 ps above the guard band's floor.
+  1.5's slice has 813 in its second release run, 259 of them on `wb_in`, with the kit's hold
+  buffers and the chains beside their loads; its `wb_in` paths keep +37.5 ps of setup at SS.
 - The top's spare flops hang on the slice clock trunks and register leaves, three groups through spur
   buffers, so they are clocked up to about 290 ps ahead of the top's registers. Sign-off's top clock
   skew figure counts them (291.6 ps in the release 1.4 run, 291.3 in release 1.3, 24.7 in release 1.2); they start and end
