@@ -35,7 +35,10 @@ slice routing repair (two tries), setup, hold, recovery,   23:05     80
 last round
 slice final report, GDS and its three views                00:25     2
 slice sign-off run (beside the top flow, 6 threads)        00:27     12
-top flow, rounds, sign-off, own checks, hand-off          00:27     (running)
+top flow to the routed, filled database and its report     00:27     38
+top repair rounds (round 1 at its second try), recovery,   01:05     ~95
+last round, final report and GDS
+top sign-off run                                           02:42     (running at 03:05)
 =========================================================  ========  ========
 
 The slice's rounds shared the machine with the development copy's for their first 40 minutes.
@@ -49,7 +52,8 @@ run           verdict
 fsr_slice     SIGNOFF FAIL, 28 checks passed; failed: rebuilt (the committed views were the
               first run's), goals (the pending row for the area goal, which passed, held
               nothing); not applicable: frozen, antenna, levels, faults
-fsr_top       the top's part had not ended when this record was written
+fsr_top       SIGNOFF FAIL on ``slack`` (see Top); every other check that had reported by
+              03:05 passed, ``electrical`` among them; ``drc`` had not ended then
 ============  ==============================================================================
 
 Slice
@@ -232,15 +236,71 @@ with setup at SS +26.7 ps (now ``u_dispatch.gen_lane[3].u_lane.table_write_addre
 (flow/common.mk, ``6_eco_guard``); no release run has been made with it.
 
 
+Top
+---
+
+The top's rounds, from the flow's logs (the first run's, to its stop, in release_1_5_first.rst):
+
+=====================================  ===========  ==========
+round                                  hold cells   area (um2)
+=====================================  ===========  ==========
+1, SS functional: ports, trunks,       533          2,640.1
+slew, setup (second try)
+2, FF functional: hold                 542          2,640.8
+3, FF shift: hold                      554          2,641.7
+4, SS shift: hold                      555          2,641.8
+5, SS functional: hold, slew, setup    555          2,643.7
+recovery, slew, setup (SS)             555          2,648.1
+FF functional hold                     555          2,648.1
+6, SS shift: ports, slew, hold         557          2,649.5
+=====================================  ===========  ==========
+
+Round 1's first try stopped with DRT-1231 and its second routed clean (flow/scripts/eco_round.sh).
+Its port step put a repeater on 3 output ports over 280 ps; the top's ``electrical`` check passed,
+so no port is over the slew limit. In the recovery round the resizer resized 1,557 cells, which
+put 634 pins over the slew limit; 32 cells given their masters back took them all under it, and
+the slew repair after that buffered 26 nets with 45 cells, the pins within its 20% margin. The
+top's own standard-cell area came out at 2,649.5 um2 in the flow's count (target at most 2,650,
+release 1.4: 2,690.2), and its hold cells at 557 (target at most 979, release 1.4: 1,633).
+
+The top's sign-off fails ``slack``: functional setup at SS is -8.6 ps, 7 of 7,313 endpoints miss
+by 31.1 ps in all, every one from the slice output ``u_slice_se/event_bin`` into the event counters
+of slice port 3 (``g_slice_port[3].u_counters.count[123]`` the worst)::
+
+   0.2743 ^ u_slice_se/clk (fsr_slice)
+   0.7411 ^ u_slice_se/event_bin (fsr_slice)           13.5 fF
+   0.8704 ^ place4367/Y (BUFx2_ASAP7_75t_R)            24.3 fF, slew 204 ps
+   ...      five OR5x1 and an OR3x1, XNOR2x2, AND2x2
+   1.4849 ^ g_slice_port[3].u_counters.count[123]$_SDFF_PP0_/D
+   -0.0086  slack (VIOLATED)
+
+A BUFx2 drives 24.3 fF after the slice's output, where the flow's rounds had setup met. Which round
+left it so (the recovery, which held the guard band on the wires it estimated, or the hold cells of
+the later rounds, which keep no setup margin at the top) was not traced. The fix is the slice's: a
+guard round at SS on the wires extracted after the last round, setup then hold; it was not tried on
+the top.
+
 Pictures
 --------
 
 ``make slice-images slice-routed-image`` on this run's slice databases gave
 runs/fsr_slice_1_5_placed.png and runs/fsr_slice_1_5_routed.png (the first run's are
-runs/fsr_slice_1_5_first_placed.png and runs/fsr_slice_1_5_first_routed.png).
+runs/fsr_slice_1_5_first_placed.png and runs/fsr_slice_1_5_first_routed.png), and
+flow/top/top_image.tcl on the top's 3_place.odb and 6_final.odb gave runs/fsr_top_1_5_placed.png
+and runs/fsr_top_1_5_routed.png.
 
 CI
 --
 
 ``.ci/run`` from a fresh clone with an empty HOME, at 4 threads, passed on bd97db6 in 22.9 minutes
 (the flow's three changes, before the routing-repair fix of e9c1f0f, which CI does not reach).
+
+Not done
+--------
+
+* The top's sign-off had not ended, and the own checks and the hand-off had not run, when this
+  record was written; their results are not in it.
+* No top breakdown after, no ``make view-gap``, no second DRC draw of the top and no ``--record``
+  of the top on this run.
+* No release run with the slice's guard round, and no guard round at the top.
+* doc/spare_cells.rst still gives release 1.3's spare lists.
