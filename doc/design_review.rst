@@ -434,10 +434,11 @@ kit's hold buffers and on the repairs that follow hold repair in the flow.
      - The drivers of pins over the limit, and the drivers ahead of them,
        get their masters from before the recovery back; slew, capacitance
        and setup to the guard band are then repaired in the recovery round.
-     - slice try 5 (980 pins over) against the release 1.5 run's slice,
-       whose ``electrical`` and ``slack`` pass with a last round on the
-       extracted wires; the top continued after that run's stop still has
-       two ``scan_out`` ports over the limit (runs/release_1_5_first.rst), a miss
+     - slice try 5 (980 pins over); the second release 1.5 run, where the
+       undo took 1,261 pins at the slice and 634 at the top back under the
+       limit, and both levels' ``electrical`` passed (runs/release_1_5.rst);
+       the top's ``slack`` failed there (-8.6 ps at SS), a miss, not traced
+       to the recovery
    * - A11
      - A hold cell left on the wire from its driver drives a long wire with
        its weak output, so the path is slow at SS and the setup repair sizes
@@ -462,3 +463,12 @@ kit's hold buffers and on the repairs that follow hold repair in the flow.
      - the second release 1.5 run's slice, +16.6 ps, a miss; the guard round
        on the development copy of it, +26.7 ps (runs/release_1_5.rst); no
        release run with the round yet
+   * - A14
+     - An output port's wire runs far along a channel between slices, whose
+       resistance sets the slew whatever the driver, and the slew repair,
+       which times its own wire estimate, leaves it over the limit.
+     - A repeater half way along each output port's wire whose extracted
+       slew exceeds 280 ps, in the top's first and last rounds.
+     - the first run's continued top, ``scan_out[22]`` at 408 ps, a miss;
+       the second release 1.5 run's top, 3 repeaters and ``electrical``
+       passing (runs/release_1_5.rst)

@@ -28,7 +28,7 @@ target (2,505.1 um2, at most 2,516), its hold-cell target (813, at most 922) and
 pending row that the run made stale, and with those brought to the run the same slice has SIGNOFF
 PASS (its record run). But the slice's setup at SS came out at +16.6 ps, under the guard band's
 +20 ps floor; a guard round that now ends the slice's rounds took a copy of it to +26.7 ps, and no
-release run has been made with it. The top of that run had not ended when this was written. Release 1.4 stays the signed-off release.
+release run has been made with it. Its top, at 2,649.5 um2 in the flow's count (target at most 2,650) with 557 hold cells and no port over the slew limit, fails sign-off's `slack`: functional setup at SS is -8.6 ps on 7 endpoints from the slice output `event_bin` into the top's event counters; the own checks and the hand-off had not run when this was written. Release 1.4 stays the signed-off release.
 
 To rebuild a signed-off release, check out its commit and run `make signoff` there: release 1.4
 from 613a89d (`git checkout 613a89d && make signoff`) and release 1.3 from e688585.
@@ -184,9 +184,12 @@ run. Release 1.5 is not signed off (runs/release_1_5.rst, runs/release_1_5_first
 - In the second release run the slice's spare step placed 23 groups of 12, not 20: it adds groups
   until every logic cell lies within 30 um of a complete group, which took 23 on that placement
   (1.69% of the cells, within the 1 to 2% that it keeps).
-- The top continued after the release run's stop fails the slew limit at `scan_out[22]` and
-  `scan_out[23]` (408 and 380 ps against 320), and its static drop rose to 2.03% (limit 2.2%,
-  release 1.4 1.46%); neither cause was traced.
+- The second release 1.5 run's top misses functional setup at SS by 8.6 ps on 7 endpoints, from
+  `u_slice_se/event_bin` through a BUFx2 that drives 24.3 fF into the event counters of slice port
+  3; the flow's rounds had setup met there, and which round left the weak buffer was not traced. A
+  guard round at SS on extracted wires, as the slice now has, was not tried on the top. Its output
+  ports are within the slew limit with the port-slew repeaters (the continued top of the first
+  run had `scan_out[22]` at 408 ps).
 
 - At the slices' inputs the views read hold up to 6.3 ps better than flat timing at FF in the
   release 1.2 run (`quad_data`; `wb_in` +0.9 to +4.8 ps), against 9.4 ps in release 1.1
