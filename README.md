@@ -85,11 +85,11 @@ that of d2b24cf (runs/release_1_5_first.rst).
 | slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; failed: `rebuilt` (the committed views were the first 1.5 run's) and `goals` (a pending row with nothing left to hold); with this run's views committed and the row removed, its record run on the same slice: SIGNOFF PASS, 29 checks | release 1.5 run, slice sign-off and record run |
 | top sign-off | SIGNOFF PASS | PASS, 32 checks, `frozen` against release 1.3's top among them | release 1.4 run, top sign-off |
 | hold cells, slice (release 1.5) | at most 922, 60% of release 1.4's 1,537 | 813 (794 HB4xp67, 10 HB2xp67, 9 other); met | release 1.5 run, `make cell-breakdown` |
-| hold cells, top's own (release 1.5) | at most 979, 60% of release 1.4's 1,633 | 570 at the release run's stop (before its recovery round); 572 in the top continued on a copy after the stop; met in both, not signed off | runs/release_1_5_first.rst |
+| hold cells, top's own (release 1.5) | at most 979, 60% of release 1.4's 1,633 | 557 in the flow's count after the last round; met, not signed off (the top's `slack` fails) | release 1.5 run, top flow logs |
 | slice standard-cell area (release 1.5) | at most 2,516 um2 | 2,505.1 um2 (release 1.4: 2,567.4; first 1.5 run: 2,546.5); met, with shared tie cells (-33.6 um2) and no buffers after the recovery | release 1.5 run, slice sign-off |
-| top standard-cell area (release 1.5) | at most 2,650 um2 | 2,654.2 um2 at the release run's stop, 2,672.3 um2 in the continued top, whose recovery round's slew repair added 79 cells (release 1.4: 2,690.2); not met | runs/release_1_5_first.rst |
+| top standard-cell area (release 1.5) | at most 2,650 um2 | 2,649.5 um2 in the flow's count after the last round (release 1.4: 2,690.2; first 1.5 run's continued top: 2,672.3); met by 0.5 um2, not signed off | release 1.5 run, top flow logs |
 | slice power on the workload (release 1.5) | below release 1.4's 78.268 mW on this testbench | 77.773 mW; met | release 1.5 run, slice sign-off |
-| top power on the workload (release 1.5) | below release 1.4's 322.70 mW | 321.11 mW in the continued top, whose sign-off fails the slew limit at two `scan_out` ports; not signed off | runs/release_1_5_first.rst |
+| top power on the workload (release 1.5) | below release 1.4's 322.70 mW | not read: the top's sign-off had not ended when this was written (first 1.5 run's continued top: 321.11 mW) | runs/release_1_5.rst |
 | slice setup at 1.111 ns, SS / TT / FF | slack at least 0; at SS at least +20 ps (release 1.5 guard band) | +16.6 / +111.1 / +147.1 ps (release 1.4: +38.8 / +115.5 / +157.8); the guard band's floor missed by 3.4 ps; +26.7 ps at SS on a copy of the slice after the guard round, not a release run | release 1.5 run, slice sign-off; runs/release_1_5.rst |
 | slice hold, SS / TT / FF | slack at least 0 | +30.1 / +15.8 / +6.2 ps (release 1.4: +30.3 / +15.4 / +4.6) | release 1.5 run, slice sign-off |
 | top setup, func SS / TT / FF | slack at least 0 | +46.4 / +162.7 / +228.5 ps (release 1.3: +46.2 / +162.8 / +228.3) | release 1.4 run, top sign-off |
