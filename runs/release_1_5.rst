@@ -38,7 +38,7 @@ slice sign-off run (beside the top flow, 6 threads)        00:27     12
 top flow to the routed, filled database and its report     00:27     38
 top repair rounds (round 1 at its second try), recovery,   01:05     ~95
 last round, final report and GDS
-top sign-off run                                           02:42     (running at 03:05)
+top sign-off run                                           02:42     31
 =========================================================  ========  ========
 
 The slice's rounds shared the machine with the development copy's for their first 40 minutes.
@@ -52,8 +52,10 @@ run           verdict
 fsr_slice     SIGNOFF FAIL, 28 checks passed; failed: rebuilt (the committed views were the
               first run's), goals (the pending row for the area goal, which passed, held
               nothing); not applicable: frozen, antenna, levels, faults
-fsr_top       SIGNOFF FAIL on ``slack`` (see Top); every other check that had reported by
-              03:05 passed, ``electrical`` among them; ``drc`` had not ended then
+fsr_top       SIGNOFF FAIL, 28 checks passed; failed: slack (see Top), levels (the slice's
+              report says FAIL); open: record (pending row); goals and electrical pass
+own checks    running at landing; flat timing SS functional: PASS, setup +11.5 ps, hold
+              +30.1 ps (under the guard band's +15 ps flat floor); the rest not read
 ============  ==============================================================================
 
 Slice
@@ -260,8 +262,11 @@ Its port step put a repeater on 3 output ports over 280 ps; the top's ``electric
 so no port is over the slew limit. In the recovery round the resizer resized 1,557 cells, which
 put 634 pins over the slew limit; 32 cells given their masters back took them all under it, and
 the slew repair after that buffered 26 nets with 45 cells, the pins within its 20% margin. The
-top's own standard-cell area came out at 2,649.5 um2 in the flow's count (target at most 2,650,
-release 1.4: 2,690.2), and its hold cells at 557 (target at most 979, release 1.4: 1,633).
+top's own standard-cell area came out at 2,649.49 um2 at sign-off (target at most 2,650, release
+1.4: 2,690.2; its goal passed), its hold cells at 557 (target at most 979, release 1.4: 1,633),
+and its power on the workload at 320.82 mW (below release 1.4's 322.70). Sign-off's other
+figures: hold at SS, TT and FF +29.6, +20.9 and +12.3 ps (functional), +20.2, +20.0 and +12.3 ps
+(shift); setup at TT and FF +160.3 and +227.2 ps; static drop 1.26%; port skew 16.1 ps.
 
 The top's sign-off fails ``slack``: functional setup at SS is -8.6 ps, 7 of 7,313 endpoints miss
 by 31.1 ps in all, every one from the slice output ``u_slice_se/event_bin`` into the event counters
@@ -298,8 +303,8 @@ CI
 Not done
 --------
 
-* The top's sign-off had not ended, and the own checks and the hand-off had not run, when this
-  record was written; their results are not in it.
+* The own checks and the hand-off had not ended when this record was written; only the first flat
+  timing session is in it.
 * No top breakdown after, no ``make view-gap``, no second DRC draw of the top and no ``--record``
   of the top on this run.
 * No release run with the slice's guard round, and no guard round at the top.

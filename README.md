@@ -28,7 +28,7 @@ target (2,505.1 um2, at most 2,516), its hold-cell target (813, at most 922) and
 pending row that the run made stale, and with those brought to the run the same slice has SIGNOFF
 PASS (its record run). But the slice's setup at SS came out at +16.6 ps, under the guard band's
 +20 ps floor; a guard round that now ends the slice's rounds took a copy of it to +26.7 ps, and no
-release run has been made with it. Its top, at 2,649.5 um2 in the flow's count (target at most 2,650) with 557 hold cells and no port over the slew limit, fails sign-off's `slack`: functional setup at SS is -8.6 ps on 7 endpoints from the slice output `event_bin` into the top's event counters; the own checks and the hand-off had not run when this was written. Release 1.4 stays the signed-off release.
+release run has been made with it. Its top, at 2,649.5 um2 in the flow's count (target at most 2,650) with 557 hold cells and no port over the slew limit, has SIGNOFF FAIL: `slack` fails with functional setup at SS at -8.6 ps on 7 endpoints from the slice output `event_bin` into the top's event counters, and `levels` with the slice's report; its area (2,649.49 um2) and power (320.82 mW) goals pass. Flat SS functional setup is +11.5 ps, under the +15 ps floor; the other own checks and the hand-off had not ended when this was written. Release 1.4 stays the signed-off release.
 
 To rebuild a signed-off release, check out its commit and run `make signoff` there: release 1.4
 from 613a89d (`git checkout 613a89d && make signoff`) and release 1.3 from e688585.
@@ -87,9 +87,9 @@ that of d2b24cf (runs/release_1_5_first.rst).
 | hold cells, slice (release 1.5) | at most 922, 60% of release 1.4's 1,537 | 813 (794 HB4xp67, 10 HB2xp67, 9 other); met | release 1.5 run, `make cell-breakdown` |
 | hold cells, top's own (release 1.5) | at most 979, 60% of release 1.4's 1,633 | 557 in the flow's count after the last round; met, not signed off (the top's `slack` fails) | release 1.5 run, top flow logs |
 | slice standard-cell area (release 1.5) | at most 2,516 um2 | 2,505.1 um2 (release 1.4: 2,567.4; first 1.5 run: 2,546.5); met, with shared tie cells (-33.6 um2) and no buffers after the recovery | release 1.5 run, slice sign-off |
-| top standard-cell area (release 1.5) | at most 2,650 um2 | 2,649.5 um2 in the flow's count after the last round (release 1.4: 2,690.2; first 1.5 run's continued top: 2,672.3); met by 0.5 um2, not signed off | release 1.5 run, top flow logs |
+| top standard-cell area (release 1.5) | at most 2,650 um2 | 2,649.49 um2 (release 1.4: 2,690.2; first 1.5 run's continued top: 2,672.3); the goal passes, not signed off | release 1.5 run, top sign-off |
 | slice power on the workload (release 1.5) | below release 1.4's 78.268 mW on this testbench | 77.773 mW; met | release 1.5 run, slice sign-off |
-| top power on the workload (release 1.5) | below release 1.4's 322.70 mW | not read: the top's sign-off had not ended when this was written (first 1.5 run's continued top: 321.11 mW) | runs/release_1_5.rst |
+| top power on the workload (release 1.5) | below release 1.4's 322.70 mW | 320.82 mW; the goal passes, not signed off | release 1.5 run, top sign-off |
 | slice setup at 1.111 ns, SS / TT / FF | slack at least 0; at SS at least +20 ps (release 1.5 guard band) | +16.6 / +111.1 / +147.1 ps (release 1.4: +38.8 / +115.5 / +157.8); the guard band's floor missed by 3.4 ps; +26.7 ps at SS on a copy of the slice after the guard round, not a release run | release 1.5 run, slice sign-off; runs/release_1_5.rst |
 | slice hold, SS / TT / FF | slack at least 0 | +30.1 / +15.8 / +6.2 ps (release 1.4: +30.3 / +15.4 / +4.6) | release 1.5 run, slice sign-off |
 | top setup, func SS / TT / FF | slack at least 0 | +46.4 / +162.7 / +228.5 ps (release 1.3: +46.2 / +162.8 / +228.3) | release 1.4 run, top sign-off |
