@@ -39,8 +39,8 @@ early-top: top-synth
 	signoff run signoff/fsr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/fsr_top.early
 
 # The test command of CI
-ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl budgets-check checks-cases spare-check-cases eco-cases \
-  breakdown-cases ir-worst-point-cases
+ci: bench slice-check-floorplan early-slice ci-slice-views reset-xcheck-rtl ready-rule ready-rule-cases budgets-check \
+  checks-cases spare-check-cases eco-cases breakdown-cases ir-worst-point-cases
 	$(MAKE) early-top
 
 # Every level from a clean checkout to GDS, then sign-off and the own checks

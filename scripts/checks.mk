@@ -31,7 +31,7 @@ TOP_CHAINS = --chains 40 --group fsr_slice:0:8 --group fsr_slice:8:8 --group fsr
   --group fsr_slice:24:8 --group fsr_top:32:8
 
 .PHONY: own-checks flat-timing budget-table budgets-check scan-shift scan-shift-slice scan-shift-top \
-  reset-xcheck reset-xcheck-rtl reset-xcheck-netlist vt-share check-top-floorplan \
+  reset-xcheck reset-xcheck-rtl reset-xcheck-netlist ready-rule ready-rule-cases vt-share check-top-floorplan \
   checks-placed-views checks-cases view-gap insertion-probe spare-check spare-check-cases spare-list
 
 own-checks: flat-timing scan-shift reset-xcheck vt-share check-top-floorplan spare-check
@@ -150,6 +150,19 @@ reset-xcheck-rtl:
 reset-xcheck-netlist:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/reset_xcheck.py --netlist $(TOP_NETLIST) --netlist $(SLICE_NETLIST) \
 	  $(CHECKS_MODELS) --liberty "$(call CHECKS_LIBERTY,WC)" --work $(CHECKS_WORK)/reset/netlist
+
+# Rasterizer ready rule, cycle by cycle on the RTL
+ready-rule:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/ready_rule.py --design $(CHECKS_ROOT)/designs/fsr_top.json \
+	  $(CHECKS_MODELS) --work $(CHECKS_WORK)/ready/rtl
+
+# Run it on a copy of the RTL with a ready fault, where it must fail
+ready-rule-cases:
+	@rm -rf $(CHECKS_WORK)/cases/ready_rule && mkdir -p $(CHECKS_WORK)/cases/ready_rule
+	@cp -r $(CHECKS_ROOT)/rtl $(CHECKS_WORK)/cases/ready_rule/
+	@cd $(CHECKS_WORK)/cases/ready_rule && patch -s -p1 < $(CASES)/ready_rule_fault.patch
+	@$(call expect_failure,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/ready_rule.py --design $(CHECKS_ROOT)/designs/fsr_top.json \
+	  --rtl $(CHECKS_WORK)/cases/ready_rule/rtl $(CHECKS_MODELS) --work $(CHECKS_WORK)/cases/ready_rule/run --seed 1,ready_rule,ready_rule: FAIL cycle)
 
 # SLVT share and the top floorplan
 vt-share:

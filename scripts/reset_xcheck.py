@@ -62,6 +62,88 @@ def used_masters(paths):
     return used
 
 
+def cell_models():
+    return [os.path.join(ROOT, "tests/cases/cells", name)
+            for name in ("ICGx1_ASAP7_75t_R.v", "DFFASRHQNx1_ASAP7_75t_R.v")]
+
+
+def netlist_sources(netlist_paths, liberty, models, work):
+    """Netlists with cell models from the kit's Liberty."""
+    # Build cell models from the kit's Liberty
+    # read_liberty leaves out the clock gates, so every gate master gets
+    # a copy of the own ICGx1 model under its name.
+    netlists = [need(path) for path in netlist_paths]
+    libraries = [need(path) for path in liberty.split()]
+    if not libraries:
+        fail("netlist runs need --liberty")
+    cells = os.path.join(work, "cells.v")
+    say(f"building cell models from {len(libraries)} Liberty files into {cells}")
+    run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {' '.join(libraries)}; "
+         f"write_verilog -noattr {cells}"], os.path.join(work, "cells.log"), 600)
+    defined = defined_modules([cells] + models + netlists)
+    with open(cell_models()[0]) as source:
+        gate = source.read()
+    extra = []
+    for master, empty in sorted(used_masters(netlists).items()):
+        if master in defined:
+            continue
+        if master.startswith("ICG"):
+            extra.append(gate.replace("ICGx1_ASAP7_75t_R", master))
+        elif empty:
+            extra.append(f"module {master} ();\nendmodule\n")
+        else:
+            fail(f"no model for {master}")
+    generated = os.path.join(work, "own_cells.v")
+    with open(generated, "w") as output:
+        output.write("\n".join(extra))
+    say(f"{len(extra)} cells modelled here: clock gates and cells without pins")
+    return [cells, generated] + models + netlists
+
+
+def rtl_sources(design_path, models, work, rtl=None):
+    """Yosys's elaboration of a design's RTL, with the macro and cell models."""
+    # Elaborate the RTL with Yosys
+    # Icarus can't index packed arrays with a loop variable, which the
+    # RTL does, so it simulates Yosys's elaboration of the RTL instead.
+    with open(need(design_path)) as source:
+        design = json.load(source)
+    files = []
+    for path in design["files"]:
+        if rtl and path.startswith("rtl/"):
+            files.append(need(os.path.join(os.path.abspath(rtl), path[len("rtl/"):])))
+        else:
+            files.append(need(os.path.join(ROOT, path)))
+    top = design["top"]
+    elaborated = os.path.join(work, f"{top}_rtl.v")
+    say(f"elaborating {len(files)} RTL files of {top} with Yosys")
+    blackboxes = " ".join(cell_models() + models)
+    script = (f"read_verilog -lib {blackboxes}; read_slang {' '.join(files)} --top {top}; "
+              f"hierarchy -top {top}; proc; bwmuxmap; opt_clean; write_verilog -noattr {elaborated}")
+    run(["yosys", "-q", "-p", script], os.path.join(work, "yosys.log"), 600)
+    return [elaborated] + models + cell_models()
+
+
+def simulate(bench, top, sources, work, seed, label):
+    """Compile and run a testbench, which must print NAME: PASS and no FAIL."""
+    # Compile and run the testbench
+    say(f"compiling the {label} testbench with Icarus")
+    compiled = os.path.join(work, f"{NAME}.vvp")
+    run(["iverilog", "-g2012", "-I", os.path.dirname(os.path.abspath(bench)), "-o", compiled, "-s", top, bench] + sources,
+        os.path.join(work, "iverilog.log"), 1800)
+    log = os.path.join(work, "simulation.log")
+    say(f"simulating, log in {log}")
+    run(["vvp", "-n", compiled, f"+seed={seed}"], log, 3600)
+    with open(log) as source:
+        lines = [line.rstrip() for line in source]
+    for line in lines:
+        if line.startswith(f"{NAME}:"):
+            print(line, flush=True)
+    if not any(line.startswith(f"{NAME}: PASS") for line in lines):
+        fail(f"{label}: the testbench gave no PASS")
+    if any("FAIL" in line for line in lines):
+        fail(f"{label}: the testbench reported a failure")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset check of the top's control outputs.")
     parser.add_argument("--design", help="design JSON whose RTL files are simulated")
@@ -75,78 +157,17 @@ def main():
 
     os.makedirs(args.work, exist_ok=True)
     work = os.path.abspath(args.work)
-    own_cells = [os.path.join(ROOT, "tests/cases/cells", name)
-                 for name in ("ICGx1_ASAP7_75t_R.v", "DFFASRHQNx1_ASAP7_75t_R.v")]
     models = [need(path) for path in args.model]
     need(args.bench)
-
     if args.netlist:
-        # Build cell models from the kit's Liberty
-        # read_liberty leaves out the clock gates, so every gate master gets
-        # a copy of the own ICGx1 model under its name.
-        netlists = [need(path) for path in args.netlist]
-        libraries = [need(path) for path in args.liberty.split()]
-        if not libraries:
-            fail("netlist runs need --liberty")
-        cells = os.path.join(work, "cells.v")
-        say(f"building cell models from {len(libraries)} Liberty files into {cells}")
-        run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {' '.join(libraries)}; "
-             f"write_verilog -noattr {cells}"], os.path.join(work, "cells.log"), 600)
-        defined = defined_modules([cells] + models + netlists)
-        with open(own_cells[0]) as source:
-            gate = source.read()
-        extra = []
-        for master, empty in sorted(used_masters(netlists).items()):
-            if master in defined:
-                continue
-            if master.startswith("ICG"):
-                extra.append(gate.replace("ICGx1_ASAP7_75t_R", master))
-            elif empty:
-                extra.append(f"module {master} ();\nendmodule\n")
-            else:
-                fail(f"no model for {master}")
-        generated = os.path.join(work, "own_cells.v")
-        with open(generated, "w") as output:
-            output.write("\n".join(extra))
-        say(f"{len(extra)} cells modelled here: clock gates and cells without pins")
-        sources = [cells, generated] + models + netlists
+        sources = netlist_sources(args.netlist, args.liberty, models, work)
         label = "netlist"
-    else:
-        # Elaborate the RTL with Yosys
-        # Icarus can't index packed arrays with a loop variable, which the
-        # RTL does, so it simulates Yosys's elaboration of the RTL instead.
-        if not args.design:
-            fail("give --design or --netlist")
-        with open(need(args.design)) as source:
-            design = json.load(source)
-        files = [need(os.path.join(ROOT, path)) for path in design["files"]]
-        top = design["top"]
-        elaborated = os.path.join(work, f"{top}_rtl.v")
-        say(f"elaborating {len(files)} RTL files of {top} with Yosys")
-        blackboxes = " ".join(own_cells + models)
-        script = (f"read_verilog -lib {blackboxes}; read_slang {' '.join(files)} --top {top}; "
-                  f"hierarchy -top {top}; proc; bwmuxmap; opt_clean; write_verilog -noattr {elaborated}")
-        run(["yosys", "-q", "-p", script], os.path.join(work, "yosys.log"), 600)
-        sources = [elaborated] + models + own_cells
+    elif args.design:
+        sources = rtl_sources(args.design, models, work)
         label = "RTL"
-
-    # Compile and run the testbench
-    say(f"compiling the {label} testbench with Icarus")
-    compiled = os.path.join(work, "reset_xcheck.vvp")
-    run(["iverilog", "-g2012", "-o", compiled, "-s", "reset_xcheck_tb", args.bench] + sources,
-        os.path.join(work, "iverilog.log"), 1800)
-    log = os.path.join(work, "simulation.log")
-    say(f"simulating, log in {log}")
-    run(["vvp", "-n", compiled, f"+seed={args.seed}"], log, 3600)
-    with open(log) as source:
-        lines = [line.rstrip() for line in source]
-    for line in lines:
-        if line.startswith("reset_xcheck:"):
-            print(line, flush=True)
-    if not any(line.startswith("reset_xcheck: PASS") for line in lines):
-        fail(f"{label}: the testbench gave no PASS")
-    if any("FAIL" in line for line in lines):
-        fail(f"{label}: the testbench reported a failure")
+    else:
+        fail("give --design or --netlist")
+    simulate(args.bench, "reset_xcheck_tb", sources, work, args.seed, label)
 
 
 if __name__ == "__main__":
