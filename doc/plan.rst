@@ -1318,9 +1318,19 @@ pixels of that wave.
 
 The project's own scripts add a scan shift simulation through every chain, a
 short four-state simulation in which no control output is unknown after
-reset, and flat timing across both levels.
+reset, a ready rule simulation and flat timing across both levels. The ready
+rule simulation drives the rasterizer port of the RTL with directed and random
+beats, a stopped slice and a core reset, predicts ``rast_ready`` in every cycle
+from a model of the waiting beat, the splitter's remaining lanes and each FIFO
+(Interface document, section Rasterizer port), and compares every quad that a
+slice takes with the head of that slice's model FIFO. It fails unless each
+case of the rule was reached, ready held low and ready kept high with a lane
+held back among them.
 
-The testbench has these known gaps. The directed short-wave case expects the
+The testbench has these known gaps. It does not compare ``rast_ready`` with
+the rasterizer port rule, so a ready that falls in a cycle in which the rule
+keeps it high passes every run; the ready rule simulation catches that on the
+RTL only, and is not run on the netlists. The directed short-wave case expects the
 lowest-numbered pick of the Dispatch pipeline, which the Interface document
 leaves free. Waves of a pass that opened within a few cycles of a CONTROL
 write are checked against the smallest beat limit the pass could have taken,

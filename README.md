@@ -112,6 +112,7 @@ that of d2b24cf (runs/release_1_5_first.rst).
 | scan shift, every chain | pass | 8 slice chains, 40 top chains; the 4 used spare flops of the top on chains 34 and 35, the other 36 and the slice's 40 off them | release 1.4 run, `make scan-shift` |
 | no control output unknown after reset | pass | the changed RTL and the final netlists pass | release 1.4 run, `make reset-xcheck` |
 | writeback latency | two edges | two edges, also through a core reset | `+test=writeback` |
+| `rast_ready` by the rasterizer port rule, every cycle | pass | seeds 1 and 2 pass on the RTL (about 5,950 cycles each, every case of the rule reached); fails at cycle 37 on the ready fault | `make ready-rule`, `make ready-rule-cases` on the RTL of 9f0fac5 |
 | spare cells, slice | 1 to 2% of the standard cells; every logic cell within 30 um of a complete group | 20 groups, 240 of 18,952 cells (1.27%), 35.3 um2; logic 25.1 um, port buffers 30.0 um | release 1.4 run, `make spare-check` |
 | spare cells, top | as for the slice | base: 20 groups, 240 of 20,121 cells (1.19%), 35.3 um2; logic 17.9 um, port buffers 145.8 um (not held). Changed top, reported and not held: 24 in use in groups 00, 04, 08, 13 and 15, 216 unused, 15 complete groups, logic 70.5 um | release 1.4 run, `make spare-check` |
 
@@ -129,7 +130,7 @@ Figures that rest on the kit's typical-only SRAM views are estimates.
 | `flow/` | ORFS settings and hooks: `flow/slice`, `flow/top`, shared scripts in `flow/scripts`, the metal-only ECO stage in `flow/eco` |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `designs/` | design descriptions for sign-off |
-| `scripts/` | the project's own checks (floorplan, flat timing, scan shift, reset, Vt share) |
+| `scripts/` | the project's own checks (floorplan, flat timing, scan shift, reset, rasterizer ready rule, Vt share) |
 | `doc/` | the specification (`plan.rst`, `interface.rst`, `models.rst`) and the review table |
 | `runs/` | the table of runs, their records and layout pictures |
 | `tests/` | inputs of the project's own checks and of the ECO stage's, its own models of two kit cells and the faults that sign-off plants in the full history and ID logic, all in `tests/cases` |
@@ -150,13 +151,14 @@ you want results to outlive the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 10 minutes on a 15-core machine): bench, coverage and mutants at both levels, slice placement and its floorplan check, early constraint checks of both levels, the RTL reset check, each own check on its bad input, the spare check on the placed slice and on a copy with half its groups removed, and the ECO cases |
+| `make ci` | the test command (about 10 minutes on a 15-core machine): bench, coverage and mutants at both levels, slice placement and its floorplan check, early constraint checks of both levels, the RTL reset check, the rasterizer ready rule on the RTL and on a copy with a ready fault, each own check on its bad input, the spare check on the placed slice and on a copy with half its groups removed, and the ECO cases |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice flow by stage; `slice-eco` repairs router markers, then setup on the routed database, then slew and hold on its extracted wires |
 | `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | the top flow by stage, on the slice views; after the tree, `top-cts` moves far registers to their nearest leaf, reorders the top's scan chains leaf by leaf and repairs hold with the fast corner alone; `top-eco` measures the slice trunks on extracted wires and runs six repair rounds on the routed top, each on one corner's extracted wires and routed once: SS output ports over 280 ps of slew (a buffer half way along the wire), trunks, slew and setup; FF functional hold; FF shift-mode hold; SS shift-mode hold; SS functional hold, slew and setup; then (`top-eco-recover`) slack recovery at SS and FF functional hold; and (`top-eco-last`) SS output ports, slew and shift-mode hold again |
 | `make slice-images`, `slice-routed-image` | pictures of the placed slice and of the routed slice with its memories, cells, writeback band and upper wires |
 | `make top-ir` | the early static drop of the placed top from the bump pads, with each slice at its sign-off power |
 | `make signoff` | every level from the RTL and a clean build to GDS with its repair rounds, both sign-off runs, the own checks and the hand-off views; lists every step that did not pass and then fails (not in CI). In the release 1.4 run, which also applied that release's metal revision, it took 208 minutes on a 15-core machine with nothing beside it (slice 71, top 83, metal revision 22, top sign-off, own checks and hand-off 32) |
+| `make ready-rule` | a testbench of `fsr_top` that predicts `rast_ready` in every cycle from the rule of the Interface document, section Rasterizer port, with a model of the waiting beat, the splitter's lanes and each FIFO, and compares every quad that a slice takes with that model; two seeds on the RTL, about 40 s (part of CI, with `make ready-rule-cases`, where it must fail on tests/cases/ready_rule_fault.patch) |
 | `make own-checks` | flat timing and the budget table, scan shift, reset check, Vt share, top floorplan, spare cells (`make spare-check`: count, share and spread of the spare groups on each final database, and the lists for the hand-off) |
 | `make spare-list` | writes doc/spare_cells.rst from the lists of the last spare check |
 | `make slice-metal-eco ECO_CHANGES=FILE`, `top-metal-eco` | applies a change list of `net`, `connect` and `disconnect` lines to the routed level, routes the changed nets again, times both modes at both corners before and after, writes the GDS and runs sign-off's `frozen` check against the base (doc/metal_eco.rst) |
@@ -245,6 +247,11 @@ run. Release 1.5 is not signed off (runs/release_1_5.rst, runs/release_1_5_first
 - The top's registers need the insertion delay that balances them to the slices: without it the
   release 1.1 top missed flat SS setup by 104.2 ps and hold by up to 142.0 ps (`make
   insertion-probe`). A top built for clocks without that delay was not built.
+- The bench does not compare `rast_ready` with the rasterizer port rule: with the splitter's ready
+  fault (tests/cases/ready_rule_fault.patch), which holds ready low in cycles in which the rule keeps
+  it high, every bench item passes (15 of 15, 15.849 fragments per cycle on the workload, from
+  `signoff run --only design,bench` on a patched copy of 9f0fac5). `make ready-rule` catches it
+  and runs in CI, on the RTL only; it has not been run on the final netlists.
 - Four mutants survive at the top (the slice catches all of its own). Two only add table reads whose
   data nothing uses, one repeats a node bank's last write after dispatch has read that node, and one forces a term of the
   short-wave decision that is already implied where it matters, so no test can tell it apart.
