@@ -58,6 +58,7 @@ area 1.5 try 7, slice        sign-off    +21.7     0         +0.6      0        
 release 1.5 1st, slice       sign-off    +21.7     0         +0.6      0         0      2,546      `Release 1.5, first run`_
 release 1.5, slice           sign-off    +16.6     0         +6.2      0         0      2,505      `Release 1.5`_
 dev copy, slice guard round  sign-off    +26.7     0         +6.2      0         --     2,505      `Release 1.5`_
+release 1.5 3rd, slice       sign-off    +26.7     0         +6.2      0         --     2,505      `Release 1.5, third run`_
 ===========================  ==========  ========  ========  ========  ========  =====  =========  ==============================
 
 .. _Slice placement: slice_placement.rst
@@ -80,6 +81,7 @@ dev copy, slice guard round  sign-off    +26.7     0         +6.2      0        
 .. _Area 1.5: area_1_5.rst
 .. _Release 1.5, first run: release_1_5_first.rst
 .. _Release 1.5: release_1_5.rst
+.. _Release 1.5, third run: release_1_5_third.rst
 
 Other records: first synthesis and the FIFO depth (first_synthesis.rst), the top grid's early
 static drop (top_grid_early.rst), the top's static drop closed with a new grid (top_ir.rst), the
@@ -118,7 +120,10 @@ of the old figures open; the run stopped in the top's fifth routed round (RSZ-00
 clean checkout of e9c1f0f, with shared tie cells, the recovery's slew undo and the top's port-slew
 repeaters: its slice meets the area target (2,505.1 um2) but fails ``rebuilt`` (stale committed
 views) and ``goals`` (a stale pending row), and its SS setup, +16.6 ps, is under the guard band's
-+20 ps floor.
++20 ps floor. The third release 1.5 run (release_1_5_third.rst) is one ``make signoff`` from a
+clean checkout of 953258b, whose slice rounds end in the guard round: its slice has SS setup
++26.7 ps and fails only ``rebuilt`` (views committed since); its top had not finished when the
+record was written.
 
 The build of 8af3eb8 (top_causes.rst) is the first of the current flow, from an empty build but not
 one ``make signoff``: the release 1.0 misses fixed at their causes, with the top failing only shift-mode

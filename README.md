@@ -28,7 +28,7 @@ target (2,505.1 um2, at most 2,516), its hold-cell target (813, at most 922) and
 pending row that the run made stale, and with those brought to the run the same slice has SIGNOFF
 PASS (its record run). But the slice's setup at SS came out at +16.6 ps, under the guard band's
 +20 ps floor; a guard round that now ends the slice's rounds took a copy of it to +26.7 ps, and no
-release run has been made with it. Its top, at 2,649.5 um2 in the flow's count (target at most 2,650) with 557 hold cells and no port over the slew limit, has SIGNOFF FAIL: `slack` fails with functional setup at SS at -8.6 ps on 7 endpoints from the slice output `event_bin` into the top's event counters, and `levels` with the slice's report; its area (2,649.49 um2) and power (320.82 mW) goals pass. Flat SS functional setup is +11.5 ps, under the +15 ps floor; the other own checks and the hand-off had not ended when this was written. With the guard round, a clean `make signoff` of 6dd5a3e gives the top 2,660.3 um2, over its 2,650 target, and `signoff/pending` lists that goal as a miss. Release 1.4 stays the signed-off release.
+release run has been made with it. Its top, at 2,649.5 um2 in the flow's count (target at most 2,650) with 557 hold cells and no port over the slew limit, has SIGNOFF FAIL: `slack` fails with functional setup at SS at -8.6 ps on 7 endpoints from the slice output `event_bin` into the top's event counters, and `levels` with the slice's report; its area (2,649.49 um2) and power (320.82 mW) goals pass. Flat SS functional setup is +11.5 ps, under the +15 ps floor; the other own checks and the hand-off had not ended when this was written. The third release run, of 953258b (runs/release_1_5_third.rst), built the slice with the guard round: SS setup +26.7 ps, and its sign-off failed only `rebuilt`, on the views that are now committed; its top had not finished when this was written. With the guard round, a clean `make signoff` of 6dd5a3e gives the top 2,660.3 um2, over its 2,650 target, and `signoff/pending` lists that goal as a miss. Release 1.4 stays the signed-off release.
 
 To rebuild a signed-off release, check out its commit and run `make signoff` there: release 1.4
 from 613a89d (`git checkout 613a89d && make signoff`) and release 1.3 from e688585.
@@ -90,7 +90,7 @@ that of d2b24cf (runs/release_1_5_first.rst).
 | top standard-cell area (release 1.5) | at most 2,650 um2 | 2,649.49 um2 (release 1.4: 2,690.2; first 1.5 run's continued top: 2,672.3); the goal passes, not signed off. With the slice's guard round, which that run did not have, a clean `make signoff` of 6dd5a3e gives 2,660.3 um2: a miss by 10.3 um2, listed in `signoff/pending` | release 1.5 run, top sign-off; the sign-off of 6dd5a3e's top |
 | slice power on the workload (release 1.5) | below release 1.4's 78.268 mW on this testbench | 77.773 mW; met | release 1.5 run, slice sign-off |
 | top power on the workload (release 1.5) | below release 1.4's 322.70 mW | 320.82 mW; the goal passes, not signed off | release 1.5 run, top sign-off |
-| slice setup at 1.111 ns, SS / TT / FF | slack at least 0; at SS at least +20 ps (release 1.5 guard band) | +16.6 / +111.1 / +147.1 ps (release 1.4: +38.8 / +115.5 / +157.8); the guard band's floor missed by 3.4 ps; +26.7 ps at SS on a copy of the slice after the guard round, not a release run | release 1.5 run, slice sign-off; runs/release_1_5.rst |
+| slice setup at 1.111 ns, SS / TT / FF | slack at least 0; at SS at least +20 ps (release 1.5 guard band) | +16.6 / +111.1 / +147.1 ps (release 1.4: +38.8 / +115.5 / +157.8); the guard band's floor missed by 3.4 ps. With the guard round: +26.7 / +110.9 / +147.1 ps, the floor met | release 1.5 run, slice sign-off; third release 1.5 run, slice sign-off (runs/release_1_5_third.rst) |
 | slice hold, SS / TT / FF | slack at least 0 | +30.1 / +15.8 / +6.2 ps (release 1.4: +30.3 / +15.4 / +4.6) | release 1.5 run, slice sign-off |
 | top setup, func SS / TT / FF | slack at least 0 | +46.4 / +162.7 / +228.5 ps (release 1.3: +46.2 / +162.8 / +228.3) | release 1.4 run, top sign-off |
 | top hold, func SS / TT / FF; shift SS / TT / FF | slack at least 0 | +32.1 / +20.4 / +11.2 ps; +19.8 / +16.8 / +11.2 ps (release 1.3: shift +20.2 / +17.2 / +11.2) | release 1.4 run, top sign-off |
@@ -181,7 +181,8 @@ run. Release 1.5 is not signed off (runs/release_1_5.rst, runs/release_1_5_first
   +20 ps floor. The recovery round began at +24.1 ps on its extracted wires; the recovery and the
   last round route again the nets that they change, and which change took the 7.5 ps was not
   traced. A guard round on the wires extracted after the last round (setup to 25 ps, then hold)
-  took a copy of that slice to +26.7 ps with 7 cells resized; it ends the slice's rounds now.
+  took a copy of that slice to +26.7 ps with 7 cells resized; it ends the slice's rounds now, and
+  the third release run's slice, built with it, has +26.7 ps (runs/release_1_5_third.rst).
 - With the slice's guard round, the top's standard-cell area comes out at 2,660.3 um2 in a clean
   `make signoff` of 6dd5a3e, 10.3 um2 over the 2,650 target (`signoff/pending`). The second release
   run's top, on a slice without the round, met it by 0.5 um2, so the target has no margin against
