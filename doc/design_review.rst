@@ -461,8 +461,9 @@ kit's hold buffers and on the repairs that follow hold repair in the flow.
      - A guard round on the wires extracted after the last round repairs
        setup to 25 ps, then hold.
      - the second release 1.5 run's slice, +16.6 ps, a miss; the guard round
-       on the development copy of it, +26.7 ps (runs/release_1_5.rst); no
-       release run with the round yet
+       on the development copy of it, +26.7 ps (runs/release_1_5.rst); the
+       third release 1.5 run's slice, built with the round, +26.7 ps
+       (runs/release_1_5_third.rst)
    * - A14
      - An output port's wire runs far along a channel between slices, whose
        resistance sets the slew whatever the driver, and the slew repair,
