@@ -122,8 +122,8 @@ repeaters: its slice meets the area target (2,505.1 um2) but fails ``rebuilt`` (
 views) and ``goals`` (a stale pending row), and its SS setup, +16.6 ps, is under the guard band's
 +20 ps floor. The third release 1.5 run (release_1_5_third.rst) is one ``make signoff`` from a
 clean checkout of 953258b, whose slice rounds end in the guard round: its slice has SS setup
-+26.7 ps and fails only ``rebuilt`` (views committed since); its top had not finished when the
-record was written.
++26.7 ps and fails only ``rebuilt`` (views committed since); its top was stopped in detailed routing,
+unfinished.
 
 The build of 8af3eb8 (top_causes.rst) is the first of the current flow, from an empty build but not
 one ``make signoff``: the release 1.0 misses fixed at their causes, with the top failing only shift-mode
