@@ -8,7 +8,7 @@ the guard round (the second run, release_1_5.rst, had no guard round); 953258b a
 ``signoff run --only design,bench`` of the top at 4 threads, on a copy with the splitter's ready
 fault.
 
-The top flow was stopped in detailed routing at 01:44, unfinished, so the run gives the slice
+The top flow was stopped in detailed routing at 01:41, unfinished, so the run gives the slice
 alone. Its top's figures, the top's sign-off verdict and the own checks are not in this record.
 
 Wall time
@@ -21,7 +21,7 @@ slice flow, synthesis to the routed, filled database   20:23     69
 slice routing repair (two tries), setup, hold,         21:32     224
 recovery, last round, guard round
 slice sign-off run (beside the top flow, 6 threads)    01:16     24
-top flow, stopped in detailed routing                  01:16     28
+top flow, stopped in detailed routing                  01:16     25
 =====================================================  ========  ========
 
 In the logs of the second setup round, the hold round and the guard round, the detail router spent

@@ -27,8 +27,8 @@ target (2,505.1 um2, at most 2,516), its hold-cell target (813, at most 922) and
 (77.773 mW); its slice sign-off failed only `rebuilt` and `goals`, on the committed views and a
 pending row that the run made stale, and with those brought to the run the same slice has SIGNOFF
 PASS (its record run). But the slice's setup at SS came out at +16.6 ps, under the guard band's
-+20 ps floor; a guard round that now ends the slice's rounds took a copy of it to +26.7 ps, and no
-release run has been made with it. Its top, at 2,649.5 um2 in the flow's count (target at most 2,650) with 557 hold cells and no port over the slew limit, has SIGNOFF FAIL: `slack` fails with functional setup at SS at -8.6 ps on 7 endpoints from the slice output `event_bin` into the top's event counters, and `levels` with the slice's report; its area (2,649.49 um2) and power (320.82 mW) goals pass. Flat SS functional setup is +11.5 ps, under the +15 ps floor; the other own checks and the hand-off had not ended when this was written. The third release run, of 953258b (runs/release_1_5_third.rst), built the slice with the guard round: SS setup +26.7 ps, and its sign-off failed only `rebuilt`, on the views that are now committed; its top was stopped in detailed routing, unfinished. With the guard round, a clean `make signoff` of 6dd5a3e gives the top 2,660.3 um2, over its 2,650 target, and `signoff/pending` lists that goal as a miss. Release 1.4 stays the signed-off release.
++20 ps floor; a guard round that now ends the slice's rounds took a copy of it to +26.7 ps, as it
+did in the third run below. Its top, at 2,649.5 um2 in the flow's count (target at most 2,650) with 557 hold cells and no port over the slew limit, has SIGNOFF FAIL: `slack` fails with functional setup at SS at -8.6 ps on 7 endpoints from the slice output `event_bin` into the top's event counters, and `levels` with the slice's report; its area (2,649.49 um2) and power (320.82 mW) goals pass. Flat SS functional setup is +11.5 ps, under the +15 ps floor; that run's other own checks and hand-off were not recorded. The third release run, of 953258b (runs/release_1_5_third.rst), built the slice with the guard round: SS setup +26.7 ps, and its sign-off failed only `rebuilt`, on the views that are now committed; its top was stopped in detailed routing, unfinished. With the guard round, a clean `make signoff` of 6dd5a3e gives the top 2,660.3 um2, over its 2,650 target, and `signoff/pending` lists that goal as a miss. Release 1.4 stays the signed-off release.
 
 To rebuild a signed-off release, check out its commit and run `make signoff` there: release 1.4
 from 613a89d (`git checkout 613a89d && make signoff`) and release 1.3 from e688585.
