@@ -8,7 +8,7 @@ macros (eight `fakeram_256x64` node banks and eight `fakeregfile_64x64` pixel ta
 buffers). It is built in ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-**Release 1.5: two runs made, not signed off.** Release 1.5 rebuilds both levels from the RTL and
+**Release 1.5: three runs made, not signed off.** Release 1.5 rebuilds both levels from the RTL and
 takes area out of hold fixing (Design specification, section Area recovery). The tree holds
 release 1.4's function folded into its RTL and testbench: STATUS bits 11:8 keep each quad FIFO's
 full history until a COUNTER_CLEAR or a core reset, and ID reads 0x4653_5202 (Interface document,
@@ -174,7 +174,8 @@ you want results to outlive the checkout.
 ## Open items
 
 Each is a known weakness with its figure and cause. None fails a sign-off check in the release 1.4
-run. Release 1.5 is not signed off (runs/release_1_5.rst, runs/release_1_5_first.rst), and
+run. Release 1.5 is not signed off (runs/release_1_5.rst, runs/release_1_5_first.rst,
+runs/release_1_5_third.rst), and
 `signoff/pending` lists the top's old record and its area goal, a miss.
 
 - Release 1.5's slice setup at SS, +16.6 ps in the second release run, is under the guard band's
